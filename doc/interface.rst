@@ -1,0 +1,225 @@
+Interface of the dpd block
+==========================
+
+The block sees three sample streams, a register ring and the test pins. Every
+data port except the ring is synchronous to the rising edge of ``core_clk``.
+The ring ports are synchronous to the rising edge of ``ring_clk``. Samples are
+two's complement with full scale ±1 (Q1.13 for transmit samples, Q1.11 for
+feedback samples).
+
+Ports
+-----
+
+=================================  ===  =====  =====  ==========================================
+Port                               Dir  Width  Edge   Function
+=================================  ===  =====  =====  ==========================================
+``core_clk``                       in   1      north  core clock, 909 ps
+``core_rst_n``                     in   1      north  core reset, active low, asynchronous assertion
+``ring_clk``                       in   1      north  register ring clock, 10 ns, asynchronous to ``core_clk``
+``ring_rst_n``                     in   1      north  ring reset, active low, asynchronous assertion
+``tx_in_valid``                    in   1      west   a transmit sample is on ``tx_in_i``, ``tx_in_q``
+``tx_in_frame``                    in   1      west   the sample is the first of a frame
+``tx_in_i``, ``tx_in_q``           in   14     west   transmit sample
+``tx_out_valid``                   out  1      west   a predistorted sample is on ``tx_out_i``, ``tx_out_q``
+``tx_out_frame``                   out  1      west   ``tx_in_frame`` of the same sample
+``tx_out_i``, ``tx_out_q``         out  14     west   predistorted sample
+``fb_in_valid``                    in   1      south  a feedback sample is on ``fb_in_i``, ``fb_in_q``
+``fb_in_i``, ``fb_in_q``           in   12     south  feedback sample from the observation receiver
+``ring_in_valid``                  in   1      north  a ring byte is on ``ring_in_data``
+``ring_in_data``                   in   8      north  ring byte from the previous node or the host
+``ring_out_valid``                 out  1      north  a ring byte is on ``ring_out_data``
+``ring_out_data``                  out  8      north  ring byte to the next node or the host
+``scan_en``                        in   1      east   scan shift enable, also the test enable of every clock gate
+``scan_mode``                      in   1      east   bypasses the reset synchronizers
+``scan_in``                        in   8      east   scan chain inputs (chain 7 is on ``ring_clk``)
+``scan_out``                       out  8      east   scan chain outputs, low until the chains are stitched
+=================================  ===  =====  =====  ==========================================
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In scan shift
+both are held at 1 and both clocks run at 100 MHz.
+
+Transmit path
+-------------
+
+A sample presented with ``tx_in_valid`` high in cycle t leaves on
+``tx_out_*`` with ``tx_out_valid`` high in cycle t+9, whatever the gaps in
+``tx_in_valid``. ``tx_out_valid`` is low in every other cycle, and
+``tx_out_i``, ``tx_out_q`` and ``tx_out_frame`` are then don't-care. The
+actuator computes
+
+    y(n) = sum over m = 0..2 of x(n-m) · G_m(bin(x(n-m)))
+
+where x(n-m) is the m-th earlier valid sample, and G_m is read from tap m's
+active table. The index ``bin(x)`` is the number of integers j in 1..63 for
+which I² + Q² ≥ j² · 2^14, with I and Q the raw 14-bit values, so it equals
+floor(64 |x|) clamped to 63 and is computed exactly. Each table entry holds
+the gain's real part in bits 13:0 and its imaginary part in bits 27:14, both
+Q2.12. With the raw values the output is
+
+    acc_i = Σ (x_i · g_i − x_q · g_q),  acc_q = Σ (x_i · g_q + x_q · g_i)
+    tx_out_i = saturate14((acc_i + 2^11) >> 12)
+
+with an arithmetic shift and saturation to −8192..8191; ``tx_out_q`` alike.
+After a reset the tap delay line holds zeros. While ``CONTROL.bypass`` is 1
+(its reset value) ``tx_out_i`` and ``tx_out_q`` equal the input sample nine
+cycles earlier.
+
+Each tap has two tables, banks 0 and 1. Every output sample reads all three
+taps from one bank, the bank that was active when the sample entered the
+block. A swap changes the active bank. It happens only while a swap is armed
+(``STATUS.armed``), in one of two ways:
+
+* on the first valid input sample with ``tx_in_frame`` high. That sample and
+  every later one use the new bank.
+* by ``COMMAND.swap``, at once, if no valid sample is in the block and
+  ``tx_in_valid`` is low in the cycle that the command reaches the core.
+  Otherwise the command has no effect and the swap stays armed.
+
+A swap disarms. Reset makes bank 0 active and disarms.
+
+Feedback path
+-------------
+
+``fb_in_*`` is read only while an update captures. Samples outside a capture
+are ignored.
+
+Updates
+-------
+
+``COMMAND.update`` starts an update: capture, correlation, solution and table
+build. It captures the next 1,024 valid output samples of the block
+(``tx_out_*``, starting with the first one at least one cycle after the
+command) and 1,024 feedback samples, skipping the first ``CAPTURE_OFFSET``
+valid feedback samples that arrive from the same cycle on. The update then
+forms the least-squares fit of the transmit samples by the nine basis terms
+of the feedback samples, solves it, writes the coefficients into the
+``COEFFICIENT`` registers, evaluates them into the idle bank of all three
+taps and arms the swap. ``UPDATE_CYCLES`` then holds the number of cycles
+from the command to the swap being armed.
+
+``COMMAND.build`` runs the table build alone, from the ``COEFFICIENT``
+registers as the host wrote them, and arms the swap.
+
+An update ends with an error code in ``STATUS.error``, and leaves the tables,
+the coefficients, the active bank and the armed state unchanged, when:
+
+==== ==================== ===================================================================
+Code Name                 Cause
+==== ==================== ===================================================================
+0    none                 the update armed a swap
+1    transmit gap         ``tx_out_valid`` stayed low for more than ``GAP_LIMIT`` cycles during the capture
+2    feedback gap         ``fb_in_valid`` stayed low for more than ``GAP_LIMIT`` cycles during the capture
+3    capture timeout      the capture had not ended ``CAPTURE_TIMEOUT`` cycles after it started
+4    energy floor         an unloaded diagonal entry of the matrix is below ``ENERGY_FLOOR``
+5    pivot                a pivot of the factorization is below half the diagonal load
+6    reset                the core was reset while the update ran (seen only once reset ends)
+==== ==================== ===================================================================
+
+A gap is counted from the first sample of the stream's capture, so the
+``CAPTURE_OFFSET`` samples that are skipped count as samples.
+
+Requests that can meet
+----------------------
+
+===================================================== ==============================================================
+Case                                                  Outcome
+===================================================== ==============================================================
+``COMMAND.update`` or ``build`` while one runs        ignored; ``STATUS.busy`` shows that one runs
+``COEFFICIENT`` write while an update or build runs   ignored; the register keeps its value
+a build starts while a swap is armed                  the build disarms the swap in its first cycle. If a frame
+                                                      sample takes the swap in that same cycle, the swap happens
+                                                      and the build writes the new idle bank. The build re-arms
+                                                      when it ends, so a pending swap never holds up an update.
+``COMMAND.swap`` with samples in the block            no effect; the swap stays armed
+``COMMAND.swap`` with no swap armed                   no effect
+``COMMAND`` with several bits set                     update wins over build; swap acts as above, independently
+a ring access while the core is in reset              answered with status 1; no register is touched
+the core is reset during a ring access                answered with status 1; a write may or may not have been made
+the ring is reset during a ring access                the access is lost with no response; the core completes it
+                                                      or not, and is ready for the next one once the ring leaves reset
+===================================================== ==============================================================
+
+Register ring
+-------------
+
+The ring carries 8-bit bytes, one in each ``ring_clk`` cycle with
+``ring_in_valid`` high. Bytes of one frame may have gaps between them. A frame
+is six bytes:
+
+==== ===================================================================
+Byte Content
+==== ===================================================================
+0    header: bit 7 is 1 for a response, bit 6 is 1 for a write, bits 5:0 are the hop count
+     of a request or the status of a response
+1    register address
+2    data bits 7:0
+3    data bits 15:8
+4    data bits 23:16
+5    data bits 31:24
+==== ===================================================================
+
+Nodes are addressed by position, so both copies of the block in a
+transceiver are identical. A node that receives a request with a hop count
+above 0 forwards the frame with the count less one. A node that receives a
+request with a hop count of 0 takes it, performs the access and sends a
+response in its place. Responses are forwarded unchanged. Each forwarded
+byte leaves ``ring_out`` one ``ring_clk`` cycle after it arrived. A request
+that reaches the host again was taken by no node.
+
+The response carries the address, and for a read the register's value, for a
+write the data written. Its status is:
+
+====== =============================================================
+Status Meaning
+====== =============================================================
+0      done
+1      the core was in reset, or was reset during the access
+2      no register at this address; a write is ignored, a read returns 0
+====== =============================================================
+
+The host keeps one request in flight and waits for its response before it
+sends the next. A response leaves ``ring_out`` as six consecutive bytes. A
+node drops a byte that arrives while it sends a response, and it drops a
+request for itself that arrives while its own access is still in progress.
+
+Registers
+---------
+
+Registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
+
+======= ================== ====== ============= =====================================================
+Address Name               Access Reset         Fields
+======= ================== ====== ============= =====================================================
+0x00    ``CONTROL``        RW     0x0000_0001   bit 0 ``bypass``: output the input sample unchanged
+0x01    ``COMMAND``        W      --            bit 0 ``update``, bit 1 ``build``, bit 2 ``swap``; reads 0
+0x02    ``STATUS``         R      0             bit 0 ``busy``, bit 1 ``armed``, bit 2 active bank,
+                                                bits 6:4 phase (0 idle, 1 capture, 2 correlation,
+                                                3 solution, 4 build), bits 10:8 ``error`` of the last
+                                                update or build (cleared when one starts)
+0x03    ``CAPTURE_OFFSET``  RW    0             bits 7:0: feedback samples skipped
+0x04    ``GAP_LIMIT``      RW     16            bits 15:0: longest gap in a captured stream, in cycles
+0x05    ``CAPTURE_TIMEOUT`` RW    4000          bits 15:0: longest capture, in cycles
+0x06    ``ENERGY_FLOOR``   RW     0x3780_0000   FP32: least unloaded diagonal entry (2^-16)
+0x07    ``LOAD_RATIO``     RW     see below     FP32: ρ, the diagonal load as a share of the mean unloaded diagonal
+0x08    ``SATURATED``      R      0             bits 7:0: table entries saturated by the last build
+0x09    ``UPDATE_CYCLES``  R      0             bits 16:0: cycles from ``COMMAND.update`` to the swap being armed
+0x10    ``COEFFICIENT``    RW     0             18 registers, FP32. Register 0x10 + 2j holds the real part
+ ..0x21                                         and 0x11 + 2j the imaginary part of coefficient j = 3m + (k−1)/2
+                                                for order k = 1, 3, 5 and tap m = 0, 1, 2
+======= ================== ====== ============= =====================================================
+
+The reset value of ``LOAD_RATIO`` is given in the specification, Solver
+section.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a synchronizer in their own domain. Each must be held low for at least
+3 ``ring_clk`` periods and 16 ``core_clk`` cycles with both clocks running.
+While ``core_rst_n`` is low, and for 3 ``core_clk`` cycles after it rises,
+the block drops transmit and feedback samples and ``tx_out_valid`` is low
+(it falls within 7 cycles of ``core_rst_n`` falling). The ring answers each
+request with status 1. While ``ring_rst_n`` is low, and for 3 ``ring_clk``
+cycles after it rises, ``ring_out_valid`` is low and ring bytes are dropped.
+The transmit path keeps running.
