@@ -50,9 +50,9 @@ actuator computes
     y(n) = sum over m = 0..2 of x(n-m) · G_m(bin(x(n-m)))
 
 where x(n-m) is the m-th earlier valid sample, and G_m is read from tap m's
-active table. The index ``bin(x)`` is the number of integers j in 1..63 for
+active table. The index bin(x) is the number of integers j in 1..63 for
 which I² + Q² ≥ j² · 2^14, with I and Q the raw 14-bit values, so it equals
-floor(64 |x|) clamped to 63 and is computed exactly. Each table entry holds
+floor(64·abs(x)) clamped to 63 and is computed exactly. Each table entry holds
 the gain's real part in bits 13:0 and its imaginary part in bits 27:14, both
 Q2.12. With the raw values the output is
 
@@ -87,10 +87,12 @@ Updates
 -------
 
 ``COMMAND.update`` starts an update: capture, correlation, solution and table
-build. It captures the next 1,024 valid output samples of the block
-(``tx_out_*``, starting with the first one at least one cycle after the
-command) and 1,024 feedback samples, skipping the first ``CAPTURE_OFFSET``
-valid feedback samples that arrive from the same cycle on. The update then
+build. The capture begins in the first cycle, at least one cycle after the
+command reaches the core, in which ``tx_out_valid`` is high. The output
+sample of that cycle is x(0), and the next 1,023 valid output samples follow.
+Valid feedback samples are counted from that same cycle on, a sample in that
+cycle being number 0. The first ``CAPTURE_OFFSET`` of them are skipped and
+the next 1,024 are y(0) to y(1023). The update then
 forms the least-squares fit of the transmit samples by the nine basis terms
 of the feedback samples, solves it, writes the coefficients into the
 ``COEFFICIENT`` registers, evaluates them into the idle bank of all three
@@ -112,7 +114,6 @@ Code Name                 Cause
 3    capture timeout      the capture had not ended ``CAPTURE_TIMEOUT`` cycles after it started
 4    energy floor         an unloaded diagonal entry of the matrix is below ``ENERGY_FLOOR``
 5    pivot                a pivot of the factorization is below half the diagonal load
-6    reset                the core was reset while the update ran (seen only once reset ends)
 ==== ==================== ===================================================================
 
 A gap is counted from the first sample of the stream's capture, so the
@@ -133,7 +134,11 @@ a build starts while a swap is armed                  the build disarms the swap
 ``COMMAND.swap`` with samples in the block            no effect; the swap stays armed
 ``COMMAND.swap`` with no swap armed                   no effect
 ``COMMAND`` with several bits set                     update wins over build; swap acts as above, independently
-a ring access while the core is in reset              answered with status 1; no register is touched
+a ring access while the core is in reset              answered with status 1; no register is touched.
+                                                      This holds until the second ``ring_clk`` edge after
+                                                      ``core_rst_n`` rises
+the core is reset during an update                    the update ends; the tables keep their contents, bank 0
+                                                      becomes active, no swap is armed and ``STATUS`` reads 0
 the core is reset during a ring access                answered with status 1; a write may or may not have been made
 the ring is reset during a ring access                the access is lost with no response; the core completes it
                                                       or not, and is ready for the next one once the ring leaves reset
@@ -143,8 +148,11 @@ Register ring
 -------------
 
 The ring carries 8-bit bytes, one in each ``ring_clk`` cycle with
-``ring_in_valid`` high. Bytes of one frame may have gaps between them. A frame
-is six bytes:
+``ring_in_valid`` high. A frame is six bytes in consecutive cycles. A cycle
+with ``ring_in_valid`` low ends any frame, and a frame cut short is not
+acted on. A node takes a byte as a header only if ``ring_in_valid`` was low
+in the cycle before, so after a reset or a cut frame it waits for the next
+idle cycle. A frame is:
 
 ==== ===================================================================
 Byte Content
@@ -187,26 +195,28 @@ Registers
 
 Registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
 
-======= ================== ====== ============= =====================================================
-Address Name               Access Reset         Fields
-======= ================== ====== ============= =====================================================
-0x00    ``CONTROL``        RW     0x0000_0001   bit 0 ``bypass``: output the input sample unchanged
-0x01    ``COMMAND``        W      --            bit 0 ``update``, bit 1 ``build``, bit 2 ``swap``; reads 0
-0x02    ``STATUS``         R      0             bit 0 ``busy``, bit 1 ``armed``, bit 2 active bank,
-                                                bits 6:4 phase (0 idle, 1 capture, 2 correlation,
-                                                3 solution, 4 build), bits 10:8 ``error`` of the last
-                                                update or build (cleared when one starts)
-0x03    ``CAPTURE_OFFSET``  RW    0             bits 7:0: feedback samples skipped
-0x04    ``GAP_LIMIT``      RW     16            bits 15:0: longest gap in a captured stream, in cycles
-0x05    ``CAPTURE_TIMEOUT`` RW    4000          bits 15:0: longest capture, in cycles
-0x06    ``ENERGY_FLOOR``   RW     0x3780_0000   FP32: least unloaded diagonal entry (2^-16)
-0x07    ``LOAD_RATIO``     RW     see below     FP32: ρ, the diagonal load as a share of the mean unloaded diagonal
-0x08    ``SATURATED``      R      0             bits 7:0: table entries saturated by the last build
-0x09    ``UPDATE_CYCLES``  R      0             bits 16:0: cycles from ``COMMAND.update`` to the swap being armed
-0x10    ``COEFFICIENT``    RW     0             18 registers, FP32. Register 0x10 + 2j holds the real part
- ..0x21                                         and 0x11 + 2j the imaginary part of coefficient j = 3m + (k−1)/2
-                                                for order k = 1, 3, 5 and tap m = 0, 1, 2
-======= ================== ====== ============= =====================================================
+============ ===================== ====== =========== ============================================================
+Address      Name                  Access Reset       Fields
+============ ===================== ====== =========== ============================================================
+0x00         ``CONTROL``           RW     0x0000_0001 bit 0 ``bypass``: output the input sample unchanged
+0x01         ``COMMAND``           W      --          bit 0 ``update``, bit 1 ``build``, bit 2 ``swap``; reads 0
+0x02         ``STATUS``            R      0           bit 0 ``busy``, bit 1 ``armed``, bit 2 active bank,
+                                                      bits 6:4 phase (0 idle, 1 capture, 2 correlation,
+                                                      3 solution, 4 build), bits 10:8 ``error`` of the last
+                                                      update or build (cleared when one starts)
+0x03         ``CAPTURE_OFFSET``    RW     0           bits 7:0: feedback samples skipped
+0x04         ``GAP_LIMIT``         RW     16          bits 15:0: longest gap in a captured stream, in cycles
+0x05         ``CAPTURE_TIMEOUT``   RW     4000        bits 15:0: longest capture, in cycles
+0x06         ``ENERGY_FLOOR``      RW     0x3780_0000 FP32: least unloaded diagonal entry (2^-16)
+0x07         ``LOAD_RATIO``        RW     see below   FP32: ρ, the diagonal load as a share of the mean
+                                                      unloaded diagonal
+0x08         ``SATURATED``         R      0           bits 7:0: table entries saturated by the last build
+0x09         ``UPDATE_CYCLES``     R      0           bits 16:0: cycles from ``COMMAND.update`` to the
+                                                      swap being armed
+0x10 to 0x21 ``COEFFICIENT``       RW     0           18 registers, FP32. Register 0x10 + 2j holds the real part
+                                                      and 0x11 + 2j the imaginary part of coefficient
+                                                      j = 3m + (k−1)/2 for order k = 1, 3, 5 and tap m = 0, 1, 2
+============ ===================== ====== =========== ============================================================
 
 The reset value of ``LOAD_RATIO`` is given in the specification, Solver
 section.

@@ -1,51 +1,236 @@
 Specification of the dpd block
 ==============================
 
-The block predistorts one transmit chain. An actuator applies a memory
-polynomial of orders 1, 3 and 5 over three taps to the transmit stream, and
-an adaptation engine captures transmit and feedback samples, fits new
-coefficients by indirect learning and rewrites the actuator's idle gain
-tables. What is seen at the ports and registers is in the interface
-description (``doc/interface.rst``). This document fixes the units, their
-connections, number formats and cycle budgets, so that the reference model,
-the RTL and the testbench follow one definition.
+The dpd block predistorts one transmit chain of a handset transceiver. The
+transceiver contains two of these blocks, one for each chain, and nothing in
+the block depends on which chain it serves. An actuator applies a memory
+polynomial of orders 1, 3 and 5 over three taps to the transmit stream, with
+each tap's gain read from a table indexed by the sample's magnitude. It takes
+one 28-bit I/Q sample a cycle at up to 983.04 Msps and delivers the
+predistorted sample nine cycles later. An adaptation engine fits new
+coefficients by indirect learning. It captures 1,024 transmit and 1,024
+feedback samples, correlates their basis terms into a 9x9 Hermitian system,
+solves it in FP32 and writes the result into the idle copy of every table,
+which the actuator swaps in at a frame boundary. The block is hardened flat in
+ASAP7 with M1 to M7 only, and ``core_clk`` runs at 1.1 GHz (909 ps).
+
+What you see at the ports and registers is defined in the interface
+description (*Interface of the dpd block*). This specification defines what
+lies behind it, so that the reference model, the RTL and the testbench follow
+one definition.
+
+Actuator
+--------
+
+The actuator computes y(n) = Σ x(n−m) · G_m(\|x(n−m)\|) over the taps
+m = 0, 1, 2, where G_m(r) = a1m + a3m r² + a5m r⁴ is read from tap m's table.
+Each table has 64 bins, and bin k holds the gain at its centre,
+r = (k + 0.5)/64, as 14-bit I and Q in Q2.12 (range −2 to +2). The interface
+description gives the exact index and arithmetic. The tap delay line advances
+only on valid samples, so gaps in ``tx_in_valid`` never change which samples
+are combined.
+
+===== ==========================================================================
+Stage Register at the end of the stage
+===== ==========================================================================
+1     input registers at the west pins
+2     I² and Q² in carry-save form
+3     \|x\|², carry-propagated
+4     tap 0 has no register here. The 63 constant compares give the index, which
+      drives tap 0's address straight into the macros, and the macros latch it
+      with the chip enable. Taps 1 and 2 take their addresses from the delay
+      line, which also registers the new index. x(n−m) is Booth-encoded.
+5     each tap's 28-bit gain, selected by bank and registered beside the macros
+6     Booth partial products of the twelve 14x14 products and the first three
+      4-2 levels of their joint reduction, to 7 rows a component
+7     the last two 4-2 levels, to one carry-save pair a component
+8     carry-propagate add, rounding to 14 bits, saturation, bypass select
+9     output registers at the west pins
+===== ==========================================================================
+
+A sample on ``tx_in_*`` in cycle t is on ``tx_out_*`` in cycle t+9, which
+meets the 9-cycle bound with no stage to spare. The loop's delay alignment
+assumes this bound, so a stage can never be added.
+
+The three complex products need twelve real 14x14 products, six for each
+output component, and each component is one reduction tree over its six
+products and the tap sum. Radix-4 Booth encoding gives 7 partial products
+for each multiplier, so a component sums 6 × 7 = 42 rows, 49 with the rows
+that carry the negation bits and sign-extension constants. Each level of exact
+4-2 compressors halves the rows. Stage 6 takes 49 rows to 25, 13 and 7, and
+stage 7 takes 7 to 4 and then to one carry-save pair. A single stage of 49
+rows would need about 1,020 ps at SS in LVT, against the 909 ps period, which
+is why the tree is split. The multipliers are exact (Dadda reduction of
+radix-4 Booth partial products with exact 4-2 compressors and full adders).
+No approximate compressor is used anywhere, because actuator error lands
+directly in the transmit spectrum.
+
+When ``bypass`` is set (its reset value), stage 8 selects x(n) instead of the
+sum, so the latency does not change. All three taps read the bank that the
+sample latched at stage 1, so one output never mixes old and new
+coefficients. The swap rules are given under ``dpd_actuator`` and
+``dpd_table_builder`` in `Units and their connections`_.
+
+Adaptation
+----------
+
+``COMMAND.update`` starts an update, which runs four phases in turn
+(``STATUS.phase`` 1 to 4). Any error ends it at once with its code, and the
+tables, the coefficients and the armed state stay as they were.
+
+Capture
+    ``u_cap`` stores 1,024 consecutive actuator output samples (the PA input)
+    and 1,024 feedback samples that start ``CAPTURE_OFFSET`` feedback samples
+    later, two samples to a 64-bit word. A gap in either valid stream longer
+    than ``GAP_LIMIT``, or a capture still running after ``CAPTURE_TIMEOUT``,
+    aborts the update. Rows taken across a transmit stop would pair samples
+    from different bursts.
+
+Correlation
+    ``u_basis`` rebuilds the nine basis terms b(k,m)(n) = y(n−m) ·
+    \|y(n−m)\|^(k−1) for k = 1, 3, 5 and m = 0, 1, 2 on every pass, and each of
+    the ``CORR_LANES`` lanes forms one correlation entry a pass in two 48-bit
+    accumulators. A pass streams the 1,024 captured samples at one a cycle, and
+    the 1,022 rows n = 2 to 1023 are accumulated, because tap 2 needs two
+    earlier samples. The 54 entries (45 of the upper triangle, 9 of the cross
+    vector) take ceil(54 / ``CORR_LANES``) passes, 54 with one lane and 27 with
+    two, and fill 108 of the correlation memory's 128 words.
+
+Solution
+    ``u_solve`` converts the entries to FP32 in place, and an unloaded diagonal
+    entry below ``ENERGY_FLOOR`` aborts the update. The solver then adds a diagonal load of
+    ``LOAD_RATIO`` times the mean unloaded diagonal, because narrow carriers give
+    condition numbers near 10¹⁰, factors A = L D Lᴴ, and solves by forward
+    substitution, diagonal scaling and back substitution. A pivot below half the
+    load aborts the update. The FP32 adder and multiplier have three stages
+    each. The solver interleaves independent sums, a scoreboard holds issue
+    until an operand has left the adder, and a lone sum is spread over three
+    partial sums by index modulo 3, so the accumulate loop spans three cycles.
+    The exact order of operations is in `Solver`_.
+
+Build
+    ``u_build`` evaluates the nine coefficients into the 192 entries (3 taps × 64
+    bins) of the idle bank, saturates entries outside Q2.12 and counts them in
+    ``SATURATED``. ``COMMAND.build`` runs this phase alone on coefficients that
+    the host wrote.
+
+The accumulator width follows from the basis format. An 18x18 product of two
+Q2.16 terms is at most 2^34 in magnitude, an entry's real or imaginary part
+adds two products (2^35), and 1,022 rows (below 2^10) keep the sum below
+2^45, which needs 46 bits with sign. The 48-bit accumulators leave 2 bits spare.
+
+Cycle budget
+~~~~~~~~~~~~
+
+================================================== ============ ============
+Phase                                              1 lane       2 lanes
+================================================== ============ ============
+capture at 983.04 Msps, offset 255                 1,440        1,440
+correlation, 54 or 27 passes of 1,024 samples      55,400       27,700
+conversion, factorization and substitution         3,000        3,000
+table build, 192 entries                           1,200        1,200
+total, from the trigger to the swap being armed    61,040       33,340
+================================================== ============ ============
+
+The feedback capture is the longer of the two, 255 + 1,024 = 1,279 valid
+samples. At 983.04 Msps a valid sample comes in 983.04/1100 of the cycles, so
+it takes 1,279 × 1100 / 983.04 = 1,431 cycles, and about 9 more are allowed
+for starting and ending the capture. A correlation pass streams 1,024 samples
+back to back, so 54 passes take 54 × 1,024 = 55,296 cycles and 27 take
+27,648, and about 100 cycles are allowed for the basis and lane pipelines and
+the last pass's writes. The solution and build figures are allowances that
+the solver and the builder must meet. One lane ends 3,960 cycles (6%) inside
+the 65,000-cycle bound, and two lanes end 1,660 cycles (5%) inside the bound
+of about 35,000.
+
+``CORR_LANES`` moves the size most. The units are estimated at 42,000
+synthesized cells with one lane (5,000 cells a lane), or about 50,000 placed
+instances after buffering, the clock trees and hold repair. Two lanes would
+give 47,000 cells, about 56,000 placed, so one lane is planned. The parameter
+is set after the first synthesis to come nearest 50,000 placed instances.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 14 30
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_act.u_tab_t{0,1,2}_b{0,1}``
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - gain table of tap t, bank b
+   * - ``u_cap.u_mem_tx{0,1}``, ``u_cap.u_mem_fb{0,1}``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - captured transmit and feedback samples
+   * - ``u_corr_mem`` (in ``dpd``)
+     - ``fakeram7_128x64``
+     - 16.72 x 21.6
+     - correlation results, solver working store
+
+The eleven macros take 6 × 87.8 + 4 × 702.2 + 361.2 = 3,697 um². All are
+single-port, behind the wrappers ``dpd_sram_64x28``, ``dpd_sram_256x64`` and
+``dpd_sram_128x64``, with their pins on the west edge in M4 when placed in R0.
+The kit gives them typical Liberty only (0.7 V, 25 C), with a read access of
+218 ps and an address and write-enable setup of 50 ps. Every figure that rests
+on these models (macro timing, macro power, IR drop) is an estimate and
+carries a 10% derate, so 218 ps is taken as 240 ps. The kit ships no
+behavioural model of the two ``fakeram7`` macros, so the project writes its
+own.
 
 Clocks and resets inside the block
 ----------------------------------
 
-``clk`` below is ``core_clk`` before any gate. Four root clock gates
+``core_clk`` enters at the centre of the north edge. ``clk`` below is ``core_clk`` before any gate. Four root clock gates
 (``dpd_clock_gate``) derive ``clk_act``, ``clk_cap``, ``clk_corr`` and
-``clk_solve``. Each gate's enable comes from one flop on ``clk`` beside the
-gate, whose input (``*_wake``) is computed by the units a cycle ahead: the
-flop loaded at edge t opens edge t+1. Every wake term is also forced high by
-the synchronized core reset, so registers behind a gate see their synchronous
-reset. The gate's test enable is ``scan_en``.
+``clk_solve``, each at the root of its units' subtree. Each gate's enable
+comes from one flop on ``clk`` beside the gate, whose input (``*_wake``) the
+units compute a cycle ahead, so the flop loaded at edge t opens edge t+1.
+Every wake term is also forced high by the synchronized core reset, so
+registers behind a gate see their synchronous reset. The gate's test enable is
+``scan_en``.
 
-============== ============================================================================
-Gated clock    Wake term (OR of)
-============== ============================================================================
-``clk_act``    ``tx_in_valid`` at the pin, a valid sample in stages 1 to 8, ``table_busy``
-               from the builder, reset
-``clk_cap``    ``cap_wake`` from the update control, reset
-``clk_corr``   ``corr_wake`` from the update control, reset
-``clk_solve``  ``solve_wake`` from the update control, reset
-============== ============================================================================
+============== ============ ============================================================================
+Gated clock    Units        Wake term (OR of)
+============== ============ ============================================================================
+``clk_act``    ``u_act``    ``tx_in_valid`` at the pin, a valid sample in stages 1 to 8, ``table_busy``
+                            from the builder, reset
+``clk_cap``    ``u_cap``    ``cap_wake`` from the update control, reset
+``clk_corr``   ``u_basis``, ``corr_wake`` from the update control, reset
+               ``u_corr``
+``clk_solve``  ``u_solve``, ``solve_wake`` from the update control, reset
+               ``u_build``
+============== ============ ============================================================================
 
 A one-cycle ``done`` or ``error`` pulse from a gated unit is seen by the
 update control because the control keeps that unit's wake term high until the
 cycle after it has seen the pulse.
 
-``rst`` is the synchronized core reset, active high, on ``clk``; ``ring_rst``
-the synchronized ring reset on ``ring_clk``. ``dpd_reset_sync`` asserts its
-output asynchronously and releases it after two edges of its clock, and passes
-the raw reset straight through when ``scan_mode`` is 1. Two more reset
-synchronizers give each side the other's reset: ``core_rst_seen`` on
-``ring_clk`` from ``core_rst_n`` and ``ring_rst_seen`` on ``clk`` from
+Stage 1 and the swap state of the actuator, the table write stages W1 and W2,
+the update control, the register file, the core side of the crossing and the
+four enable flops run on the free ``clk``. Synthesis may add local gates on
+wide register banks, such as the configuration and coefficient registers,
+which load only on a write. With the transmitter off and no update running,
+every root gate is shut, so only the ``core_clk`` trunk, those free registers
+and the ``ring_clk`` domain toggle. This is the idle state of the power target.
+
+``rst`` is the synchronized core reset, active high, on ``clk``, and
+``ring_rst`` the synchronized ring reset on ``ring_clk``. ``dpd_reset_sync``
+asserts its output asynchronously and releases it after two edges of its
+clock, and passes the raw reset straight through when ``scan_mode`` is 1. Two
+more reset synchronizers give each side the other's reset, ``core_rst_seen``
+on ``ring_clk`` from ``core_rst_n`` and ``ring_rst_seen`` on ``clk`` from
 ``ring_rst_n``. Because they assert asynchronously, a reset pulse of any
 length is seen by the other side.
 
-Every register resets synchronously except the reset synchronizers' own flops.
-Datapath registers carry no reset. SRAMs are not reset.
+Every register resets synchronously except the reset synchronizers' own flops,
+so every flop has an SDFH scan twin. Datapath registers carry no reset. SRAMs
+are not reset.
 
 Units and their connections
 ---------------------------
@@ -65,8 +250,8 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     in the cycle where ``tx_in_valid`` and ``tx_in_frame`` are high at the pin and
     the swap is armed, or where ``swap_command`` is high, the swap is armed, and no
     valid sample is in stages 1 to 9 nor at the pin. ``swap_disarm`` clears
-    ``swap_armed`` in the same edge; if a frame sample takes the swap in that
-    cycle the bank still changes. ``swap_armed`` is set by the end marker
+    ``swap_armed`` at the same edge. If a frame sample takes the swap in that
+    cycle, the bank still changes. ``swap_armed`` is set by the end marker
     (``table_write_end``) when it leaves stage W3, that is, one cycle after the
     last write was presented to the SRAM. Each sample latches the active bank
     at stage 1 and carries it to the gain select of stage 5.
@@ -84,8 +269,8 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     A stream repeats ``stream_passes`` passes back to back with no idle cycle
     between them. Each pass gives samples n = 0 to 1023 in order, one per cycle,
     x(n) the n-th captured transmit sample and y(n) the n-th captured feedback
-    sample; ``stream_last`` marks n = 1023. The four 256x64 memories hold the
-    transmit samples (``u_mem_tx0``: 0 to 511, ``u_mem_tx1``: 512 to 1023) and the
+    sample, and ``stream_last`` marks n = 1023. The four 256x64 memories hold the
+    transmit samples (``u_mem_tx0`` 0 to 511, ``u_mem_tx1`` 512 to 1023) and the
     feedback samples (``u_mem_fb0``, ``u_mem_fb1``), two samples a word, sample 2w in
     bits 31:0 and 2w+1 in bits 63:32, as {q, i}.
 
@@ -116,7 +301,7 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     ``active_bank``.
     Outputs: stage W0 of the table write path (``table_write``, ``table_write_end``,
     ``table_write_tap``, ``table_write_bank``, ``table_write_addr``,
-    ``table_write_data``), ``table_busy`` (level: from the cycle of
+    ``table_write_data``), ``table_busy`` (level, from the cycle of
     ``build_start`` until ``table_write_end`` has left stage W3, counted by the
     builder), ``saturated_count[7:0]`` (valid from ``build_start`` + 1 on, final
     when ``table_busy`` falls).
@@ -124,7 +309,7 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     ``build_start`` and the actuator's ``swap_disarm`` are the same pulse. The
     builder reads ``active_bank`` in the cycle after ``build_start`` and writes
     every entry to the other bank. Stages W1 and W2 are registers on ``clk`` in
-    the top level; W3 is in the actuator. ``table_write_end`` travels alone in
+    the top level, and W3 is in the actuator. ``table_write_end`` travels alone in
     the cycle after the last write.
 
 ``dpd_update_ctrl`` (``u_seq``), clock ``clk``
@@ -134,7 +319,7 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     ``corr_start``, ``solve_start``, ``build_start`` (pulses), ``cap_wake``,
     ``corr_wake``, ``solve_wake``, ``solve_owns_memory`` (selects the solver's
     port of the correlation memory), ``busy``, ``phase[2:0]``, ``error[2:0]``,
-    ``update_cycles[16:0]``, ``coefficients_locked`` (level: the register file
+    ``update_cycles[16:0]``, ``coefficients_locked`` (level, the register file
     ignores host writes to the coefficients).
 
     An update runs capture, then correlation (``stream_start`` with
@@ -161,16 +346,18 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
 
 ``dpd_ring_xing`` (``u_xing``), clocks ``ring_clk`` and ``clk``
     A four-phase handshake. The ring side raises ``request`` with address, write
-    flag and data held stable, the core side sees it through ``dpd_sync``, makes
+    flag and data held stable. The core side sees it through ``dpd_sync``, makes
     one access on the register file, holds the read data and status stable and
     raises ``acknowledge``, which the ring side sees through ``dpd_sync``. The
-    ring side then takes the data, drops ``request`` and reports done; the core
-    side drops ``acknowledge`` when it sees ``request`` low. After its own reset
-    or the other side's (``ring_rst_seen``), the core side acts on no request
-    until it has seen ``request`` low, so an access is never made twice. When
-    ``core_rst_seen`` rises on the ring side during an access, or is high when
-    an access starts, the ring side reports done with status 1 and drops
-    ``request``; it starts no new access until it sees ``acknowledge`` low.
+    ring side then takes the data, drops ``request`` and reports done, and the
+    core side drops ``acknowledge`` when it sees ``request`` low. After its own
+    reset or the other side's (``ring_rst_seen``), the core side acts on no
+    request until it has seen ``request`` low, so an access is never made twice.
+    The ring side never raises ``request`` while ``core_rst_seen`` is high. An
+    access that starts then is answered at once with status 1. When
+    ``core_rst_seen`` rises during an access, the ring side drops ``request``
+    at its next edge and reports done with status 1. It then starts no new
+    access until it sees ``acknowledge`` low.
 
 Number formats
 --------------
@@ -196,12 +383,12 @@ Basis terms, for each feedback sample y = (yi, yq):
 * ``b5 = sat18((y · mag4 + 2^16) >>> 17)`` for each part
 
 ``sat18`` clamps to −131072..131071. Term j = 3m + (k−1)/2 is the term of
-order k for sample n−m; with n = 0 and 1 the missing samples are zero, and
+order k for sample n−m. With n = 0 and 1 the missing samples are zero, and
 those rows are not accumulated (``basis_row`` low).
 
 Correlation entries. Entry e = 0..44 is A[i][j] for i ≤ j in row order
-(i = 0: j = 0..8, then i = 1: j = 1..8, and so on), entry e = 45..53 is r[e−45].
-Over the rows n = 2..1023:
+(i = 0 with j = 0..8, then i = 1 with j = 1..8, and so on), and entry
+e = 45..53 is r[e−45]. Over the rows n = 2..1023:
 
 * A[i][j] = Σ conj(b_i) · b_j, that is re = Σ (b_i.i · b_j.i + b_i.q · b_j.q),
   im = Σ (b_i.i · b_j.q − b_i.q · b_j.i)
@@ -219,26 +406,234 @@ from zero, saturated to the 24-bit range, NaN read as 0):
 * ``r2[b] = round(((b + 0.5) / 64)^2 · 2^16)``, ``r4[b] = round(((b + 0.5) / 64)^4 · 2^16)``
   (constants, ties away from zero)
 * ``s = c_3m · 2^16 + c_3m+1 · r2[b] + c_3m+2 · r4[b]`` for each part
-* ``entry = sat14((s + 2^21) >>> 22)`` for each part; an entry with either
-  part clamped counts once in ``SATURATED`` (clamped to −8192..8191)
+* ``entry = sat14((s + 2^21) >>> 22)`` for each part. An entry with either
+  part clamped (to −8192..8191) counts once in ``SATURATED``.
 
 It writes the 192 entries tap by tap, bins in order, then the end marker.
 
 Solver
 ------
 
-The solver's order of operations is defined in ``model/solver.py`` and
-described in the Solver section below, which the solver's author fills in.
+The reference model's solver (``model/solver.py``) defines the solver's order
+of operations. The solver's author describes it in this section, together
+with the reset value of ``LOAD_RATIO``.
 
-Cycle budget
-------------
+Reset of one domain
+-------------------
 
-================================================== ============ ============
-Phase                                              1 lane       2 lanes
-================================================== ============ ============
-capture at 983.04 Msps, offset 255                 1,440        1,440
-correlation, 54 or 27 passes of 1,024 samples      55,400       27,700
-conversion, factorization and substitution         3,000        3,000
-table build, 192 entries                           1,200        1,200
-total, from the trigger to the swap being armed    61,040       33,340
-================================================== ============ ============
+Each domain can be reset while the other runs. The interface description gives
+what you see at the ports and the minimum length of each reset. No port
+accepts a transfer while the logic behind it is in reset.
+
+================ ========================================================================
+Reset            Effect
+================ ========================================================================
+``core_rst_n``   Every core register, the gated ones included, takes its reset value.
+                 Samples on ``tx_in_*`` and ``fb_in_*`` are dropped and ``tx_out_valid``
+                 is low. An update in progress ends, and ``STATUS`` reads 0. The tables keep their
+                 contents, but bank 0 becomes active and no swap is armed. ``core_rst_seen``
+                 rises at once, and the ring side answers every access with status 1 and
+                 ends an access in progress with status 1.
+``ring_rst_n``   The ring node and the ring side of the crossing take their reset values,
+                 ring bytes are dropped and ``ring_out_valid`` is low. An access in
+                 progress is lost with no response. The core side sees ``ring_rst_seen``,
+                 finishes or drops the access and waits for ``request`` low before it
+                 takes another one. The transmit path and an update keep running.
+================ ========================================================================
+
+``core_rst_seen`` is released two ``ring_clk`` edges after ``core_rst_n``
+rises, and the core's own ``rst`` two ``core_clk`` edges after. An access that
+starts on the ring side before that second ring edge is therefore answered
+with status 1, even though the core may already run.
+
+The minimum length covers every clock edge, pipeline and handshake that the
+reset must clear. In the core, counted in ``core_clk`` edges after
+``core_rst_n`` falls:
+
+==== ===========================================================================
+Edge What happens
+==== ===========================================================================
+1    ``rst`` is already high, since its synchronizer asserts asynchronously, but
+     an enable flop may miss it when it rose inside the flop's setup window
+2    every enable flop holds 1, and each gate's latch passes it in the low phase
+     that follows
+3    first gated edge, every register behind a gate takes its synchronous reset
+4    second gated edge, the first at which every register's inputs, a memory's
+     enables included, come from reset state
+==== ===========================================================================
+
+So the core's own logic needs four edges, and the interface's 16 ``core_clk``
+cycles leave a wide margin.
+
+The crossing needs the ring side to see the core's reset and drop
+``request`` before the core side leaves reset, so that the first value of
+``request`` that the core side passes after its reset is low. ``core_rst_seen``
+rises at once, because its synchronizer asserts asynchronously, and the ring
+side must drop ``request`` within two ``ring_clk`` edges (the first edge may fall inside
+the setup window). The core side's ``dpd_sync`` then needs two ``core_clk``
+edges. That is at most 2 × 10 + 2 × 0.909 = 21.8 ns, inside the 3 ``ring_clk``
+periods (30 ns) that the interface asks for, so about 8 ns remain. A ring
+reset needs the same in the other direction. The ring registers, ``request``
+among them, clear by the second ``ring_clk`` edge, and the core side sees
+``request`` low two ``core_clk`` edges later, well before the ring side leaves
+reset.
+
+In ``func`` the 3 ``ring_clk`` periods are 33 ``core_clk`` cycles, so they
+govern. The 16-cycle figure governs only when ``ring_clk`` runs faster than
+3/16 of the ``core_clk`` rate (206 MHz against 1.1 GHz).
+
+Test
+----
+
+The design has full scan with eight chains, seven on ``core_clk`` and one
+(chain 7) on ``ring_clk``, so no chain crosses clocks. Every flop except the
+reset synchronizers' own is on a chain. The flops are swapped to SDFH after
+the floorplan, and the chains are stitched by placement after the first global
+placement.
+
+=============== ============= ============== ==================================================
+Mode            ``scan_en``   ``scan_mode``  Clocks
+=============== ============= ============== ==================================================
+``func``        0             0              ``core_clk`` 909 ps, ``ring_clk`` 10 ns
+``scan_shift``  1             1              both 10 ns
+=============== ============= ============== ==================================================
+
+``scan_en`` selects the scan input of every flop and drives every clock gate's
+test enable, so all four gated clocks run during shift. ``scan_mode`` bypasses
+the reset synchronizers, so the reset pins reach the registers directly. The
+scan ports are on the east edge, with 30% of the shift period (3 ns) as their
+input and output delay. Until the chains are stitched, ``scan_out`` is driven
+low.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.4:1, wider east-west, at 52% starting
+utilization. The first estimate gives 6,000 um² of standard cells, 100 um² of
+tap cells and 3,697 um² of macros, 9,797 um² in all. At 52% that needs
+18,840 um², and a 1.4:1 rectangle of that area is 162.4 x 116.0 um. The core
+is therefore about 162.5 x 116 um, which gives 51.97%. The outline is
+recomputed in the same way from the scan netlist's area and frozen at RTL
+freeze. Coordinates below are from the core's lower left corner, in um.
+
+============================================ ======================================================
+Region                                       Place
+============================================ ======================================================
+actuator logic                               west strip, x 0 to 30, centred on the ``tx_*`` pins
+six table macros                             one column at x 30 to 45, R0 (pins facing west into the
+                                             actuator), the two banks of a tap adjacent
+capture macros                               along the south edge, x 52 to 148, as two facing pairs
+                                             (MY then R0) with 12 um pin channels. The feedback
+                                             pair's channel holds the ``fb_in_*`` pins and their
+                                             registers.
+basis generator and lanes                    centre, above the capture macros
+``fakeram7_128x64``                          east edge, y 55 to 77, R0 (pins facing west into the
+                                             solver)
+solver and table builder                     north-east
+ring node, crossing, register file           north centre, beside the ``ring_*`` pins
+============================================ ======================================================
+
+A capture pair is one macro in MY with its pins facing east, a 12 um channel,
+and one in R0 with its pins facing west, 16.72 + 12 + 16.72 = 45.44 um wide.
+The two pairs take 90.88 um, and about 95 um with a halo of about 1 um on each
+pair's outer edges, inside the 96 um from x 52 to 148. The macros are 42 um
+tall, so the basis generator and lanes start above y 43. The six table macros
+stack to 6 × 6.0 = 36 um in their 15 um wide column. The correlation memory
+(16.72 x 21.6 um) stands east of x 145.8 between y 55 and 77, clear of the
+capture strip. The actuator holds about a third of the cell area (14,000 of
+42,000 cells, about 2,000 um²), which fills about 57% of its 30 x 116 um
+strip, so it is the densest region.
+
+The table builder's writes reach the tables across the centre through the
+registered stages W1 and W2, since they are neither frequent nor urgent.
+
+===== ================================================================================
+Edge  Pins
+===== ================================================================================
+west  ``tx_in_*``, ``tx_out_*`` (60 pins), centred on the actuator
+south ``fb_in_*`` (25 pins), in the feedback pair's channel
+north ``core_clk`` at the centre, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+      ``ring_in_*``, ``ring_out_*``, beside the ring node
+east  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+===== ================================================================================
+
+The 25 feedback pins need 2.4 um of the 12 um channel at two M5 tracks
+(0.096 um) apiece.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 follow-pin rails, M5 vertical straps (also over the
+macros, to reach their M4 supply pins), M6 horizontal straps and M7 vertical
+straps. The M7 straps are the block's supply pins, where the package feeds the
+grid. M6 and M7 also carry signals, so their straps each take at most 30% of
+that layer's tracks, and the rest is left for the table buses and the runs
+from the capture macros to the lanes. Both layers have a 0.064 um track pitch.
+A VDD and VSS strap pair that blocks N tracks therefore needs a pitch of at
+least N × 0.064 / 0.3 um. The static IR drop is at most 3% of the supply on
+each rail, with the macros at 3 mW for each 64x28, 6 mW for each 256x64 and
+5 mW for the 128x64 (47 mW in all, estimates).
+
+Seven-layer stack
+~~~~~~~~~~~~~~~~~
+
+A build-time script derives the seven-layer technology LEF, the RC settings
+and the routing layer set from the installed kit. It only removes M8, M9, V7
+and V8, so the kit's DRC and LVS decks apply unchanged. The GDS must hold no
+shape on those four layers.
+
+Timing budgets and margins
+--------------------------
+
+Setup is checked at SS (0.63 V, 100 C) with 27 ps of uncertainty and 5% OCV,
+and hold also at FF with 8 ps. Port budgets are counted from the mean clock
+arrival at the port registers, so of the clock insertion (near 360 ps at SS)
+only the registers' skew and the OCV on it remain.
+
+=========================== =================================================== ==========================================
+Path                        Arithmetic at SS                                    What the remainder must hold
+=========================== =================================================== ==========================================
+``tx_in`` to stage 1        909 − 410 − 27 = 472 ps, about 430 ps after setup   one buffer and the flop at the pin
+                            and OCV
+stage 9 to ``tx_out``       909 − 365 − 27 = 517 ps, less 5% of the launch      clock-to-output and the pin's buffer
+                            insertion (18 ps) and the stage-9 flops' skew from
+                            the mean arrival (held within 20 ps)
+``fb_in`` to first register 909 − 455 − 27 = 427 ps, about 380 ps after setup   the register in the feedback channel at
+                            and OCV                                             the south pins
+macro to stage 5 register   909 − 27 − 240 (218 ps access and 10% derate)       the bank select and the register beside
+                            = 642 ps                                            the macro, which feeds stage 6
+root gate enables           909 − 27 − 360 = 522 ps, since the gate sits near   one flop beside the gate, no logic
+                            the root and sees the clock up to one insertion
+                            before the enable flop
+``ring_in``, ``ring_out``   10,000 − 4,000 − 27 = 5,973 ps                      not critical
+=========================== =================================================== ==========================================
+
+The flow closes with 20 ps of setup margin at SS and 10 ps of hold margin at FF
+over the sign-off figures. The first synthesis uses RVT and LVT only. SLVT is
+admitted path by path while its share stays at or below 25% of cells,.
+
+Targets and their measurement
+-----------------------------
+
+================================================ ========================================================
+Target                                           Measured by
+================================================ ========================================================
+setup and hold in ``func`` and ``scan_shift``,   sign-off
+SS with 5% OCV, hold also at FF
+latency at most 9 cycles                         bench figure ``tx_latency_cycles`` (workload run)
+sample rate at least 983.04 Msps                 bench figure ``tx_msps``, output samples per microsecond
+                                                 of simulated time while streaming at 983.04 Msps
+update at most 65,000 cycles with one lane       bench figure ``update_cycles``
+static IR drop at most 3% per rail               sign-off, with the macro powers above
+M7 top layer, nothing above it                   sign-off routing, and an own check of the GDS layers
+SLVT at most 25% of cells                        own script on the final netlist
+idle standard-cell power at most 15% of full     own script, the bench's idle run against its workload
+load                                             run on the final netlist
+grid at most 30% of M6 and M7 tracks             own script on the routed database
+52% starting utilization, pin sides, macro       own floorplan check in CI
+orientation, chains, routing layers
+================================================ ========================================================
+
+Full load is the actuator streaming while an update runs. The bench prints
+each figure as ``FIGURE name value`` from its workload run, and the limits of
+the sign-off configuration hold the same bounds as goals.

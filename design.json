@@ -1,0 +1,50 @@
+{
+  "top": "dpd",
+  "files": [
+    "rtl/dpd_pkg.sv",
+    "rtl/dpd_full_adder.sv",
+    "rtl/dpd_compressor_4to2.sv",
+    "rtl/dpd_multiplier.sv",
+    "rtl/dpd_sync.sv",
+    "rtl/dpd_reset_sync.sv",
+    "rtl/dpd_clock_gate.sv",
+    "rtl/dpd_sram_64x28.sv",
+    "rtl/dpd_sram_256x64.sv",
+    "rtl/dpd_sram_128x64.sv",
+    "rtl/dpd_actuator.sv",
+    "rtl/dpd_capture.sv",
+    "rtl/dpd_basis.sv",
+    "rtl/dpd_corr_lane.sv",
+    "rtl/dpd_corr.sv",
+    "rtl/dpd_solver.sv",
+    "rtl/dpd_table_builder.sv",
+    "rtl/dpd_update_ctrl.sv",
+    "rtl/dpd_regs.sv",
+    "rtl/dpd_ring_node.sv",
+    "rtl/dpd_ring_xing.sv",
+    "rtl/dpd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dpd_tb",
+    "files": ["tb/dpd_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=idle"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dpd_model.py",
+  "macros": ["fakeram7_64x28", "fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/dpd_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
