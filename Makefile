@@ -24,7 +24,7 @@ test:
 
 # Run the unit testbenches
 unit:
-	tests/unit/run_all.sh
+	tools/unit.sh $(UNIT)
 
 # Run the whole sign-off
 signoff:

@@ -28,7 +28,6 @@ package dpd_pkg;
   localparam logic [2:0] ERROR_CAPTURE_TIMEOUT = 3'd3;
   localparam logic [2:0] ERROR_ENERGY_FLOOR = 3'd4;
   localparam logic [2:0] ERROR_PIVOT = 3'd5;
-  localparam logic [2:0] ERROR_RESET = 3'd6;
 
   // Update phases
   localparam logic [2:0] PHASE_IDLE = 3'd0;

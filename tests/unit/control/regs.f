@@ -1,0 +1,3 @@
+rtl/dpd_pkg.sv
+rtl/dpd_regs.sv
+tests/unit/control/tb_regs.sv
