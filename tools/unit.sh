@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Unit testbenches in Verilator and Poppy
+set -u
+cd "$(dirname "$0")/.."
+out=build/unit
+kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+only=${1:-}
+failed=()
+mkdir -p "$out"
+
+# Judge a log: exit status 0, a PASS line and no failure
+judge() {
+  local status=$1 log=$2
+  [ "$status" -eq 0 ] && grep -q '^PASS' "$log" && ! grep -qE '^FAIL|%Error|%Fatal' "$log"
+}
+
+while read -r name top files; do
+  case "$name" in ''|'#'*) continue ;; esac
+  [ -n "$only" ] && [ "$only" != "$name" ] && continue
+
+  # Build and run in Verilator
+  echo "unit: $name in verilator"
+  vdir=$out/$name.verilator
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+    --top-module "$top" -Mdir "$vdir" -f "$files" -v "$kit_cells" > "$out/$name.verilator.build.log" 2>&1
+  status=$?
+  if [ "$status" -eq 0 ]; then
+    timeout 300 "$vdir/V$top" > "$out/$name.verilator.log" 2>&1
+    status=$?
+  else
+    cp "$out/$name.verilator.build.log" "$out/$name.verilator.log"
+  fi
+  if judge "$status" "$out/$name.verilator.log"; then
+    echo "unit: $name in verilator passed"
+  else
+    echo "unit: $name in verilator FAILED (see $out/$name.verilator.log)"
+    failed+=("$name.verilator")
+  fi
+
+  # Run in Poppy, four-state
+  echo "unit: $name in poppy"
+  timeout 600 poppy sim -f "$files" -v "$kit_cells" --top "$top" --seed 1 > "$out/$name.poppy.log" 2>&1
+  status=$?
+  if judge "$status" "$out/$name.poppy.log"; then
+    echo "unit: $name in poppy passed"
+  else
+    echo "unit: $name in poppy FAILED (see $out/$name.poppy.log)"
+    failed+=("$name.poppy")
+  fi
+done < tests/unit/benches.txt
+
+if [ "${#failed[@]}" -gt 0 ]; then
+  echo "unit: FAIL ${failed[*]}"
+  exit 1
+fi
+echo "unit: PASS"
