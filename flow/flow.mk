@@ -1,0 +1,108 @@
+# Flow stages from RTL to a placed, repaired database
+#
+# Each stage reruns only when the content of its inputs changes: a stage's
+# .sum file holds their checksums and is rewritten only when these differ.
+
+FLOW_DIR ?= build/flow
+SYNTH_DIR ?= build/synth
+KIT_DIR ?= build/kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD ?= openroad
+export FLOW_DIR SYNTH_DIR KIT_DIR
+
+ifndef DESIGN_FILES
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+endif
+ifeq ($(strip $(DESIGN_FILES)),)
+DESIGN_FILES := $(filter-out rtl/sim/% rtl/tests/%,$(wildcard rtl/*.sv rtl/*/*.sv))
+endif
+FUNC_SDC := constraints/dpd_func.sdc
+KIT_FILES := $(addprefix $(KIT_DIR)/,tech.lef setRC.tcl make_tracks.tcl layers.tcl)
+EARLY_DEF := $(FLOW_DIR)/2_place.def
+
+.PHONY: synth floorplan place early-inputs picture content-check
+synth: $(SYNTH_DIR)/dpd.v
+floorplan: $(FLOW_DIR)/1_floorplan.odb
+place: $(FLOW_DIR)/2_place.odb
+early-inputs: $(EARLY_DEF)
+picture: $(FLOW_DIR)/2_place.png
+
+# Record checksums of a stage's inputs, touching the file only when they change
+define record_inputs
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out content-check,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run a stage, keep its log and report its time
+define run_stage
+	@echo "flow: $(1) started"
+	@start=$$(date +%s); \
+	if $(2) > $(3) 2>&1; then \
+		echo "flow: $(1) done in $$(( $$(date +%s) - start )) s, log in $(3)"; \
+	else \
+		tail -20 $(3); echo "flow: $(1) failed, log in $(3)"; exit 1; \
+	fi
+endef
+
+content-check:
+
+# Seven-layer stack
+$(KIT_DIR)/stack.sum: flow/derive_stack.tcl $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PLATFORM_DIR)/config.mk content-check
+	$(record_inputs)
+$(KIT_FILES) &: $(KIT_DIR)/stack.sum
+	tclsh flow/derive_stack.tcl $(PLATFORM_DIR) $(KIT_DIR)
+
+# Synthesis
+$(SYNTH_DIR)/synth.sum: $(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC) $(KIT_DIR)/tech.lef content-check
+	$(record_inputs)
+$(SYNTH_DIR)/dpd.v: $(SYNTH_DIR)/synth.sum
+	$(call run_stage,synthesis,$(SYNTH) $(SYNTH_DIR) $(KIT_DIR) $(FUNC_SDC) $(DESIGN_FILES),$(SYNTH_DIR)/synth.log)
+	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/synth.log | sort -u
+
+# Floorplan, pins, grid, taps and scan flops
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/dpd.v $(FUNC_SDC) $(KIT_FILES) flow/setup.tcl flow/floorplan.tcl \
+		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum
+	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
+
+# Global placement
+$(FLOW_DIR)/global.sum: $(FLOW_DIR)/1_floorplan.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/global_place.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/2_1_global.odb: $(FLOW_DIR)/global.sum
+	$(call run_stage,global placement,$(PNR) flow/global_place.tcl,$(FLOW_DIR)/2_1_global.log)
+
+# Scan chains
+$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/2_1_global.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/stitch.tcl flow/scan_stitch.tcl flow/pins.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/2_2_stitched.odb: $(FLOW_DIR)/stitch.sum
+	$(call run_stage,scan stitching,$(PNR) flow/stitch.tcl,$(FLOW_DIR)/2_2_stitched.log)
+
+# Detailed placement and repair
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_2_stitched.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/place.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/place.sum
+	$(call run_stage,placement repair,$(PNR) flow/place.tcl,$(FLOW_DIR)/2_place.log)
+	@grep -h "^worst slack\|^tns\|^Design area" $(FLOW_DIR)/2_place.log
+$(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_place.odb
+
+# Picture of the placement
+$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+$(FLOW_DIR)/1_floorplan.def: $(FLOW_DIR)/1_floorplan.odb
+
+# Floorplan and scan check, and its bad case, which must fail
+.PHONY: check-floorplan check-floorplan-fails
+check-floorplan: $(FLOW_DIR)/1_floorplan.def $(FLOW_DIR)/2_place.def
+	CHECK_DEF=$(FLOW_DIR)/1_floorplan.def CHECK_STAGE=floorplan $(OPENROAD) -exit flow/check_floorplan.tcl
+	CHECK_DEF=$(FLOW_DIR)/2_place.def CHECK_STAGE=placed $(OPENROAD) -exit flow/check_floorplan.tcl
+check-floorplan-fails: $(FLOW_DIR)/2_place.def
+	BAD_SOURCE_DEF=$(FLOW_DIR)/2_place.def BAD_DIR=$(FLOW_DIR)/bad $(OPENROAD) -exit tests/cases/bad_floorplan.tcl
+	@if KIT_DIR=$(FLOW_DIR)/bad/kit CHECK_DEF=$(FLOW_DIR)/bad/2_place.def CHECK_STAGE=placed \
+			$(OPENROAD) -exit flow/check_floorplan.tcl; then \
+		echo "check: the bad case passed the floorplan check"; exit 1; \
+	else \
+		echo "check: the bad case failed the floorplan check, as it must"; \
+	fi

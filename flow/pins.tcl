@@ -1,0 +1,52 @@
+# Pins on their planned edges
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_right [expr {[$core xMax] / double($dbu)}]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports $pattern] { lappend names [get_full_name $port] }
+    }
+    return $names
+}
+
+# Find the feedback channel between the facing capture macros
+set channel_left $core_left
+set channel_right $core_right
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64" || ![string match *fb* [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_left [expr {[$box xMax] / double($dbu)}]
+    } else {
+        set channel_right [expr {[$box xMin] / double($dbu)}]
+    }
+}
+if {$channel_right - $channel_left > 20 || $channel_right <= $channel_left} {
+    error "pins: no feedback channel between the capture macros ($channel_left to $channel_right)"
+}
+
+# Transmit west, centred on the actuator
+set_io_pin_constraint -region [format "left:%.3f-%.3f" [expr {$middle_y - 15}] [expr {$middle_y + 15}]] \
+    -pin_names [port_names {tx_in_* tx_out_*}]
+
+# Feedback south, in the feedback pair's channel
+set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$channel_left + 1}] [expr {$channel_right - 1}]] \
+    -pin_names [port_names {fb_in_*}]
+
+# Clocks, resets and ring north
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle_x - 1}] [expr {$middle_x + 1}]] \
+    -pin_names [port_names {core_clk}]
+set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle_x - 20}] [expr {$middle_x + 20}]] \
+    -pin_names [port_names {ring_* core_rst_n ring_clk ring_rst_n}]
+
+# Test pins east
+set_io_pin_constraint -region right:* -pin_names [port_names {scan_*}]
+
+place_pins -hor_layers M4 -ver_layers M5

@@ -1,0 +1,25 @@
+# Detailed placement and repair
+
+source flow/setup.tcl
+read_db $flow_dir/2_2_stitched.odb
+read_flow_constraints
+
+detailed_placement
+estimate_parasitics -placement
+
+# Repair slew, load and fanout, then setup
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+check_design
+save_stage 2_place
+
+# Report placed timing
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format end > $flow_dir/2_place_ends.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $flow_dir/2_place_paths.rpt

@@ -1,0 +1,118 @@
+# Kit and design settings
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set kit build/kit
+if {[info exists ::env(KIT_DIR)]} { set kit $::env(KIT_DIR) }
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
+set synth_dir build/synth
+if {[info exists ::env(SYNTH_DIR)]} { set synth_dir $::env(SYNTH_DIR) }
+set func_sdc constraints/dpd_func.sdc
+file mkdir $flow_dir
+
+set threads 6
+if {[info exists ::env(PNR_THREADS)]} { set threads $::env(PNR_THREADS) }
+set_thread_count $threads
+
+# Read the seven-layer stack, cells and macros
+read_lef $kit/tech.lef
+foreach vt {R L} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_names {fakeram7_64x28 fakeram_256x64 fakeram7_128x64}
+foreach macro $macro_names {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Read the slow corner
+foreach vt {RVT LVT} {
+    foreach group {INVBUF SIMPLE AO OA} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+}
+foreach macro $macro_names {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Keep repair to the synthesis cell set
+set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Save a stage as database, DEF and netlist
+proc save_stage {name} {
+    write_db $::flow_dir/$name.odb
+    write_def $::flow_dir/$name.def
+    write_verilog $::flow_dir/$name.v
+    puts "flow: saved $::flow_dir/$name.odb, .def and .v"
+}
+
+# Read the functional constraints with the scan enable free
+# Shift paths then get timed and repaired in the same run as functional ones.
+# The enable itself is bounded for setup alone, since it is static in both modes.
+# The scan pins get the hold checks that they have in shift, and keep their bound for setup.
+proc read_flow_constraints {} {
+    read_sdc $::func_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -clock core_clk [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
+    set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+    set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+    set_input_delay {*}[at_mean_arrival core_clk] 0 $core_scan
+    set_output_delay {*}[at_mean_arrival core_clk] 0 $core_scan_out
+    set_input_delay {*}[at_mean_arrival ring_clk] 0 [get_ports {scan_in[7]}]
+    set_output_delay {*}[at_mean_arrival ring_clk] 0 [get_ports {scan_out[7]}]
+    source $::kit/setRC.tcl
+}
+
+# True of an input that reaches an asynchronous set or reset through buffers
+proc asynchronous_input {name} {
+    set queue [list [[[ord::get_db_block] findBTerm $name] getNet]]
+    for {set depth 0} {$depth < 8 && [llength $queue]} {incr depth} {
+        set next {}
+        foreach net $queue {
+            if {$net eq "NULL"} continue
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                if {[[$term getMTerm] getName] in {SETN RESETN}} { return 1 }
+                set inst [$term getInst]
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set queue $next
+    }
+    return 0
+}
+
+# Stop on unconstrained or unclocked timing, or an open supply
+# Asynchronous inputs carry a delay bound in place of an input delay, so only they may lack one.
+# Rails reach cells only on legal sites, so the grid is traced only where cells are legal or unplaced.
+proc check_design {{trace_grid 1}} {
+    with_output_to_variable report {
+        check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+    }
+    if {[string match "*Warning*" $report]} {
+        puts $report
+        error "flow: the constraints leave paths unchecked"
+    }
+    with_output_to_variable report { check_setup -verbose -no_input_delay }
+    foreach line [lrange [split $report "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name ne "" && ![asynchronous_input $name]} { error "flow: input $name has no delay" }
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$open} { error "flow: $open supply pins are not connected" }
+    if {$trace_grid} {
+        foreach net {VDD VSS} {
+            check_power_grid -net $net
+        }
+    }
+    puts "flow: constraints and supplies checked"
+}
