@@ -1,0 +1,11 @@
+# Tool commands for the flow's make rules
+
+SYNTH_THREADS ?= 6
+PNR_THREADS ?= 6
+export SYNTH_THREADS PNR_THREADS
+
+# Synthesis: the script takes the output folder, kit folder, SDC and sources
+SYNTH ?= gatesyn tools/synth.tcl
+
+# Place and route: one Tcl script a stage, in OpenROAD's commands
+PNR ?= laypnr -no_splash -exit -threads $(PNR_THREADS)
