@@ -53,7 +53,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
 
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $output/stages
 write_netlist $output/dpd.v
 write_hints $output/hints
 
