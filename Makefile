@@ -8,6 +8,7 @@ CONFIG := signoff/dpd.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equivalence.mk
 
 .PHONY: help test unit signoff signoff-early
 
