@@ -63,6 +63,7 @@
   "bench": {
     "top": "dpd_tb",
     "files": [
+      "tb/dpd_tb_pkg.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],
@@ -73,7 +74,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=transmit",
+      "+test=ring",
+      "+test=resets",
+      "+test=start +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=zero_feedback",
+      "+test=capture_errors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -227,9 +227,14 @@ Resets
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a synchronizer in their own domain. Each must be held low for at least
 3 ``ring_clk`` periods and 16 ``core_clk`` cycles with both clocks running.
-While ``core_rst_n`` is low, and for 3 ``core_clk`` cycles after it rises,
-the block drops transmit and feedback samples and ``tx_out_valid`` is low
-(it falls within 7 cycles of ``core_rst_n`` falling). The ring answers each
-request with status 1. While ``ring_rst_n`` is low, and for 3 ``ring_clk``
-cycles after it rises, ``ring_out_valid`` is low and ring bytes are dropped.
-The transmit path keeps running.
+While ``core_rst_n`` is low the block drops transmit and feedback samples,
+and ``tx_out_valid`` falls within 7 cycles of ``core_rst_n`` falling. The
+reset leaves the synchronizer at the second ``core_clk`` edge after
+``core_rst_n`` rises, so samples at the first two edges are dropped and the
+first sample taken is the one at the third edge. When ``core_rst_n`` rises
+within an edge's setup window, that edge may not count, and the first sample
+taken is then the one at the fourth edge. The ring answers each request with
+status 1 until the second ``ring_clk`` edge after ``core_rst_n`` rises.
+While ``ring_rst_n`` is low, and at the first two ``ring_clk`` edges after it
+rises, ``ring_out_valid`` is low and ring bytes are dropped. A ring node then
+takes a header only after an idle cycle. The transmit path keeps running.

@@ -1,0 +1,199 @@
+#!/usr/bin/env python3
+"""Vector files for the top-level testbench
+
+Builds each case's transmit stream, runs it through the whole-block model
+with the case's first tables, feeds the output through a power amplifier
+model into the feedback samples, and records what every update of the case
+must give. Run from the repository root: python3 tests/cases/bench_vectors.py
+"""
+
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, ROOT)
+
+from model import builder, capture, dpd_model  # noqa: E402
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+SAMPLE_RATE = 983.04e6
+MAGIC = 0x0D9D0001
+
+# Word addresses of the file sections
+INITIAL = 16
+UPDATES = 64
+UPDATE_STRIDE = 32
+SAMPLES = 256
+
+# Valid pattern of the bench: 983.04 Msps out of 1,100 Mcycles
+RATE_STEP = 98304
+RATE_MODULUS = 110000
+
+# Cycles the bench holds the stream after the command, at most
+HOLD_CYCLES = 400
+
+# Power amplifier: memory polynomial with compression, (order, delay): gain
+AMPLIFIER = {
+    (1, 0): 0.95,
+    (3, 0): -0.10 + 0.04j,
+    (5, 0): 0.012 - 0.004j,
+    (1, 1): 0.05 - 0.03j,
+    (3, 1): -0.012 + 0.01j,
+    (1, 2): 0.015 + 0.01j,
+}
+
+
+def carrier(length, bandwidth, level_dbfs, seed):
+    """Complex Gaussian noise, flat over the bandwidth, at an RMS level in dBFS."""
+    generator = np.random.default_rng(seed)
+    padded = 2 * length
+    spectrum = generator.normal(size=padded) + 1j * generator.normal(size=padded)
+    frequencies = np.fft.fftfreq(padded, 1.0 / SAMPLE_RATE)
+    spectrum[np.abs(frequencies) > bandwidth / 2] = 0
+    signal = np.fft.ifft(spectrum)[:length]
+    signal *= 10 ** (level_dbfs / 20) / np.sqrt(np.mean(np.abs(signal) ** 2))
+    return signal
+
+
+def quantize(signal, fraction_bits, total_bits):
+    high = (1 << (total_bits - 1)) - 1
+    low = -(1 << (total_bits - 1))
+    parts = []
+    for value in signal:
+        i = int(np.clip(np.round(value.real * (1 << fraction_bits)), low, high))
+        q = int(np.clip(np.round(value.imag * (1 << fraction_bits)), low, high))
+        parts.append((i, q))
+    return parts
+
+
+def amplify(samples):
+    """Feedback samples (Q1.11) for transmit output samples (Q1.13)."""
+    signal = np.array([complex(i, q) / 8192.0 for i, q in samples])
+    output = np.zeros_like(signal)
+    for (order, delay), gain in AMPLIFIER.items():
+        delayed = np.concatenate([np.zeros(delay, dtype=complex), signal[: len(signal) - delay]])
+        output += gain * delayed * np.abs(delayed) ** (order - 1)
+    return quantize(output, 11, 12)
+
+
+def valid_pattern(count):
+    """Cycles of the bench's valid pattern for count samples, from phase 0."""
+    phase = 0
+    pattern = []
+    while sum(pattern) < count:
+        phase += RATE_STEP
+        if phase >= RATE_MODULUS:
+            phase -= RATE_MODULUS
+            pattern.append(1)
+        else:
+            pattern.append(0)
+    return pattern
+
+
+def capture_records(outputs, feedback, first, delay):
+    """Cycle records at the capture from the cycle after the command.
+
+    The bench holds the stream until it reads STATUS.busy, then streams from
+    sample first on. Feedback sample k arrives delay cycles after output k.
+    """
+    pattern = valid_pattern(len(outputs) - first)
+    cycles = HOLD_CYCLES + len(pattern) + delay + 1
+    records = [[0, 0, 0, 0, 0, 0] for _ in range(cycles)]
+    index = first
+    for cycle, valid in enumerate(pattern, start=HOLD_CYCLES):
+        if not valid:
+            continue
+        records[cycle][0:3] = [1, outputs[index][0], outputs[index][1]]
+        records[cycle + delay][3:6] = [1, feedback[index][0], feedback[index][1]]
+        index += 1
+    return [tuple(record) for record in records]
+
+
+def words_of(values):
+    return [builder.float_word(value) for value in values]
+
+
+def initial_coefficients():
+    """A mild predistorter: unit gain with a little third-order expansion."""
+    values = [0.0] * 18
+    values[0] = 1.0
+    values[2] = 0.0625
+    values[3] = 0.015625
+    values[6] = -0.03125
+    return words_of(values)
+
+
+def run_case(name, length, resume, segment, carriers, updates, frame_period, delay, seed):
+    """Write one case.
+
+    The bench plays the transmit samples cyclically. carriers lists
+    (first sample, bandwidth, level in dBFS) of the stream's parts, updates
+    the capture offset of each update. Update u starts at sample
+    resume + u * segment.
+    """
+    model = dpd_model.Dpd()
+    initial = initial_coefficients()
+    model.build(initial)
+    model.swap_command()
+    model.bypass = 0
+
+    # Transmit stream, one carrier a part
+    signal = np.zeros(length, dtype=complex)
+    bounds = [first for first, _, _ in carriers] + [length]
+    for part, (first, bandwidth, level) in enumerate(carriers):
+        signal[first : bounds[part + 1]] = carrier(bounds[part + 1] - first, bandwidth, level, seed + part)
+    inputs = quantize(signal, 13, 14)
+
+    # Outputs with the first tables; no swap is armed before the last update ends
+    total = resume + segment * (len(updates) - 1) + 1400
+    outputs = [model.transmit(*inputs[index % length]) for index in range(total)]
+    feedback = amplify(outputs)
+
+    memory = {0: [MAGIC, length, 0, resume, segment, 0, delay, len(updates), frame_period]}
+    memory[INITIAL] = initial
+    samples = [((q & 0x3FFF) << 14) | (i & 0x3FFF) for i, q in inputs]
+    results = []
+    for update, offset in enumerate(updates):
+        first = resume + segment * update
+        model.capture_offset = offset
+        records = capture_records(outputs[: first + 1400], feedback, first, delay)
+        code, x, y, words = model.update(records)
+        assert x == outputs[first : first + 1024], "capture does not start at the resumed sample"
+        assert y == feedback[first + offset : first + offset + 1024], "feedback not aligned"
+        saturated = model.saturated if code == 0 else 0
+        print(f"{name}: update {update} from sample {first}, offset {offset}: error {code}, "
+              f"{saturated} saturated entries")
+        results.append((code, saturated, words))
+
+        # Feedback of the samples that this capture can take
+        window = feedback[first : first + offset + 1100]
+        base = SAMPLES + len(samples)
+        samples += [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in window]
+        memory[UPDATES + UPDATE_STRIDE * update] = [code, saturated, first, offset, base, len(window), 0, 0] + words
+    memory[SAMPLES] = samples
+
+    path = os.path.join(HERE, name + ".hex")
+    with open(path, "w") as handle:
+        handle.write("// Generated by tests/cases/bench_vectors.py from the reference model; do not edit\n")
+        for address in sorted(memory):
+            handle.write(f"@{address:x}\n")
+            for word in memory[address]:
+                handle.write(f"{word & 0xFFFFFFFF:08x}\n")
+    print(f"{name}: wrote {os.path.relpath(path, ROOT)}")
+    return results
+
+
+def main():
+    # A 100 MHz carrier for the measured update, then a 5 MHz carrier for the update back to back with it
+    workload = run_case("workload", length=4096, resume=2000, segment=56000,
+                        carriers=[(0, 5e6, -14.0), (1800, 100e6, -14.0)], updates=[0, 2],
+                        frame_period=1024, delay=6, seed=11)
+    for code, saturated, _ in workload:
+        assert code == 0 and saturated == 0, "an update aborted or saturated"
+    assert workload[0][2] != workload[1][2]
+
+
+if __name__ == "__main__":
+    main()
