@@ -48,7 +48,9 @@ module dpd_csa_reduce #(
   localparam int LEVELS = level_count();
   localparam int SLOTS = (ROWS > OUT_ROWS) ? ROWS : OUT_ROWS;
 
-  logic [WIDTH-1:0] level_rows [LEVELS+1][SLOTS];
+  // Split the array per element so that Verilator schedules the levels
+  // without a false combinational loop; the logic is unchanged.
+  logic [WIDTH-1:0] level_rows [LEVELS+1][SLOTS] /*verilator split_var*/;
 
   // Load the input rows
   for (genvar row = 0; row < SLOTS; row++) begin : g_input
