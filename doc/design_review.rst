@@ -5,8 +5,9 @@ Before design work began, the plan was given, with the requirements alone, to
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Rows R1 to R10 are those faults,
 and R11 and R12 come from a second reading of the plan. Each fix below is now
-in the specification or the interface description. None of the covering tests
-and runs has been run yet, so each is marked planned.
+in the specification or the interface description. The last column names the
+test or run that covers the case, and says plainly where one is still
+planned.
 
 .. list-table::
    :header-rows: 1
@@ -27,11 +28,11 @@ and runs has been run yet, so each is marked planned.
      - The synchronized reset forces every wake term high, so every root gate
        opens during reset. The minimum reset length covers the enable flop, the
        gate's latch and two gated edges.
-     - Planned. Testbench run ``test=resets`` from a random two-state start and
-       after a scan load with only stage 9 valid (``tx_out_valid`` low within 7
-       cycles), and a core reset in mid-capture followed by a trigger (capture
-       starts at address 0). Four-state run from all X with no control output
-       unknown after reset.
+     - Testbench run ``test=start`` from a random two-state start, with a core
+       reset while only stage 9 holds a valid sample (``tx_out_valid`` low
+       within the reset). Run ``test=workload`` resets the core in mid-capture,
+       then triggers an update whose coefficients match the model. The start
+       after a scan load and the four-state netlist run are planned.
    * - R2
      - With all-zero feedback the diagonal load turns the matrix into a scaled
        identity, so the pivot test passes, every coefficient is 0 and the swap
@@ -39,8 +40,9 @@ and runs has been run yet, so each is marked planned.
      - high
      - Every unloaded diagonal entry is compared with ``ENERGY_FLOOR``, and one
        below it aborts the update with error 4.
-     - Planned. Testbench update with ``fb_in`` all zero and a nonzero load,
-       expecting error 4 and the tables and armed state unchanged.
+     - Testbench run ``test=zero_feedback``: error 4, and the tables,
+       coefficients, active bank and armed state are unchanged. The solver
+       unit bench has the same case bit-exact against the model.
    * - R3
      - Six 14x14 Booth products a component give 49 rows in one stage, about
        1,165 ps with full adders or 1,022 ps with 4-2 compressors at SS in LVT,
@@ -49,9 +51,9 @@ and runs has been run yet, so each is marked planned.
      - The index drives tap 0's address straight into the macros (two stages
        merged), x is Booth-encoded early, and the reduction is split over stages
        6 and 7. The latency stays 9 cycles.
-     - Planned. Synthesis of the actuator at SS with RVT and LVT only, worst path
-       into each reduction register. Bench figure ``tx_latency_cycles`` of 9 in
-       the workload run. Placed timing at SS.
+     - Stand-alone synthesis of the actuator at SS with RVT and LVT: +233 ps
+       into stage 6 and +366 ps into stage 7. ``tx_latency_cycles`` is 9 in run
+       ``test=workload``. Placed setup slack +35.7 ps (``runs/place-01.rst``).
    * - R4
      - Narrow carriers (5 and 10 MHz) give condition numbers of 1e9 to 1e10.
        Without a load most modelled captures fail the pivot test, and an absolute
@@ -60,9 +62,10 @@ and runs has been run yet, so each is marked planned.
      - The load is ``LOAD_RATIO`` times the mean unloaded diagonal, with a
        nonzero reset value chosen with the model, and the pivot test is relative
        to it. Entries outside Q2.12 saturate and are counted in ``SATURATED``.
-     - Planned. Model run over 5, 10, 20 and 100 MHz captures at several power
-       levels, with no abort and every entry within Q2.12. One such case in the
-       testbench.
+     - ``model/load_study.py`` over 32 captures (5 to 100 MHz, four power
+       levels): no abort and no saturated entry at the reset value 2^-20. Run
+       ``test=workload`` takes a second update on a 5 MHz carrier with
+       ``SATURATED`` 0 and coefficients equal to the model's.
    * - R5
      - A capture that spans a transmit stop pairs samples from different bursts
        in 41% of its rows and installs wrong coefficients. If the transmitter
@@ -70,9 +73,10 @@ and runs has been run yet, so each is marked planned.
      - medium
      - A gap longer than ``GAP_LIMIT`` in either stream (error 1 or 2), or a
        capture longer than ``CAPTURE_TIMEOUT`` (error 3), aborts the update.
-     - Planned. ``tx_in_valid`` stopped at capture sample 600, once for 1,000
-       cycles and once for good. Error status, tables unchanged, and the update
-       ends within 65,000 cycles.
+     - Testbench run ``test=capture_errors``: ``tx_in_valid`` stopped at
+       capture sample 600 for 1,000 cycles and for good gives error 1 with the
+       tables unchanged, well within 65,000 cycles. The capture unit bench
+       checks errors 1 to 3 against the model.
    * - R6
      - The builder checks for an armed swap when it issues a write, so its last
        write can land after the swap in the bank now being read, or leave a stale
@@ -81,8 +85,9 @@ and runs has been run yet, so each is marked planned.
      - The swap is armed only when the end marker leaves stage W3. Each write
        carries its bank, and an assertion checks that it is never the bank being
        read.
-     - Planned. Frame marker on every sample around the end of a build, with all
-       192 entries compared after the swap. The assertion is on in every run.
+     - Testbench run ``test=transmit``: a frame marker on every sample around
+       the end of a build, and all 192 entries checked through the output after
+       the swap. The write-bank assertion is on in every run and never fired.
    * - R7
      - An armed swap holds up the next update. With a frame period of 500,000
        cycles, a second update arms about 481,000 cycles after its trigger, and
@@ -90,9 +95,9 @@ and runs has been run yet, so each is marked planned.
      - medium
      - A build that starts while a swap is armed disarms it in the same cycle as
        the frame check, writes the idle bank and arms again.
-     - Planned. Two updates back to back, with a long frame period and with no
-       frame marker. The second ``UPDATE_CYCLES`` is at most 65,000 and the next
-       frame swaps in its tables.
+     - Testbench run ``test=workload``: a second update started while the
+       first one's swap is armed, with no frame marker in between, arms after
+       60,208 cycles and the next frame swaps in its tables.
    * - R8
      - The solver cannot always interleave three sums. D₈ is one real sum of 8
        terms, and the last substitution steps have two, so the three-stage adder
@@ -101,15 +106,17 @@ and runs has been run yet, so each is marked planned.
      - A scoreboard holds issue until an operand has left the adder, and a lone
        sum is spread over three partial sums by index modulo 3. The model uses
        the same order.
-     - Planned. Solver unit test against the bit-exact model, with an assertion
-       that no add issues before its operand has left the adder.
+     - Solver unit bench: 16 systems bit-exact against the model, with the
+       issue assertion on. With the scoreboard disabled the assertion fires.
    * - R9
      - Two facing capture pairs need 90.9 um (95 um with halos) in a 90 um
        region, and a 160 x 115 um core gives 53.2% utilization, not 52%.
      - medium
      - The capture region runs from x 52 to 148 and the core is about 162.5 x
        116 um, recomputed from the scan netlist at RTL freeze.
-     - Planned. Floorplan check in CI (macro legality, keep-outs, utilization).
+     - Run ``place-01``: core 164.9 x 117.7 um at 52.03%, the capture pairs
+       inside x 52 to 148. The floorplan check in CI passes and fails on its bad
+       case.
    * - R10
      - The ``tx_out`` budget left out the launch clock. With insertion near 360 ps
        at SS, OCV on the launch path and the stage-9 flops' skew eat into the
@@ -134,11 +141,10 @@ and runs has been run yet, so each is marked planned.
        ``core_clk`` cycles, so ``request`` is low before the core leaves reset.
        The core side acts on no request until it has seen ``request`` low after
        any reset.
-     - Planned. Testbench run ``test=resets`` with a core reset of the minimum
-       length started in each ``core_clk`` cycle of a ring access, alone and
-       together with a ring reset. The response has status 1, no register is written
-       twice, and an access started in the first ``ring_clk`` cycle after the
-       reset ends gets a response.
+     - Control unit bench ``ring``: 90 core reset pulses between two ring
+       edges during a write, never a repeated write or a hang. Testbench run
+       ``test=resets``: a core reset swept over 96 core cycles of a ring write,
+       status 1 during the reset, and an access in the first cycle after it.
    * - R12
      - The transceiver has two identical blocks on one daisy-chained ring and no
        node-identity input. A fixed node address in both makes a write of
@@ -150,10 +156,11 @@ and runs has been run yet, so each is marked planned.
        request that arrives with count 0 and forwards any other with the count
        less one, and responses are forwarded unchanged. A request that returns to
        the host was taken by no node.
-     - Planned. Testbench run with two instances in series. Reads and writes with
-       hop counts 0 and 1 reach only their block, one with count 2 returns to the
-       host untaken, and an update in one block leaves the other's tables
-       unchanged.
+     - Control unit bench ``ring``: two nodes in series reached with hop
+       counts 0 and 1, and a request with count 2 returned to the host untaken.
+       Testbench run ``test=ring``: hop counts 1, 32 and 63 forwarded with the
+       count less one. Two whole blocks in one bench are not simulated, since
+       the testbench holds the design once.
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

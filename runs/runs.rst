@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one run of the flow or of synthesis alone. Slacks are at SS
+with 5% OCV and 27 ps setup uncertainty. A dash means the stage did not
+reach that measure. Area is the placed standard-cell and macro area, or the
+synthesized area for a synthesis run.
+
+========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
+Run        Commit  Stage        WNS (ps)  TNS (ps) Hold     Overflow DRC   Area (um²) Record
+========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
+synth-01   5be92c4 synthesis    --        --       --       --       --    9,328      ``synth-01-lanes.rst``
+synth-02   5be92c4 synthesis    --        --       --       --       --    10,154     ``synth-01-lanes.rst``
+place-01   5be92c4 placement    +35.7     0        --       --       --    10,238     ``place-01.rst``
+========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
