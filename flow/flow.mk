@@ -1,4 +1,4 @@
-# Flow stages from RTL to a placed, repaired database
+# Flow stages from RTL to a routed database and GDS
 #
 # Each stage reruns only when the content of its inputs changes: a stage's
 # .sum file holds their checksums and is rewritten only when these differ.
@@ -8,6 +8,7 @@ SYNTH_DIR ?= build/synth
 KIT_DIR ?= build/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 export FLOW_DIR SYNTH_DIR KIT_DIR
 
 ifndef DESIGN_FILES
@@ -20,10 +21,15 @@ FUNC_SDC := constraints/dpd_func.sdc
 KIT_FILES := $(addprefix $(KIT_DIR)/,tech.lef setRC.tcl make_tracks.tcl layers.tcl)
 EARLY_DEF := $(FLOW_DIR)/2_place.def
 
-.PHONY: synth floorplan place early-inputs picture content-check
+.PHONY: synth floorplan place cts groute route finish eco early-inputs picture content-check
 synth: $(SYNTH_DIR)/dpd.v
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 place: $(FLOW_DIR)/2_place.odb
+cts: $(FLOW_DIR)/3_cts.odb
+groute: $(FLOW_DIR)/4_1_groute.odb
+route: $(FLOW_DIR)/4_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
+finish: $(FLOW_DIR)/final.odb
 early-inputs: $(EARLY_DEF)
 picture: $(FLOW_DIR)/2_place.png
 
@@ -106,3 +112,46 @@ check-floorplan-fails: $(FLOW_DIR)/2_place.def
 	else \
 		echo "check: the bad case failed the floorplan check, as it must"; \
 	fi
+
+# Clock trees and repair
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/2_place.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/layout_checks.tcl flow/cts.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/cts.sum
+	$(call run_stage,clock tree,$(PNR) flow/cts.tcl,$(FLOW_DIR)/3_cts.log)
+	@grep -h "^clock: \|^scan: scan_en\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/3_cts.log
+$(FLOW_DIR)/3_cts.def: $(FLOW_DIR)/3_cts.odb
+
+# Global routing
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/3_cts.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/layers.tcl flow/setup.tcl flow/layout_checks.tcl flow/global_route.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/4_1_groute.odb: $(FLOW_DIR)/groute.sum
+	$(call run_stage,global routing,$(PNR) flow/global_route.tcl,$(FLOW_DIR)/4_1_groute.log)
+	@grep -h "^clock: \|GRT-9038\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/4_1_groute.log
+
+# Detailed routing and fill
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_1_groute.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/layers.tcl flow/setup.tcl flow/layout_checks.tcl flow/route.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/route.sum
+	$(call run_stage,detailed routing,$(PNR) flow/route.tcl,$(FLOW_DIR)/4_route.log)
+	@grep -h "^clock: \|^flow: .* violations\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/4_route.log
+$(FLOW_DIR)/4_route.def: $(FLOW_DIR)/4_route.odb
+
+# Repair on sign-off's parasitics, when a sign-off run has left them
+ECO_PARASITICS ?= build/signoff/dpd/parasitics
+export ECO_PARASITICS
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/4_route.odb $(wildcard $(ECO_PARASITICS)/*.spef) $(FUNC_SDC) $(KIT_DIR)/setRC.tcl \
+		$(KIT_DIR)/layers.tcl flow/setup.tcl flow/layout_checks.tcl flow/eco.tcl content-check
+	$(record_inputs)
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
+	$(call run_stage,timing repair on routes,$(PNR) flow/eco.tcl,$(FLOW_DIR)/5_eco.log)
+	@grep -h "^eco: \|^flow: .* violations\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/5_eco.log
+
+# Final database, DEF and GDS
+$(FLOW_DIR)/finish.sum: $(FLOW_DIR)/5_eco.odb $(KIT_DIR)/tech.lef flow/setup.tcl flow/layout_checks.tcl flow/finish.tcl flow/gds.py content-check
+	$(record_inputs)
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.sum
+	$(call run_stage,final database,$(PNR) flow/finish.tcl,$(FLOW_DIR)/final.log)
+	$(call run_stage,GDS,$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(KIT_DIR)/tech.lef,$(FLOW_DIR)/gds.log)
+	@grep -h "^gds: " $(FLOW_DIR)/gds.log
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
+$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb

@@ -7,6 +7,11 @@ read_flow_constraints
 detailed_placement
 estimate_parasitics -placement
 
+# Buffer every port that switches
+# Each input and output then meets one buffer, not the logic behind it.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+detailed_placement
+
 # Repair slew, load and fanout, then setup
 repair_design
 repair_timing -setup

@@ -24,15 +24,20 @@ foreach macro $macro_names {
     read_lef $platform/lef/$macro.lef
 }
 
-# Read the slow corner
-foreach vt {RVT LVT} {
-    foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+# Read the slow and fast corners
+# Repair then sees setup at SS and hold at FF in one session. The SRAMs have a
+# typical view only, which stands in both corners under the SDC's derate.
+define_corners ss ff
+foreach {corner tag} {ss SS ff FF} {
+    foreach vt {RVT LVT} {
+        foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
+        }
+        read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
     }
-    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
-}
-foreach macro $macro_names {
-    read_liberty $platform/lib/NLDM/$macro.lib
+    foreach macro $macro_names {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
 }
 
 # Keep repair to the synthesis cell set
