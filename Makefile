@@ -9,6 +9,8 @@ CONFIG := signoff/dpd.toml
 include tools/tools.mk
 include flow/flow.mk
 include tools/equivalence.mk
+include tools/checks.mk
+include scripts/checks.mk
 
 .PHONY: help test unit signoff signoff-early
 

@@ -1,0 +1,80 @@
+# Own checks of the layout, netlist and GDS
+
+CHECKS_DIR ?= build/checks
+CHECK_DEF ?= $(FLOW_DIR)/final.def
+CHECK_NETLIST ?= $(CHECK_DEF)
+CHECK_GDS ?= $(FLOW_DIR)/final.gds
+CHECK_OPENROAD ?= openroad -no_splash -exit
+PYTHON_EXE ?= python3
+BAD_DIR := $(CHECKS_DIR)/bad
+
+.PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
+.PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
+	check-gds-layers-fails
+
+checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
+checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
+	check-gds-layers-fails
+
+# Expect a check to fail on its bad case
+# $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
+# hold, so that the failure is the one the bad case was made for.
+define expect_failure
+	@mkdir -p $(dir $(2))
+	@if $(1) > $(2) 2>&1; then \
+		cat $(2); echo "check: the bad case passed, log in $(2)"; exit 1; \
+	elif ! grep -q -E '$(3)' $(2); then \
+		cat $(2); echo "check: the bad case failed for another reason, log in $(2)"; exit 1; \
+	else \
+		grep -E 'FAIL' $(2) | tail -3; echo "check: the bad case failed, as it must"; \
+	fi
+endef
+
+# Scan shift through every chain
+check-scan:
+	scripts/scan.sh $(CHECK_DEF) $(CHECKS_DIR)/scan
+
+check-scan-fails:
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=scan BAD_DEF=$(BAD_DIR)/scan.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
+	$(call expect_failure,scripts/scan.sh $(BAD_DIR)/scan.def $(BAD_DIR)/scan,$(BAD_DIR)/scan.log,^scan: chain 3 on core_clk FAILED)
+
+# No unknown control output after reset
+check-xprop:
+	scripts/xprop.sh $(CHECK_DEF) $(CHECKS_DIR)/xprop
+
+check-xprop-fails:
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=xprop BAD_DEF=$(BAD_DIR)/xprop.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
+	$(call expect_failure,scripts/xprop.sh $(BAD_DIR)/xprop.def $(BAD_DIR)/xprop,$(BAD_DIR)/xprop.log,^xprop: unknown in [1-9][0-9]* samples of tx_out_valid)
+
+# SLVT share of the standard cells
+check-slvt:
+	CHECK_FILE=$(CHECK_NETLIST) $(CHECK_OPENROAD) scripts/slvt.tcl
+
+check-slvt-fails:
+	tests/cases/bad_slvt.sh $(BAD_DIR)/slvt.v
+	$(call expect_failure,CHECK_FILE=$(BAD_DIR)/slvt.v $(CHECK_OPENROAD) scripts/slvt.tcl,$(BAD_DIR)/slvt.log,^slvt: FAIL: SLVT share 75.00% of 4 standard cells)
+
+# Idle power against full load
+check-idle-power:
+	scripts/idle_power.sh $(CHECK_DEF) $(CHECKS_DIR)/idle_power
+
+check-idle-power-fails:
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=power BAD_DEF=$(BAD_DIR)/power.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
+	$(call expect_failure,scripts/idle_power.sh $(BAD_DIR)/power.def $(BAD_DIR)/idle_power,$(BAD_DIR)/idle_power.log,^idle_power: FAIL: idle [0-9.]+ mW is (1[5-9]|[2-9][0-9]|[0-9]{3})[.])
+
+# Power grid share of the M6 and M7 tracks
+check-grid-tracks:
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/grid_tracks.tcl
+
+check-grid-tracks-fails:
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_DEF=$(BAD_DIR)/grid.def $(CHECK_OPENROAD) tests/cases/bad_grid.tcl
+	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/grid.def $(CHECK_OPENROAD) scripts/grid_tracks.tcl,$(BAD_DIR)/grid.log,^grid_tracks: FAIL: grid share M6 [3-9][0-9])
+
+# No shape above M7 in the GDS
+check-gds-layers:
+	$(PYTHON_EXE) scripts/gds_layers.py $(CHECK_GDS)
+
+check-gds-layers-fails:
+	$(PYTHON_EXE) tests/cases/gds_cases.py $(BAD_DIR)/gds
+	$(PYTHON_EXE) scripts/gds_layers.py $(BAD_DIR)/gds/good.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/gds_layers.py $(BAD_DIR)/gds/bad_m8.gds,$(BAD_DIR)/gds.log,^gds_layers: FAIL: 1 shapes above M7 .M8 1,)
