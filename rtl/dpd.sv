@@ -183,6 +183,8 @@ module dpd #(
   logic [27:0] w0_data;
 
   // Stages W1 and W2 across the core
+  // They run on the actuator's gated clock, which the builder's table_busy
+  // holds open from the start of a build until its end marker has passed.
   logic        w1_write;
   logic        w1_end;
   logic [1:0]  w1_tap;
@@ -196,7 +198,7 @@ module dpd #(
   logic [5:0]  w2_addr;
   logic [27:0] w2_data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_act) begin
     if (rst) begin
       w1_write <= 1'b0;
       w1_end <= 1'b0;
@@ -210,7 +212,7 @@ module dpd #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_act) begin
     w1_tap <= w0_tap;
     w1_bank <= w0_bank;
     w1_addr <= w0_addr;
@@ -445,6 +447,7 @@ module dpd #(
   dpd_regs u_regs (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .access_valid        (access_valid),
     .access_write        (access_write),
     .access_addr         (access_addr),

@@ -152,12 +152,20 @@ module dpd_actuator (
     end
   end
 
+  // Take a sample only when one is presented
+  // Holding stage 1 keeps the squaring logic behind it quiet while the
+  // transmitter is off, whatever the pins carry.
   always_ff @(posedge clk) begin
-    stage1_frame <= tx_in_frame;
+    if (tx_in_valid) begin
+      stage1_frame <= tx_in_frame;
+      stage1_i <= tx_in_i;
+      stage1_q <= tx_in_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     stage1_bank <= active_bank ^ frame_swap;
     stage1_bypass <= bypass;
-    stage1_i <= tx_in_i;
-    stage1_q <= tx_in_q;
   end
 
   // Stage 2: I^2 + Q^2 in carry-save form

@@ -2,6 +2,7 @@
 module dpd_regs (
   input  logic             clk,
   input  logic             rst,
+  input  logic             scan_en,
   input  logic             access_valid,
   input  logic             access_write,
   input  logic [7:0]       access_addr,
@@ -46,8 +47,23 @@ module dpd_regs (
                                && access_addr < ADDR_COEFFICIENT + 8'(COEFFICIENT_WORDS);
   assign mapped = access_addr <= ADDR_UPDATE_CYCLES || coefficient_address;
 
+  // Gate the stored registers
+  // They change only on a write or in reset, so their clock runs only then,
+  // which keeps them quiet while the block is idle.
+  logic store_enable;
+  logic store_clk;
+
+  assign store_enable = rst || host_write || coefficient_write;
+
+  dpd_clock_gate u_gate_store (
+    .clk         (clk),
+    .enable      (store_enable),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
   // Configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge store_clk) begin
     if (rst) begin
       bypass <= 1'b1;
       capture_offset <= 8'd0;
@@ -89,7 +105,7 @@ module dpd_regs (
     assign solver_hit = coefficient_write && coefficient_index == 5'(index);
     assign host_hit = host_write && !coefficients_locked && access_addr == ADDR_COEFFICIENT + 8'(index);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge store_clk) begin
       if (rst) begin
         coefficients[index*32 +: 32] <= 32'd0;
       end else if (solver_hit) begin

@@ -1,6 +1,7 @@
 rtl/dpd_pkg.sv
 rtl/dpd_sync.sv
 rtl/dpd_reset_sync.sv
+rtl/dpd_clock_gate.sv
 rtl/dpd_regs.sv
 rtl/dpd_ring_node.sv
 rtl/dpd_ring_xing.sv

@@ -6,6 +6,7 @@ module tb_regs;
 
   logic             clk = 1'b0;
   logic             rst = 1'b1;
+  logic             scan_en = 1'b0;
   logic             access_valid = 1'b0;
   logic             access_write = 1'b0;
   logic [7:0]       access_addr = '0;

@@ -44,6 +44,7 @@ module tb_ring_copy (
   dpd_regs u_regs (
     .clk                 (core_clk),
     .rst                 (rst),
+    .scan_en             (1'b0),
     .access_valid        (access_valid),
     .access_write        (access_write),
     .access_addr         (access_addr),
