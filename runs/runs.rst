@@ -12,4 +12,5 @@ Run        Commit  Stage        WNS (ps)  TNS (ps) Hold     Overflow DRC   Area 
 synth-01   5be92c4 synthesis    --        --       --       --       --    9,328      ``synth-01-lanes.rst``
 synth-02   5be92c4 synthesis    --        --       --       --       --    10,154     ``synth-01-lanes.rst``
 place-01   5be92c4 placement    +35.7     0        --       --       --    10,238     ``place-01.rst``
+route-01   9d874e0 route, ECO   +46.9     0        +10.8    0        0     10,510     ``route-01.rst``
 ========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
