@@ -152,18 +152,19 @@ module dpd_actuator (
     end
   end
 
-  // Take a sample only when one is presented
+  // Take sample data only when a sample is presented
   // Holding stage 1 keeps the squaring logic behind it quiet while the
-  // transmitter is off, whatever the pins carry.
+  // transmitter is off, whatever the pins carry. The frame bit is taken in
+  // every cycle, so that a reset leaves tx_out_frame known.
   always_ff @(posedge clk) begin
     if (tx_in_valid) begin
-      stage1_frame <= tx_in_frame;
       stage1_i <= tx_in_i;
       stage1_q <= tx_in_q;
     end
   end
 
   always_ff @(posedge clk) begin
+    stage1_frame <= tx_in_frame;
     stage1_bank <= active_bank ^ frame_swap;
     stage1_bypass <= bypass;
   end
