@@ -151,9 +151,20 @@ proc measure_taps {} {
     return $total
 }
 
+# Hold the outline frozen at RTL freeze
+# The core was sized at 52% on the frozen scan netlist, and later netlists
+# keep its size, so a change shows as a change of utilization.
+set frozen_core {165.186 117.990}
+
 set tap_area 0.0
-foreach try {1 2} {
-    lassign [size_core [expr {($cell_area + $macro_area + $tap_area) / $utilization}]] core_width core_height
+set tries {1 2}
+if {[llength $frozen_core]} { set tries {1} }
+foreach try $tries {
+    if {[llength $frozen_core]} {
+        lassign $frozen_core core_width core_height
+    } else {
+        lassign [size_core [expr {($cell_area + $macro_area + $tap_area) / $utilization}]] core_width core_height
+    }
     make_core $core_width $core_height
     place_macros $core_width $core_height
     insert_taps
