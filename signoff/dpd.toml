@@ -41,3 +41,54 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 
 [power]
 workload = "test=workload"
+
+# Register ring handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xing.request", "u_xing.acknowledge"]
+reason = "four-phase handshake of the register ring; each level crosses through a two-flop dpd_sync"
+
+# Request held by the ring side
+[[crossing]]
+scheme = "qualified"
+from = ["u_xing.held_write", "u_xing.held_addr", "u_xing.held_wdata"]
+reason = "held stable while request is high; the core side takes them only after its synchronized request"
+
+# Result held by the core side
+[[crossing]]
+scheme = "qualified"
+from = ["u_xing.result_rdata", "u_xing.result_unmapped"]
+reason = "held stable while acknowledge is high; the ring side takes them only after its synchronized acknowledge"
+
+# Reset inputs into their synchronizers
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst_seen.stage_first", "u_core_rst_seen.stage_second", "u_core_rst_sync.stage_first", "u_core_rst_sync.stage_second"]
+reason = "core reset into its own synchronizer and the ring side's, which assert asynchronously and release after two edges"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["ring_rst_n"]
+to = ["u_ring_rst_seen.stage_first", "u_ring_rst_seen.stage_second", "u_ring_rst_sync.stage_first", "u_ring_rst_sync.stage_second"]
+reason = "ring reset into its own synchronizer and the core side's, which assert asynchronously and release after two edges"
+
+# Asynchronous assertion of the synchronized core reset
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "the synchronized core reset asserts asynchronously and every core register takes it synchronously; a register that misses the assertion edge takes the reset at the next edge, since a reset lasts at least 16 core_clk cycles, and the release is synchronized"
+
+# Outline frozen at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min = 169.50
+max = 169.51
+
+[[goal]]
+figure = "die_height_um"
+min = 122.30
+max = 122.32
