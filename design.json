@@ -77,9 +77,10 @@
       "+test=idle",
       "+test=transmit",
       "+test=ring",
+      "+test=commands",
       "+test=resets",
       "+test=start +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=zero_feedback",
+      "+test=solver",
       "+test=capture_errors"
     ]
   },

@@ -16,6 +16,7 @@ module dpd_tb;
   localparam int SOURCE_PROBE = 2;
   localparam int SOURCE_HIGH = 3;
   localparam int SOURCE_FULL_SCALE = 4;
+  localparam int SOURCE_EDGE = 5;
 
   localparam int FRAME_NONE = 0;
   localparam int FRAME_PERIOD = 1;
@@ -29,6 +30,7 @@ module dpd_tb;
   // 983.04 Msps out of 1,100 Mcycles
   localparam int RATE_STEP = 98304;
   localparam int RATE_MODULUS = 110000;
+  localparam int RATE_WINDOW_PERIODS = 8;
 
   localparam int LATENCY = 9;
   localparam int RING_TIMEOUT = 400;
@@ -133,6 +135,32 @@ module dpd_tb;
     end
   end
 
+  // Time from a core reset release to the edge that first sees it
+  // A release that coincides with an edge, or lands less than RELEASE_MARGIN_NS before one, is inside that
+  // edge's setup window, where the interface lets the first sample move to the fourth edge.
+  localparam real RELEASE_MARGIN_NS = 0.1;
+
+  function automatic real release_margin_ns(real release_ns);
+    real phase;
+    phase = release_ns - (core_period_ns - core_high_ns);
+    phase = phase - core_period_ns * $floor(phase / core_period_ns);
+    if (phase < 0.0005) begin
+      return 0.0;
+    end
+    return core_period_ns - phase;
+  endfunction
+
+  // Check every core reset release against the setup window
+  // A release by the core clock's own process lands just after the edge that drove it, a whole period clear.
+  real core_side_release_ns;
+
+  always @(posedge core_rst_n) begin
+    if ($realtime > 0.0 && $realtime != core_side_release_ns && release_margin_ns($realtime) < RELEASE_MARGIN_NS) begin
+      fail($sformatf("bench: core_rst_n released %0.3f ns before a core_clk edge, inside its setup window",
+                     release_margin_ns($realtime)));
+    end
+  end
+
   // Case data
   logic [31:0] case_words [0:16383];
   int case_tx_count;
@@ -206,6 +234,7 @@ module dpd_tb;
 
   // Feedback stimulus
   int feedback_mode;
+  bit feedback_in_reset;
   int feedback_delay;
   longint feedback_stop_index;
   longint feedback_due [$];
@@ -281,6 +310,39 @@ module dpd_tb;
     return sample;
   endfunction
 
+  // Pick a sample whose I^2 + Q^2 lies within 16 of a bin threshold j^2 * 2^14
+  function automatic logic [27:0] edge_sample();
+    longint threshold;
+    longint part_i;
+    longint part_q;
+    longint distance;
+    int bin;
+    logic [13:0] field_i;
+    logic [13:0] field_q;
+    part_i = 0;
+    part_q = 0;
+    for (int attempt = 0; attempt < 20000; attempt++) begin
+      bin = 1 + int'($urandom_range(62));
+      threshold = longint'(bin) * longint'(bin) * 64'sd16384;
+      part_i = longint'($urandom_range(bin * 128));
+      part_q = longint'($floor($sqrt(real'(threshold - part_i * part_i))));
+      part_q = part_q + longint'($urandom_range(1));
+      distance = part_i * part_i + part_q * part_q - threshold;
+      if (distance >= -16 && distance < 16 && part_q <= 8191) begin
+        break;
+      end
+    end
+    if ($urandom_range(1) == 1) begin
+      part_i = -part_i;
+    end
+    if ($urandom_range(1) == 1) begin
+      part_q = -part_q;
+    end
+    field_i = part_i[13:0];
+    field_q = part_q[13:0];
+    return ($urandom_range(1) == 1) ? {field_i, field_q} : {field_q, field_i};
+  endfunction
+
   // Draw the next transmit sample
   function automatic logic [27:0] next_sample();
     int offset;
@@ -300,6 +362,9 @@ module dpd_tb;
       end
       SOURCE_HIGH: begin
         return probe_sample(56 + int'($urandom_range(7)), int'($urandom_range(15)));
+      end
+      SOURCE_EDGE: begin
+        return edge_sample();
       end
       SOURCE_FULL_SCALE: begin
         pick = int'($urandom_range(3));
@@ -392,8 +457,10 @@ module dpd_tb;
       valid = 0;
     end
 
-    // Samples in reset and in the three cycles after it are dropped
-    accepting = !reset_low && !core_reset_seen && cycle >= reset_rise_edge + 2;
+    // Drop samples in reset and at the first two edges after it
+    // A value driven here reaches the pins for the next edge, and reset_rise_edge is the first edge after the
+    // release, so the sample at the third edge is driven one cycle after reset_rise_edge.
+    accepting = !reset_low && !core_reset_seen && cycle >= reset_rise_edge + 1;
     if (!accepting && !drive_in_reset) begin
       valid = 0;
     end
@@ -515,6 +582,14 @@ module dpd_tb;
     logic [23:0] sample;
     valid = 0;
     sample = 24'($urandom);
+
+    // Drive valid feedback through a core reset on request
+    if (feedback_in_reset && (core_reset_seen || cycle <= reset_rise_edge + 3)) begin
+      fb_in_valid <= 1'b1;
+      fb_in_i <= sample[11:0];
+      fb_in_q <= sample[23:12];
+      return;
+    end
     while (feedback_due.size() > 0 && feedback_due[0] <= cycle) begin
       void'(feedback_due.pop_front());
       void'(feedback_index.pop_front());
@@ -549,6 +624,9 @@ module dpd_tb;
   always @(posedge core_clk) begin : core_side
     bit reset_low;
     cycle = cycle + 1;
+    if (core_reset_core_request && !core_reset_by_core) begin
+      core_side_release_ns = $realtime;
+    end
     core_reset_by_core <= core_reset_core_request;
     reset_low = (core_rst_n !== 1'b1);
     if (reset_low && !core_reset_seen) begin
@@ -894,7 +972,7 @@ module dpd_tb;
     words[32 * 12 +: 32] = real_to_fp32(-1.5);
     words[32 * 13 +: 32] = real_to_fp32(31.9999961853);
     words[32 * 14 +: 32] = real_to_fp32(-32.0);
-    words[32 * 15 +: 32] = real_to_fp32(40.0);
+    words[32 * 15 +: 32] = 32'h41ff_ffff;
     words[32 * 16 +: 32] = real_to_fp32(-0.75);
     words[32 * 17 +: 32] = 32'hffc0_0001;
     return words;
@@ -906,6 +984,7 @@ module dpd_tb;
   int coefficient_count;
   int frame_bytes;
   int max_hops;
+  int walk_patterns;
 
   function automatic int evaluate_tables(logic [32*18-1:0] words, int bank);
     int saturated;
@@ -1023,6 +1102,14 @@ module dpd_tb;
   // Requests are set at a falling edge and reach the pins at the next rising edge.
   task automatic ring_edge_resets(bit core_level, bit ring_level);
     @(negedge ring_clk);
+
+    // Hold a core release until its ring edge is clear of the core setup window
+    // The ring edge slides against the core edges from one ring cycle to the next, so the wait is short. If it
+    // never clears, the release goes ahead and the check on core_rst_n reports it.
+    for (int waited = 0; waited < 1000 && core_level && !core_reset_ring_request
+         && release_margin_ns($realtime + ring_period_ns / 2.0) < RELEASE_MARGIN_NS; waited++) begin
+      @(negedge ring_clk);
+    end
     core_reset_ring_request = core_level;
     ring_reset_request = ring_level;
   endtask
@@ -1065,13 +1152,62 @@ module dpd_tb;
     set_bypass(0);
   endtask
 
+  // Measure the output rate over whole periods of the valid pattern
+  // The pattern at RATE_STEP of RATE_MODULUS repeats exactly, so every window of whole periods holds the same
+  // number of valid samples, and the rate is counted output samples over the simulated time of the window.
+  function automatic int greatest_divisor(int a, int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
+  task automatic measure_rate(input int periods, output real msps);
+    int period_cycles;
+    int period_samples;
+    longint counted;
+    bit stopped;
+    real time_start;
+    real window_ns;
+    period_cycles = RATE_MODULUS / greatest_divisor(RATE_STEP, RATE_MODULUS);
+    period_samples = RATE_STEP / greatest_divisor(RATE_STEP, RATE_MODULUS);
+    msps = 0.0;
+
+    // Let the first streamed samples reach the output
+    repeat (LATENCY + 2) @(negedge core_clk);
+    counted = 0;
+    stopped = 0;
+    time_start = $realtime;
+    for (longint step = 0; step < longint'(periods) * period_cycles; step++) begin
+      @(negedge core_clk);
+      if (tx_out_valid === 1'b1) begin
+        counted++;
+      end
+      if (valid_mode != VALID_RATE || samples_left == 0) begin
+        stopped = 1;
+      end
+    end
+    window_ns = $realtime - time_start;
+    msps = real'(counted) * 1000.0 / window_ns;
+    say($sformatf("%0d output samples in %0d periods of %0d cycles (%0.3f ns): %0.3f Msps", counted, periods,
+                  period_cycles, window_ns, msps));
+    if (stopped) begin
+      fail("rate window: the stream stopped inside the window");
+    end
+    if (counted != longint'(periods) * period_samples) begin
+      fail($sformatf("rate window: %0d output samples, the stream gave %0d", counted,
+                     longint'(periods) * period_samples));
+    end
+  endtask
+
   // Run one update of a case
   // The stream is held until the update is seen busy, so the capture starts on a known sample.
-  task automatic case_update(input int update, input longint count, output logic [31:0] status_word,
-                             output real msps);
+  task automatic case_update(input int update, input longint count, input int rate_periods,
+                             output logic [31:0] status_word, output real msps);
     longint start;
-    longint outputs_start;
-    real time_start;
     logic [31:0] word;
     logic [31:0] cycles;
     logic [32*18-1:0] words;
@@ -1083,17 +1219,23 @@ module dpd_tb;
                      case_update_word(update, 2)));
     end
     reg_write(ADDR_CAPTURE_OFFSET, 32'(case_update_word(update, 3)));
+    if (case_update_word(update, 6) != 0) begin
+      reg_write(ADDR_LOAD_RATIO, 32'(case_update_word(update, 6)));
+    end
     frames_allowed = 0;
     expected_error = case_update_word(update, 0);
     say($sformatf("update %0d from sample %0d, offset %0d", update, source_index, case_update_word(update, 3)));
     start = cycle;
     reg_write(ADDR_COMMAND, 32'h1);
     wait_busy(1, word);
-    time_start = $realtime;
-    outputs_start = outputs_seen;
     stream(VALID_RATE, count);
-    wait_not_busy(start, UPDATE_LIMIT + 5000, status_word);
-    msps = real'(outputs_seen - outputs_start) / (($realtime - time_start) / 1000.0);
+    msps = 0.0;
+    fork
+      if (rate_periods > 0) begin
+        measure_rate(rate_periods, msps);
+      end
+      wait_not_busy(start, UPDATE_LIMIT + 5000, status_word);
+    join
     say($sformatf("update %0d ended after %0d cycles: %s", update, cycle - start, status_text(status_word)));
     ref_error = int'(status_word[10:8]);
     if (int'(status_word[10:8]) != expected_error) begin
@@ -1152,6 +1294,7 @@ module dpd_tb;
     load_case("tests/cases/workload.hex");
 
     // Core reset during a capture; the next update must run normally
+    // Valid feedback is driven through the reset and its first cycles after, and none of it may reach a capture.
     say("core reset during a capture");
     install_case_tables();
     feedback_mode = FEEDBACK_CASE;
@@ -1162,7 +1305,9 @@ module dpd_tb;
     wait_busy(PHASE_CAPTURE, word);
     stream(VALID_RATE, -1);
     repeat (500) @(posedge core_clk);
+    feedback_in_reset = 1;
     core_reset_pulse(RESET_CORE_CYCLES);
+    feedback_in_reset = 0;
     stream_stop_drained();
     expect_status(0, 0, 0, 0, "after a core reset during the capture");
     source_index = 0;
@@ -1176,7 +1321,7 @@ module dpd_tb;
     $display("FIGURE workload_start_ns %0d", int'($realtime));
     say($sformatf("streaming %0d samples to the capture start", case_resume));
     stream_finish(VALID_RATE, case_resume);
-    case_update(0, case_segment, word, msps);
+    case_update(0, case_segment, RATE_WINDOW_PERIODS, word, msps);
     measured_cycles = last_update_cycles;
     $display("FIGURE workload_end_ns %0d", int'($realtime));
     say("stream continues past the end of the update");
@@ -1185,18 +1330,15 @@ module dpd_tb;
     end
 
     // Second update while the first one's swap is armed, with no frame marker since its trigger
-    case_update(1, 1400, word, unused);
+    case_update(1, 1400, 0, word, unused);
     say($sformatf("update 1 back to back: %0d cycles", last_update_cycles));
     check_swap_by_frame(2000, "tables of the second update");
 
     $display("FIGURE update_cycles %0d", measured_cycles);
     $display("FIGURE tx_latency_cycles %0d", latency_max);
-    $display("FIGURE tx_msps %0d", int'(msps + 0.5));
+    $display("FIGURE tx_msps %0.3f", msps);
     if (latency_min != LATENCY || latency_max != LATENCY) begin
       fail($sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
-    end
-    if (msps < 978.0 || msps > 988.0) begin
-      fail($sformatf("output rate %0.2f Msps while streaming", msps));
     end
   endtask
 
@@ -1277,6 +1419,10 @@ module dpd_tb;
     frames_allowed = 1;
     stream_finish(VALID_RANDOM, 1500);
     stream_finish(VALID_RATE, 1500);
+    say("samples within 16 of a bin threshold");
+    source_mode = SOURCE_EDGE;
+    stream_finish(VALID_FULL, 1500);
+    source_mode = SOURCE_RANDOM;
 
     // Swap by frame
     set_b = mild_coefficients(-1.0);
@@ -1489,6 +1635,292 @@ module dpd_tb;
     expect_reg(ADDR_GAP_LIMIT, 32'd105, "GAP_LIMIT after forwarded responses");
   endtask
 
+  // Update that ends in a capture timeout
+  // The stream starts only once the capture phase is seen, so a swap in the same command finds the block empty.
+  task automatic timed_out_update(logic [31:0] command, bit streaming, string what);
+    logic [31:0] word;
+    longint start;
+    say(what);
+    feedback_mode = FEEDBACK_RANDOM;
+    feedback_delay = 6;
+    reg_write(ADDR_CAPTURE_TIMEOUT, 32'd1000);
+    if (!streaming) begin
+      stream_stop_drained();
+    end
+    start = cycle;
+    reg_write(ADDR_COMMAND, command);
+    wait_busy(PHASE_CAPTURE, word);
+    stream(VALID_RATE, -1);
+
+    // Requests that must be ignored while the update runs
+    reg_write(ADDR_COEFFICIENT + 8'd5, 32'h3f80_0000);
+    reg_write(ADDR_COMMAND, 32'h2);
+    reg_write(ADDR_COMMAND, 32'h1);
+    wait_not_busy(start, 20000, word);
+    stream_stop_drained();
+    feedback_mode = FEEDBACK_OFF;
+    reg_write(ADDR_CAPTURE_TIMEOUT, 32'(CAPTURE_TIMEOUT_RESET));
+    ref_error = int'(word[10:8]);
+    if (word[10:8] !== ERROR_CAPTURE_TIMEOUT || word[1] !== ref_armed || int'(word[2]) != ref_bank) begin
+      fail($sformatf("%s: %s, expected error 3, armed %0d, bank %0d", what, status_text(word), ref_armed,
+                     ref_bank));
+    end
+  endtask
+
+  task automatic test_commands();
+    logic [32*18-1:0] set_b;
+    logic [32*18-1:0] set_c;
+    logic [32*18-1:0] set_d;
+    logic [31:0] word;
+    longint start;
+    start_up(0);
+
+    // Every bit of every register field, both ways
+    say("register fields with walking patterns");
+    walk_register(ADDR_CONTROL, 32'h0000_0001, "CONTROL");
+    walk_register(ADDR_CAPTURE_OFFSET, 32'h0000_00ff, "CAPTURE_OFFSET");
+    walk_register(ADDR_GAP_LIMIT, 32'h0000_ffff, "GAP_LIMIT");
+    walk_register(ADDR_CAPTURE_TIMEOUT, 32'h0000_ffff, "CAPTURE_TIMEOUT");
+    walk_register(ADDR_ENERGY_FLOOR, 32'hffff_ffff, "ENERGY_FLOOR");
+    walk_register(ADDR_LOAD_RATIO, 32'hffff_ffff, "LOAD_RATIO");
+    for (int index = 0; index < coefficient_count; index++) begin
+      walk_register(ADDR_COEFFICIENT + 8'(index), 32'hffff_ffff, $sformatf("COEFFICIENT %0d", index));
+    end
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_write(ADDR_GAP_LIMIT, 32'(GAP_LIMIT_RESET));
+    reg_write(ADDR_CAPTURE_OFFSET, 32'h0);
+    reg_write(ADDR_CAPTURE_TIMEOUT, 32'(CAPTURE_TIMEOUT_RESET));
+    reg_write(ADDR_ENERGY_FLOOR, ENERGY_FLOOR_RESET);
+    reg_write(ADDR_LOAD_RATIO, LOAD_RATIO_RESET);
+
+    // Ring requests that meet an access of this node
+    say("a request for this node during its own access is dropped");
+    ring_request_in_access(0);
+    say("a request for this node during its own response is dropped");
+    ring_request_in_access(1);
+    for (int lead = 1; lead <= 13; lead += 6) begin
+      say($sformatf("frames for the next node %0d ring cycles after a request for this node", lead));
+      forward_during_access(lead);
+    end
+
+    // Set B armed, set C in the coefficient registers only
+    install_active_and_armed(set_b);
+    set_c = mild_coefficients(1.0);
+    set_d = mild_coefficients(-1.0);
+    write_coefficients(set_c);
+
+    // Update and build together: the update runs and no build follows
+    timed_out_update(32'h3, 0, "COMMAND with update and build");
+    expect_coefficients(set_c, "coefficients after the update and build command");
+    check_armed_tables(ERROR_CAPTURE_TIMEOUT, "update and build together");
+
+    // Build and swap together with the block empty: the swap is taken, then the build arms the new idle bank
+    host_build(set_d, "set D");
+    write_coefficients(set_c);
+    say("COMMAND with build and swap, the block empty");
+    stream_stop_drained();
+    start = cycle;
+    reg_write(ADDR_COMMAND, 32'h6);
+    ref_bank = ref_bank ^ 1;
+    ref_armed = 0;
+    wait_not_busy(start, 5000, word);
+    if (word[1] !== 1'b1 || int'(word[2]) != ref_bank || word[10:8] !== 3'd0) begin
+      fail($sformatf("after build and swap: %s, expected armed 1 bank %0d error 0", status_text(word), ref_bank));
+    end
+    expect_reg(ADDR_SATURATED, 32'(evaluate_tables(set_c, ref_bank ^ 1)), "SATURATED after build and swap");
+    ref_armed = 1;
+    ref_error = 0;
+    stream_finish(VALID_RATE, 600);
+
+    // Update and swap together while samples flow: the swap is refused and stays armed
+    stream(VALID_FULL, -1);
+    repeat (20) @(posedge core_clk);
+    timed_out_update(32'h5, 1, "update and swap while streaming");
+    check_armed_set(set_c, ERROR_CAPTURE_TIMEOUT, "update and swap while streaming");
+
+    // All three with the block empty: the swap is taken, the update runs, no build follows
+    host_build(set_b, "set B again");
+    write_coefficients(set_d);
+    stream_stop_drained();
+    ref_bank = ref_bank ^ 1;
+    ref_armed = 0;
+    timed_out_update(32'h7, 0, "COMMAND with update, build and swap, the block empty");
+    stream_finish(VALID_RATE, 800);
+    expect_status(0, 0, ref_bank, ERROR_CAPTURE_TIMEOUT, "after update, build and swap");
+    expect_coefficients(set_d, "coefficients after update, build and swap");
+  endtask
+
+  // Write and read back four patterns
+  task automatic walk_register(logic [7:0] address, logic [31:0] mask, string name);
+    logic [31:0] pattern;
+    for (int step = 0; step < walk_patterns; step++) begin
+      pattern = (step == 0) ? 32'hffff_ffff : (step == 1) ? 32'h0 : (step == 2) ? 32'haaaa_aaaa : 32'h5555_5555;
+      reg_write(address, pattern);
+      expect_reg(address, pattern & mask, $sformatf("%s after writing %h", name, pattern));
+    end
+  endtask
+
+  // Build a write request frame
+  function automatic void write_frame(output logic [7:0] frame [6], input logic [7:0] header,
+                                      input logic [7:0] address, input logic [31:0] data);
+    frame[0] = header;
+    frame[1] = address;
+    frame[2] = data[7:0];
+    frame[3] = data[15:8];
+    frame[4] = data[23:16];
+    frame[5] = data[31:24];
+  endfunction
+
+  // A second request for this node while the first one is served
+  // With late = 0 it follows the first after one idle cycle, while the access runs. With late = 1 it is sent
+  // as the first response byte comes out, so it arrives while the node sends.
+  task automatic ring_request_in_access(bit late);
+    logic [7:0] first [6];
+    logic [7:0] second [6];
+    logic [31:0] kept;
+    logic [31:0] value;
+    ring_slot_t idle;
+    int waited;
+    reg_read(ADDR_CAPTURE_OFFSET, kept);
+    value = late ? 32'h0456 : 32'h0123;
+    write_frame(first, 8'h40, ADDR_GAP_LIMIT, value);
+    write_frame(second, 8'h40, ADDR_CAPTURE_OFFSET, 32'h77);
+    idle.valid = 0;
+    idle.data = '0;
+    queue_ring_frame(first);
+    if (!late) begin
+      ring_send_queue.push_back(idle);
+      queue_ring_frame(second);
+    end else begin
+      waited = 0;
+      while (ring_received.size() == 0 && waited < RING_TIMEOUT) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      queue_ring_frame(second);
+    end
+    wait_ring_sent();
+    repeat (40) @(posedge ring_clk);
+    if (ring_received.size() != 6) begin
+      fail($sformatf("%0d ring bytes out for two requests, where only the first one's response was expected",
+                     ring_received.size()));
+    end else if (ring_received[0] !== 8'hc0 || ring_received[1] !== ADDR_GAP_LIMIT
+                 || {ring_received[5], ring_received[4], ring_received[3], ring_received[2]} !== value) begin
+      fail($sformatf("response %h %h, expected the write of %h to GAP_LIMIT", ring_received[0], ring_received[1],
+                     value));
+    end
+    for (int position = 1; position < ring_received.size(); position++) begin
+      if (ring_received_edge[position] != ring_received_edge[0] + position) begin
+        fail("response bytes not consecutive");
+      end
+    end
+    ring_received.delete();
+    ring_received_edge.delete();
+    expect_reg(ADDR_GAP_LIMIT, value, "GAP_LIMIT written by the first request");
+    expect_reg(ADDR_CAPTURE_OFFSET, kept, "CAPTURE_OFFSET after a dropped request");
+  endtask
+
+  // Frames for the next node around an access of this node
+  // The response waits for an idle output cycle and never cuts a forwarded frame. A frame whose header
+  // arrives while the response is sent is dropped whole, one that arrives earlier is forwarded whole.
+  task automatic forward_during_access(int lead);
+    logic [7:0] own [6];
+    logic [7:0] frames [4][6];
+    longint header_edge [4];
+    bit forwarded [4];
+    ring_slot_t idle;
+    longint response_first;
+    longint response_last;
+    int responses;
+    int position;
+    int match;
+    logic [31:0] value;
+    logic [31:0] kept;
+    reg_read(ADDR_CAPTURE_OFFSET, kept);
+    value = 32'h0200 + 32'(lead);
+    write_frame(own, 8'h40, ADDR_GAP_LIMIT, value);
+    idle.valid = 0;
+    idle.data = '0;
+    ring_sent.delete();
+    ring_sent_edge.delete();
+    queue_ring_frame(own);
+    repeat (lead) ring_send_queue.push_back(idle);
+    for (int frame = 0; frame < 4; frame++) begin
+      write_frame(frames[frame], 8'h41, ADDR_CAPTURE_OFFSET, 32'h1111_1111 * (frame + 1));
+      queue_ring_frame(frames[frame]);
+      ring_send_queue.push_back(idle);
+      forwarded[frame] = 0;
+    end
+    wait_ring_sent();
+    repeat (40) @(posedge ring_clk);
+    for (int frame = 0; frame < 4; frame++) begin
+      header_edge[frame] = ring_sent_edge[6 + 6 * frame];
+    end
+
+    // Split the output into bursts of six
+    responses = 0;
+    response_first = 0;
+    response_last = 0;
+    position = 0;
+    while (position < ring_received.size()) begin
+      if (position + 6 > ring_received.size() || ring_received_edge[position + 5] != ring_received_edge[position] + 5
+          || (position + 6 < ring_received.size() && ring_received_edge[position + 6] == ring_received_edge[position] + 6)) begin
+        fail($sformatf("ring output at ring cycle %0d is not a frame of six bytes", ring_received_edge[position]));
+        break;
+      end
+      if (ring_received[position] === 8'hc0 && ring_received[position + 1] === ADDR_GAP_LIMIT) begin
+        responses++;
+        response_first = ring_received_edge[position];
+        response_last = ring_received_edge[position + 5];
+        if ({ring_received[position + 5], ring_received[position + 4], ring_received[position + 3],
+             ring_received[position + 2]} !== value) begin
+          fail("response to the own write carries other data");
+        end
+      end else begin
+        match = -1;
+        for (int frame = 0; frame < 4; frame++) begin
+          if (ring_received_edge[position] == header_edge[frame] + 1) begin
+            match = frame;
+          end
+        end
+        if (match < 0) begin
+          fail($sformatf("frame at ring cycle %0d was never sent", ring_received_edge[position]));
+        end else begin
+          forwarded[match] = 1;
+          for (int offset = 0; offset < 6; offset++) begin
+            if (ring_received[position + offset] !== ((offset == 0) ? 8'h40 : frames[match][offset])) begin
+              fail($sformatf("forwarded frame %0d, byte %0d: %h", match, offset, ring_received[position + offset]));
+            end
+          end
+        end
+      end
+      position += 6;
+    end
+    ring_received.delete();
+    ring_received_edge.delete();
+
+    // Judge each frame against the response's place
+    if (responses != 1) begin
+      fail($sformatf("%0d responses to one request", responses));
+    end else begin
+      for (int frame = 0; frame < 4; frame++) begin
+        if (header_edge[frame] <= response_first - 2 && !forwarded[frame]) begin
+          fail($sformatf("frame %0d arrived before the response started and was not forwarded", frame));
+        end else if (header_edge[frame] >= response_first - 1 && header_edge[frame] < response_last
+                     && forwarded[frame]) begin
+          fail($sformatf("frame %0d arrived while the response was sent and was forwarded", frame));
+        end else if (header_edge[frame] > response_last && !forwarded[frame]) begin
+          fail($sformatf("frame %0d arrived after the response and was not forwarded", frame));
+        end
+      end
+      say($sformatf("response at ring cycles %0d to %0d, frames at %0d %0d %0d %0d, forwarded %b%b%b%b",
+                    response_first, response_last, header_edge[0], header_edge[1], header_edge[2],
+                    header_edge[3], forwarded[0], forwarded[1], forwarded[2], forwarded[3]));
+    end
+    expect_reg(ADDR_GAP_LIMIT, value, "GAP_LIMIT written around forwarded frames");
+    expect_reg(ADDR_CAPTURE_OFFSET, kept, "CAPTURE_OFFSET after frames for the next node");
+  endtask
+
   // Send a frame that the block must forward
   task automatic check_forwarded(logic [7:0] frame [6], logic [7:0] header);
     int waited;
@@ -1555,7 +1987,6 @@ module dpd_tb;
     int status;
     logic [31:0] data;
     bit answered;
-    longint edge_mark;
     start_up(0);
     set_a = mild_coefficients(1.0);
     source_mode = SOURCE_RANDOM;
@@ -1594,6 +2025,7 @@ module dpd_tb;
     end
     core_edge_reset(1'b1);
     access_after_reset(ADDR_CAPTURE_TIMEOUT, 32'h1234, 32'(CAPTURE_TIMEOUT_RESET), "first access after the core reset");
+    request_before_second_edge();
     expect_reg(ADDR_GAP_LIMIT, 32'(GAP_LIMIT_RESET), "GAP_LIMIT written during the core reset");
     expect_reg(ADDR_CAPTURE_OFFSET, 32'h0, "CAPTURE_OFFSET written during the core reset");
 
@@ -1682,7 +2114,6 @@ module dpd_tb;
     for (int offset = 0; offset < 96; offset++) begin
       core_reset_in_transfer(offset);
     end
-    edge_mark = cycle;
   endtask
 
   // Wait for the first cycle in which both sides take a request
@@ -1748,6 +2179,41 @@ module dpd_tb;
     reg_write(ADDR_GAP_LIMIT, 32'h100 + 32'(position));
   endtask
 
+  // A request complete at the first ring edge after a core release is answered with status 1
+  // The release is made by the core side about 4 ns before that edge, clear of both clocks' setup windows.
+  task automatic request_before_second_edge();
+    logic [7:0] request [6];
+    int waited;
+    say("a request whose last byte comes at the first ring edge after the core reset's release");
+    write_frame(request, 8'h40, ADDR_GAP_LIMIT, 32'h0321);
+    core_edge_reset(1'b0);
+    repeat (RESET_CORE_CYCLES) @(posedge core_clk);
+    @(negedge ring_clk);
+    queue_ring_frame(request);
+    repeat (6) @(posedge ring_clk);
+    @(negedge ring_clk);
+    core_edge_reset(1'b1);
+    waited = 0;
+    while (ring_received.size() < 6 && waited < RING_TIMEOUT) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    repeat (2) @(posedge ring_clk);
+    if (ring_received.size() != 6) begin
+      fail($sformatf("%0d ring bytes for one request at the core reset's release", ring_received.size()));
+    end else if (ring_received[0] !== 8'hc1 || ring_received[1] !== ADDR_GAP_LIMIT) begin
+      fail($sformatf("request complete before the second ring edge after the release: response %h %h, expected status 1",
+                     ring_received[0], ring_received[1]));
+    end
+    if (ring_sent_edge.size() > 0 && ring_received_edge.size() > 0) begin
+      say($sformatf("last request byte at ring cycle %0d, core release at %0.1f ns", ring_sent_edge[$], core_side_release_ns));
+    end
+    ring_received.delete();
+    ring_received_edge.delete();
+    wait_ring_ready();
+    expect_reg(ADDR_GAP_LIMIT, 32'(GAP_LIMIT_RESET), "GAP_LIMIT after a request answered with status 1");
+  endtask
+
   // Core reset at one cycle of a ring write
   task automatic core_reset_in_transfer(int offset);
     real reset_start_ns;
@@ -1778,6 +2244,7 @@ module dpd_tb;
     if (offset % 16 == 0) begin
       say($sformatf("core reset %0d cycles after the last request byte (at %0.1f ns, last byte sent at %0.1f ns): write status %0d at %0.1f ns",
                     offset, reset_start_ns, last_sent_ns, status, host_done_ns));
+    end
     if (!answered) begin
       fail($sformatf("no response to a write with a core reset %0d cycles after its last byte", offset));
     end else if (status != 0 && status != 1) begin
@@ -1793,7 +2260,6 @@ module dpd_tb;
     end else if (data !== 32'(GAP_LIMIT_RESET)) begin
       fail($sformatf("core reset %0d cycles after the last byte of a write: GAP_LIMIT %h after the reset", offset,
                      data));
-    end
     end
   endtask
 
@@ -1841,31 +2307,85 @@ module dpd_tb;
 
   // Check that set B is still armed and swaps in unchanged
   task automatic check_armed_set(logic [32*18-1:0] set_b, int error, string what);
-    expect_status(0, 1, ref_bank, error, what);
     expect_coefficients(set_b, what);
+    check_armed_tables(error, what);
+  endtask
+
+  task automatic check_armed_tables(int error, string what);
+    expect_status(0, 1, ref_bank, error, what);
     command_swap($sformatf("swap after %s", what));
     stream_finish(VALID_RATE, 800);
   endtask
 
-  task automatic test_zero_feedback();
-    logic [32*18-1:0] set_b;
+  // One update that must end in the solver
+  task automatic failing_solution(int mode, int error, string what);
     logic [31:0] word;
     longint start;
-    start_up(0);
-    install_active_and_armed(set_b);
-    say("update with all-zero feedback");
-    feedback_mode = FEEDBACK_ZERO;
+    say(what);
+    feedback_mode = mode;
     feedback_delay = 6;
     stream_stop_drained();
     start = cycle;
     reg_write(ADDR_COMMAND, 32'h1);
     wait_busy(PHASE_CAPTURE, word);
     stream(VALID_RATE, 1400);
+
+    // Write every coefficient while the update runs; all must be ignored
+    for (int index = 0; index < coefficient_count; index++) begin
+      reg_write(ADDR_COEFFICIENT + 8'(index), 32'h4040_0000 + 32'(index));
+    end
+    reg_read(ADDR_STATUS, word);
+    if (word[0] !== 1'b1) begin
+      fail($sformatf("%s: the update ended before the coefficient writes did", what));
+    end
     wait_not_busy(start, UPDATE_LIMIT, word);
     say($sformatf("update ended after %0d cycles: %s", cycle - start, status_text(word)));
     ref_error = int'(word[10:8]);
     stream_stop_drained();
+    feedback_mode = FEEDBACK_OFF;
+    if (int'(word[10:8]) != error) begin
+      fail($sformatf("%s: %s, expected error %0d", what, status_text(word), error));
+    end
+  endtask
+
+  task automatic test_solver();
+    logic [32*18-1:0] set_b;
+    logic [32*18-1:0] set_c;
+    logic [31:0] word;
+    real unused;
+    start_up(0);
+
+    // Update on feedback at the rounding edges of the basis terms
+    load_case("tests/cases/solver.hex");
+    install_case_tables();
+    feedback_mode = FEEDBACK_CASE;
+    source_mode = SOURCE_CASE;
+    frame_mode = FRAME_NONE;
+    stream_finish(VALID_RATE, case_resume);
+    case_update(0, case_segment, 0, word, unused);
+
+    // Update with every pivot between 2^127 and 2^128, so the reciprocals underflow to zero
+    case_update(1, 1400, 0, word, unused);
+    reg_write(ADDR_LOAD_RATIO, LOAD_RATIO_RESET);
+    stream_stop_drained();
+    feedback_mode = FEEDBACK_OFF;
+    source_mode = SOURCE_RANDOM;
+    check_armed_tables(ERROR_NONE, "the update with the extreme load");
+
+    // Solver errors, with set B armed
+    install_active_and_armed(set_b);
+    failing_solution(FEEDBACK_ZERO, ERROR_ENERGY_FLOOR, "update with all-zero feedback");
     check_armed_set(set_b, ERROR_ENERGY_FLOOR, "zero feedback");
+
+    // A load of -20 times the mean diagonal takes the first pivot below half the load
+    // The first pivot is A[0][0] plus the load, and A[0][0] is at most 9 times the mean, so it stays below
+    // -10 times the mean whatever the feedback.
+    set_c = mild_coefficients(1.0);
+    host_build(set_c, "set C, left armed");
+    reg_write(ADDR_LOAD_RATIO, real_to_fp32(-20.0));
+    failing_solution(FEEDBACK_RANDOM, ERROR_PIVOT, "update with a load ratio of -20");
+    reg_write(ADDR_LOAD_RATIO, LOAD_RATIO_RESET);
+    check_armed_set(set_c, ERROR_PIVOT, "a pivot below half the load");
   endtask
 
   // One capture that must fail
@@ -1964,6 +2484,14 @@ module dpd_tb;
     end
   end
 
+  initial begin : run_commands
+    @(tests_go);
+    if (test_name == "commands") begin
+      test_commands();
+      test_done = 1;
+    end
+  end
+
   initial begin : run_start
     @(tests_go);
     if (test_name == "start") begin
@@ -1972,10 +2500,10 @@ module dpd_tb;
     end
   end
 
-  initial begin : run_zero_feedback
+  initial begin : run_solver
     @(tests_go);
-    if (test_name == "zero_feedback") begin
-      test_zero_feedback();
+    if (test_name == "solver") begin
+      test_solver();
       test_done = 1;
     end
   end
@@ -1990,8 +2518,8 @@ module dpd_tb;
 
   initial begin : run_unknown
     @(tests_go);
-    if (!(test_name inside {"workload", "idle", "transmit", "ring", "resets", "start", "zero_feedback",
-                            "capture_errors"})) begin
+    if (!(test_name inside {"workload", "idle", "transmit", "ring", "commands", "resets", "start",
+                            "solver", "capture_errors"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_done = 1;
     end
@@ -2018,7 +2546,9 @@ module dpd_tb;
     coefficient_count = COEFFICIENT_WORDS;
     frame_bytes = 6;
     max_hops = 63;
+    walk_patterns = 4;
     cycle = 0;
+    core_side_release_ns = -1.0;
     ring_cycle = 0;
     core_reset_seen = 0;
     core_checks_on = 0;
@@ -2051,6 +2581,7 @@ module dpd_tb;
     saturated_outputs = 0;
     output_errors = 0;
     feedback_mode = FEEDBACK_OFF;
+    feedback_in_reset = 0;
     feedback_delay = 6;
     feedback_stop_index = 64'h7fff_ffff_ffff_ffff;
     feedback_sent = 0;

@@ -15,7 +15,7 @@ import numpy as np
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, ROOT)
 
-from model import builder, capture, dpd_model  # noqa: E402
+from model import builder, capture, correlation, dpd_model, solver  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SAMPLE_RATE = 983.04e6
@@ -125,13 +125,74 @@ def initial_coefficients():
     return words_of(values)
 
 
-def run_case(name, length, resume, segment, carriers, updates, frame_period, delay, seed):
+def rounding_edge_feedback(count, seed):
+    """Feedback samples that sit at rounding edges of the basis terms.
+
+    For every sample, mag2^2 lies less than 2^9 above a rounding boundary of
+    |y|^4, so a small error in that product moves |y|^4. Half of the samples
+    are also within one step of a rounding boundary of the order-5 term, so
+    the move reaches the correlation.
+    """
+    part = np.arange(-2048, 2048, dtype=np.int64)
+    grid_i, grid_q = np.meshgrid(part, part)
+    grid_i = grid_i.ravel()
+    grid_q = grid_q.ravel()
+    mag2 = grid_i * grid_i + grid_q * grid_q
+    residue = (mag2 * mag2) & ((1 << 22) - 1)
+    edge = (residue >= 1 << 21) & (residue < (1 << 21) + (1 << 9))
+    mag4 = (mag2 * mag2 + (1 << 21)) >> 22
+    step_i = ((grid_i * mag4 + (1 << 16)) & ((1 << 17) - 1)) < np.abs(grid_i)
+    step_q = ((grid_q * mag4 + (1 << 16)) & ((1 << 17) - 1)) < np.abs(grid_q)
+    both = np.nonzero(edge & (step_i | step_q))[0]
+    first = np.nonzero(edge)[0]
+    generator = np.random.default_rng(seed)
+    picks = np.where(np.arange(count) % 2 == 0, generator.choice(both, count), generator.choice(first, count))
+    return [(int(grid_i[index]), int(grid_q[index])) for index in picks]
+
+
+def extreme_load_ratio(model, x, y):
+    """LOAD_RATIO that puts every pivot between 2^127 and 2^128.
+
+    The reciprocals of such pivots fall below the normal range and flush to
+    zero. The ratio is a power of two, chosen from the mean unloaded diagonal.
+    """
+    words = correlation.memory_words(x, y) + [0] * (dpd_model.MEMORY_WORDS - correlation.WORDS)
+    trace = {}
+    solver.solve(words, model.energy_floor, builder.float_word(1.0), trace)
+    mean_exponent = ((trace["load"] >> 23) & 0xFF) - 127
+    return builder.float_word(2.0 ** (127 - mean_exponent))
+
+
+def carry_load_ratio(model, x, y):
+    """LOAD_RATIO near its reset value whose product with the mean diagonal rounds up to the next power of two.
+
+    The 24-bit mantissas of the mean and of the ratio multiply to within half
+    an output step below 2^47 or 2^48, so the rounded product carries into
+    the exponent.
+    """
+    words = correlation.memory_words(x, y) + [0] * (dpd_model.MEMORY_WORDS - correlation.WORDS)
+    trace = {}
+    solver.solve(words, model.energy_floor, builder.float_word(1.0), trace)
+    mean = (trace["load"] & 0x7FFFFF) | 0x800000
+    for top in (47, 48):
+        low = -(-((1 << top) - (1 << (top - 25))) // mean)
+        if (1 << 23) <= low < (1 << 24) and mean * low < 1 << top:
+            return ((127 - 20) << 23) | (low & 0x7FFFFF)
+    raise ValueError("no ratio carries for this mean")
+
+
+def run_case(name, length, resume, segment, carriers, updates, frame_period, delay, seed, extreme_loads=(),
+             edge_feedback=False, carry_loads=()):
     """Write one case.
 
     The bench plays the transmit samples cyclically. carriers lists
     (first sample, bandwidth, level in dBFS) of the stream's parts, updates
     the capture offset of each update. Update u starts at sample
-    resume + u * segment.
+    resume + u * segment. The updates listed in extreme_loads run with the
+    LOAD_RATIO of extreme_load_ratio(), the others with its reset value.
+    With edge_feedback, the feedback is rounding_edge_feedback() in place of
+    the amplifier's output. The updates in carry_loads run with the
+    LOAD_RATIO of carry_load_ratio().
     """
     model = dpd_model.Dpd()
     initial = initial_coefficients()
@@ -149,7 +210,7 @@ def run_case(name, length, resume, segment, carriers, updates, frame_period, del
     # Outputs with the first tables; no swap is armed before the last update ends
     total = resume + segment * (len(updates) - 1) + 1400
     outputs = [model.transmit(*inputs[index % length]) for index in range(total)]
-    feedback = amplify(outputs)
+    feedback = rounding_edge_feedback(total, seed) if edge_feedback else amplify(outputs)
 
     memory = {0: [MAGIC, length, 0, resume, segment, 0, delay, len(updates), frame_period]}
     memory[INITIAL] = initial
@@ -159,19 +220,27 @@ def run_case(name, length, resume, segment, carriers, updates, frame_period, del
         first = resume + segment * update
         model.capture_offset = offset
         records = capture_records(outputs[: first + 1400], feedback, first, delay)
+        model.load_ratio = dpd_model.LOAD_RATIO_RESET
+        if update in extreme_loads or update in carry_loads:
+            _, _, x, y = capture.capture(records, offset, model.gap_limit, model.capture_timeout)
+            if update in extreme_loads:
+                model.load_ratio = extreme_load_ratio(model, x, y)
+            else:
+                model.load_ratio = carry_load_ratio(model, x, y)
         code, x, y, words = model.update(records)
         assert x == outputs[first : first + 1024], "capture does not start at the resumed sample"
         assert y == feedback[first + offset : first + offset + 1024], "feedback not aligned"
         saturated = model.saturated if code == 0 else 0
-        print(f"{name}: update {update} from sample {first}, offset {offset}: error {code}, "
-              f"{saturated} saturated entries")
+        print(f"{name}: update {update} from sample {first}, offset {offset}, LOAD_RATIO {model.load_ratio:08x}: "
+              f"error {code}, {saturated} saturated entries")
         results.append((code, saturated, words))
 
         # Feedback of the samples that this capture can take
         window = feedback[first : first + offset + 1100]
         base = SAMPLES + len(samples)
         samples += [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in window]
-        memory[UPDATES + UPDATE_STRIDE * update] = [code, saturated, first, offset, base, len(window), 0, 0] + words
+        memory[UPDATES + UPDATE_STRIDE * update] = [code, saturated, first, offset, base, len(window),
+                                                    model.load_ratio, 0] + words
     memory[SAMPLES] = samples
 
     path = os.path.join(HERE, name + ".hex")
@@ -193,6 +262,14 @@ def main():
     for code, saturated, _ in workload:
         assert code == 0 and saturated == 0, "an update aborted or saturated"
     assert workload[0][2] != workload[1][2]
+
+    # Feedback at the basis terms' rounding edges, with a load whose product carries, then an update whose
+    # pivots' reciprocals underflow, so that every coefficient is a signed zero
+    solution = run_case("solver", length=4096, resume=2000, segment=1400,
+                        carriers=[(0, 20e6, -14.0)], updates=[0, 0], frame_period=1024, delay=6, seed=26,
+                        extreme_loads=(1,), edge_feedback=True, carry_loads=(0,))
+    assert solution[0][0] == 0 and solution[1][0] == 0, "an update of the solver case aborted"
+    assert not any(word & 0x7FFFFFFF for word in solution[1][2]), "the extreme load left a coefficient"
 
 
 if __name__ == "__main__":
