@@ -19,7 +19,9 @@ help:
 	@echo "make unit      unit testbenches"
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, scan and placement"
-	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off"
+	@echo "make finish    clock trees, routing, ECO, final database and GDS"
+	@echo "make checks    the project's own checks on the final layout"
+	@echo "make signoff   the layout from a clean checkout to GDS, then the sign-off and the own checks"
 
 # Run the checks of every landing
 test:
@@ -29,6 +31,7 @@ test:
 unit:
 	tools/unit.sh $(UNIT)
 
-# Run the whole sign-off
-signoff:
+# Build to GDS, then run the sign-off and the own checks
+signoff: finish
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) checks

@@ -13,4 +13,5 @@ synth-01   5be92c4 synthesis    --        --       --       --       --    9,328
 synth-02   5be92c4 synthesis    --        --       --       --       --    10,154     ``synth-01-lanes.rst``
 place-01   5be92c4 placement    +35.7     0        --       --       --    10,238     ``place-01.rst``
 route-01   9d874e0 route, ECO   +46.9     0        +10.8    0        0     10,510     ``route-01.rst``
+signoff-01 8316a24 sign-off     +43.0     0        +13.4    0        1     10,534     ``signoff-01.rst``
 ========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

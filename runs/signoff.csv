@@ -1,0 +1,21 @@
+name,figure,value
+dpd,bench_idle_end_ns,5294
+dpd,bench_idle_start_ns,294
+dpd,bench_tx_latency_cycles,9
+dpd,bench_tx_msps,983.138
+dpd,bench_update_cycles,60206
+dpd,bench_workload_end_ns,80749
+dpd,bench_workload_start_ns,14729
+dpd,cell_area_um2,6683.02
+dpd,core_area_um2,19490.3
+dpd,die_area_um2,20732.3
+dpd,excepted_endpoints,5175
+dpd,exceptions,20
+dpd,hold_slack_ns,0.013377
+dpd,max_delays_ns,13.909
+dpd,period_ns,0.909
+dpd,power_mw,76.9358
+dpd,setup_slack_ns,0.043045
+dpd,synth_cells,40802
+dpd,timed_endpoints,27892
+dpd,wire_length_um,202615
