@@ -50,8 +50,9 @@ record of each run.
 
 What is open:
 
-- DRC rule V0.M1.AUX.3, one marker at (107.21, 68.45) um. The next work is
-  a scripted ECO that reroutes the net there.
+- DRC rule V0.M1.AUX.3, one marker at (107.21, 68.45) um. Rerouting the
+  two nets of that pin put it back (`runs/eco-01.rst`), so the next attempt
+  moves the pin's access.
 - The hand-off views beyond the routed database, GDS and netlist (LEF
   abstract, timing model, SPEF and SDC targets in the Makefile) are not
   built yet.
@@ -88,4 +89,5 @@ platform in `$FLOW_HOME`. Every result goes to `build/`.
     make checks     # the project's own checks on the final layout
     make signoff    # the whole sign-off
 
-The test command is `make test`, which `.ci/run` calls.
+The test command is `make test`, which `.ci/run` calls. From a clean
+clone with an empty HOME, `.ci/run` passed in 21 minutes at commit 9bc5742.
