@@ -101,3 +101,9 @@ max = 9
 [[goal]]
 figure = "bench_tx_msps"
 min = 983.04
+
+# Outline frozen at RTL freeze: die 169.506 x 122.310 um, core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 20712
+max = 20753
