@@ -109,7 +109,8 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && !$limit_miss
     }
     puts "eco: $touched nets to reroute"
     global_route -end_incremental
-    detailed_route -output_drc $flow_dir/5_eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+    # Keep M1 to the cells, as in the routing stage
+    detailed_route -output_drc $flow_dir/5_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
     filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     global_connect

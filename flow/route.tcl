@@ -12,8 +12,11 @@ source $kit/layers.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -verbose
 
-# Route in detail up to M7
-detailed_route -output_drc $flow_dir/4_route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+# Route in detail on M2 to M7
+# M1 is left to the cells. A router wire or patch on M1 that crosses a pin's
+# horizontal tab widens the M1 round the cell's V0, which the kit's rule
+# V0.M1.AUX.3 forbids, so pins are reached by VIA12 from M2 alone.
+detailed_route -output_drc $flow_dir/4_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
 # Check antennas
 # The kit's technology LEF states no antenna rule, so this finds nothing on ASAP7.
