@@ -4,7 +4,8 @@ Design review
 Before design work began, the plan was given, with the requirements alone, to
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Rows R1 to R10 are those faults,
-and R11 and R12 come from a second reading of the plan. Each fix below is now
+R11 and R12 come from a second reading of the plan, and R13 from the
+closure review of the frozen layout. Each fix below is now
 in the specification or the interface description. The last column names the
 test or run that covers the case, and says plainly where one is still
 planned.
@@ -161,6 +162,19 @@ planned.
        Testbench run ``test=ring``: hop counts 1, 32 and 63 forwarded with the
        count less one. Two whole blocks in one bench are not simulated, since
        the testbench holds the design once.
+   * - R13
+     - Each scan chain ends on a datapath flop without reset, wired straight to
+       its ``scan_out`` bit. In ``func`` the parent sees ``scan_out`` unknown
+       after reset and toggling with the transmit data, so an integrator's
+       four-state check of the block's outputs fails and the pins draw power.
+     - low
+     - The scan stitch stage ends each chain in an AND gate with
+       ``scan_mode``, so ``scan_out`` is 0 while ``scan_mode`` is low. A change
+       after RTL freeze, in the stitch stage only.
+     - ``make check-xprop``: every ``scan_out`` bit is 0 in every sample after
+       reset, counted as a control output. ``make check-scan``: each chain
+       traces through its gate to ``scan_mode``, and shifts with
+       ``scan_mode`` at 1.
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

@@ -32,7 +32,7 @@ Port                               Dir  Width  Edge   Function
 ``scan_en``                        in   1      east   scan shift enable, also the test enable of every clock gate
 ``scan_mode``                      in   1      east   bypasses the reset synchronizers
 ``scan_in``                        in   8      east   scan chain inputs (chain 7 is on ``ring_clk``)
-``scan_out``                       out  8      east   scan chain outputs, low until the chains are stitched
+``scan_out``                       out  8      east   scan chain outputs, held at 0 while ``scan_mode`` is low
 =================================  ===  =====  =====  ==========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In scan shift

@@ -505,6 +505,15 @@ scan ports are on the east edge, with 30% of the shift period (3 ns) as their
 input and output delay. Until the chains are stitched, ``scan_out`` is driven
 low.
 
+Each chain ends on datapath flops, which have no reset. So that the parent
+sees neither an unknown nor a toggling value on these pins in ``func``, the
+scan stitch stage puts an AND gate between each chain's last flop and its
+``scan_out`` bit, with ``scan_mode`` as the other input. ``scan_out`` is
+therefore 0 whenever ``scan_mode`` is low, and carries the chain in
+``scan_shift``. This gate was added after RTL freeze, following the closure
+review of the frozen layout. It is a change of the stitch stage alone: the RTL
+and the outline are unchanged, and the RTL still drives ``scan_out`` low.
+
 Floorplan
 ---------
 

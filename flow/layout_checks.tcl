@@ -17,6 +17,9 @@ proc scan_loads {net} {
                     }
                 } elseif {[[$term getMTerm] getName] eq "SI"} {
                     lappend found [list flop $inst]
+                } elseif {[string match scan_hold_* [$inst getName]] && [[$term getMTerm] getName] eq "A"} {
+                    set output [[$inst findITerm Y] getNet]
+                    if {$output ne "NULL"} { lappend next $output }
                 }
             }
             foreach port [$current getBTerms] {

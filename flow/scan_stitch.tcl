@@ -5,6 +5,10 @@ set dbu [$block getDbUnitsPerMicron]
 set core_chains 7
 set core_clock core_clk
 set ring_clock ring_clk
+set db [ord::get_db]
+set scan_hold_cell AND2x2_ASAP7_75t_R
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} { error "scan: scan_mode drives nothing" }
 
 # Find the driver of a net, a cell pin or an input port
 proc net_driver {net} {
@@ -117,6 +121,18 @@ proc stitch {index chain} {
         }
     }
 
+    # Hold scan_out at 0 while scan_mode is low
+    # The chain ends on datapath flops, so the port would otherwise be unknown
+    # after reset and toggle with the data in functional mode.
+    set last [lindex $chain end]
+    set hold [odb::dbInst_create $block [$::db findMaster $::scan_hold_cell] "scan_hold_$index"]
+    $hold setLocation {*}[$last getLocation]
+    $hold setPlacementStatus PLACED
+    [$hold findITerm A] connect $previous
+    [$hold findITerm B] connect $::scan_mode_net
+    set previous [odb::dbNet_create $block "scan_hold_$index"]
+    [$hold findITerm Y] connect $previous
+
     # Find the tie cell behind the port and its buffers, then drive from the chain
     set net [$scan_out getNet]
     set sink ""
@@ -147,7 +163,7 @@ proc stitch {index chain} {
         odb::dbInst_destroy [$tie_term getInst]
         odb::dbNet_destroy $net
     }
-    puts "scan: chain $index on [dict get $::clock_of [[lindex $chain 0] getName]], [llength $chain] flops, ends at [[lindex $chain end] getName]"
+    puts "scan: chain $index on [dict get $::clock_of [[lindex $chain 0] getName]], [llength $chain] flops, ends at [$last getName], held by scan_mode"
 }
 
 # Split the core flops into bands of equal count, south to north

@@ -6,6 +6,9 @@ read_flow_constraints
 
 source flow/scan_stitch.tcl
 
+# Tie the supplies of the cells that hold scan_out
+global_connect
+
 # Place the pins again with the chain ends known
 source flow/pins.tcl
 

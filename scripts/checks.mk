@@ -37,6 +37,8 @@ check-scan:
 check-scan-fails:
 	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=scan BAD_DEF=$(BAD_DIR)/scan.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
 	$(call expect_failure,scripts/scan.sh $(BAD_DIR)/scan.def $(BAD_DIR)/scan,$(BAD_DIR)/scan.log,^scan: chain 3 on core_clk FAILED)
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=scan_hold BAD_DEF=$(BAD_DIR)/scan_hold.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
+	$(call expect_failure,scripts/scan.sh $(BAD_DIR)/scan_hold.def $(BAD_DIR)/scan_hold,$(BAD_DIR)/scan_hold.log,^scan: FAIL: chain 5 ends at scan_hold_5)
 
 # No unknown control output after reset
 check-xprop:
@@ -45,6 +47,8 @@ check-xprop:
 check-xprop-fails:
 	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=xprop BAD_DEF=$(BAD_DIR)/xprop.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
 	$(call expect_failure,scripts/xprop.sh $(BAD_DIR)/xprop.def $(BAD_DIR)/xprop,$(BAD_DIR)/xprop.log,^xprop: unknown in [1-9][0-9]* samples of tx_out_valid)
+	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=scan_hold BAD_DEF=$(BAD_DIR)/scan_hold.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
+	$(call expect_failure,scripts/xprop.sh $(BAD_DIR)/scan_hold.def $(BAD_DIR)/xprop_scan_hold,$(BAD_DIR)/xprop_scan_hold.log,^xprop: scan_out other than 0 in [1-9][0-9]* samples)
 
 # SLVT share of the standard cells
 check-slvt:

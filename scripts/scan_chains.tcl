@@ -83,6 +83,19 @@ proc clock_port {term} {
     return ""
 }
 
+# Input port behind a net, through buffers
+proc mode_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        lassign [driver_of $net] kind source
+        if {$kind eq "port"} { return [$source getName] }
+        set inst [$source getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { return "" }
+        set net [[only_input $inst] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
 # Every scan flop of the design
 set scan_flops {}
 set other_registers {}
@@ -117,6 +130,7 @@ foreach index $scan_out_bits {
     set flops {}
     set inversions 0
     set buffers 0
+    set held 0
     set clocks {}
     while 1 {
         lassign [driver_of $net] kind source
@@ -144,12 +158,20 @@ foreach index $scan_out_bits {
             incr buffers
             incr inversions
             set net [[only_input $inst] getNet]
+        } elseif {[regexp {^AND2} $master] && ![llength $flops] && !$held} {
+            set mode_net [[$inst findITerm B] getNet]
+            if {$mode_net eq "NULL" || [mode_port $mode_net] ne "scan_mode"} {
+                fail "chain $index ends at $name, whose other input is not scan_mode"
+            }
+            set held 1
+            set net [[$inst findITerm A] getNet]
         } else {
             fail "chain $index passes through $name ($master)"
         }
         if {$net eq "NULL"} { fail "chain $index is open before $name" }
     }
     if {[llength $clocks] != 1} { fail "chain $index has [llength $flops] flops on clocks {$clocks}" }
+    if {!$held} { fail "scan_out\[$index\] is not held by scan_mode" }
     set length [llength $flops]
     puts "scan: chain $index on [lindex $clocks 0], $length flops, $buffers buffers and inverters, [expr {$inversions % 2 ? "inverting" : "not inverting"}]"
     puts "scan:   from [lindex $flops end] to [lindex $flops 0]"

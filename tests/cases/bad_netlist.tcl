@@ -1,12 +1,14 @@
 # Broken scan and reset for the netlist checks
 #
 # Usage: openroad -exit tests/cases/bad_netlist.tcl, with BAD_SOURCE_DEF,
-# BAD_CASE (scan, xprop or power) and BAD_DEF set.
+# BAD_CASE (scan, xprop, power or scan_hold) and BAD_DEF set.
 # scan: the first flop of chain 3 gets its scan enable tied low, so the chain
 # still traces but captures functional data while it shifts.
 # xprop: the register behind tx_out_valid feeds its own output back to its
 # data input, so it keeps the X that it starts with through any reset.
 # power: every clock gate has its enable tied high, so no clock stops in idle.
+# scan_hold: the gate that holds scan_out[5] at 0 in functional mode has its
+# scan_mode input tied high, so the chain's last flop reaches the port.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit build/kit
@@ -43,8 +45,18 @@ switch $bad_case {
         }
         if {$tie eq "" || $tie eq "NULL"} { error "bad case: no tie-low net" }
         set flop ""
-        foreach term [[[$block findBTerm "scan_in\[3\]"] getNet] getITerms] {
-            if {[[$term getMTerm] getName] eq "SI"} { set flop [$term getInst] }
+        set net [[$block findBTerm "scan_in\[3\]"] getNet]
+        for {set depth 0} {$depth < 16 && $flop eq ""} {incr depth} {
+            set next ""
+            foreach term [$net getITerms] {
+                set inst [$term getInst]
+                if {[[$term getMTerm] getName] eq "SI"} { set flop $inst }
+                if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [$term isInputSignal]} {
+                    set next [[$inst findITerm Y] getNet]
+                }
+            }
+            if {$next eq ""} break
+            set net $next
         }
         if {$flop eq ""} { error "bad case: scan_in\[3\] reaches no flop" }
         set enable [$flop findITerm SE]
@@ -89,8 +101,25 @@ switch $bad_case {
         if {$gates == 0} { error "bad case: no clock gate" }
         puts "bad case: $gates clock gates always enabled"
     }
+    scan_hold {
+        # Tie the hold gate of chain 5 open
+        set tie ""
+        foreach inst [$block getInsts] {
+            if {[string match TIEHI* [[$inst getMaster] getName]]} {
+                set tie [[$inst findITerm H] getNet]
+                if {$tie ne "NULL"} break
+            }
+        }
+        if {$tie eq "" || $tie eq "NULL"} { error "bad case: no tie-high net" }
+        set gate [$block findInst scan_hold_5]
+        if {$gate eq "NULL"} { error "bad case: no scan_hold_5" }
+        set mode [$gate findITerm B]
+        $mode disconnect
+        $mode connect $tie
+        puts "bad case: scan_hold_5 has B on [$tie getName]"
+    }
     default {
-        error "bad case: BAD_CASE is scan, xprop or power, not $bad_case"
+        error "bad case: BAD_CASE is scan, xprop, power or scan_hold, not $bad_case"
     }
 }
 

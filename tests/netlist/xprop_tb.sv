@@ -31,6 +31,7 @@ module xprop_tb;
   int unknown_frame;
   int unknown_ring;
   int unknown_scan [8];
+  int scan_high;
   int samples;
   int seed;
 
@@ -72,13 +73,16 @@ module xprop_tb;
   end
 
   // Sample the control outputs on every falling edge of either clock
-  // scan_out carries the last flop of each chain, datapath flops without a
-  // reset among them, so it is counted for the report but is not a control
-  // output in functional mode.
+  // scan_out is held at 0 while scan_mode is low, so any value but 0 there
+  // counts as a fault too.
   task automatic sample(input string clock_name);
-    logic [2:0] control;
-    control = {tx_out_valid, tx_out_frame, ring_out_valid};
+    logic [10:0] control;
+    control = {tx_out_valid, tx_out_frame, ring_out_valid, scan_out};
     samples++;
+    if (scan_out !== 8'd0) begin
+      if (scan_high < 10) $display("xprop: at %0.3f ns (%s) scan_out %b with scan_mode low", $realtime, clock_name, scan_out);
+      scan_high++;
+    end
     if ($isunknown(tx_out_valid)) unknown_valid++;
     if ($isunknown(tx_out_frame)) unknown_frame++;
     if ($isunknown(ring_out_valid)) unknown_ring++;
@@ -123,6 +127,7 @@ module xprop_tb;
     unknown_frame = 0;
     unknown_ring = 0;
     foreach (unknown_scan[index]) unknown_scan[index] = 0;
+    scan_high = 0;
     samples = 0;
     tx_in_valid = 1'b0;
     tx_in_frame = 1'b0;
@@ -152,7 +157,8 @@ module xprop_tb;
     if (samples == 0) begin
       $error("xprop: no output was sampled");
     end
-    if (unknown_count == 0 && samples > 0) begin
+    $display("xprop: scan_out other than 0 in %0d samples", scan_high);
+    if (unknown_count == 0 && scan_high == 0 && samples > 0) begin
       $display("xprop: %0d samples of the control outputs, none unknown", samples);
       $display("XPROP PASS");
     end else begin
