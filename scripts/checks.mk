@@ -9,12 +9,13 @@ PYTHON_EXE ?= python3
 BAD_DIR := $(CHECKS_DIR)/bad
 
 .PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
+.PHONY: check-m1-access
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails
+	check-gds-layers-fails check-m1-access-fails
 
-checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
+checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails
+	check-gds-layers-fails check-m1-access-fails
 
 # Expect a check to fail on its bad case
 # $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
@@ -82,3 +83,12 @@ check-gds-layers-fails:
 	$(PYTHON_EXE) tests/cases/gds_cases.py $(BAD_DIR)/gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(BAD_DIR)/gds/good.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/gds_layers.py $(BAD_DIR)/gds/bad_m8.gds,$(BAD_DIR)/gds.log,^gds_layers: FAIL: 1 shapes above M7 .M8 1,)
+
+# Router M1 over the cells' V0 cuts, on the whole die
+check-m1-access:
+	$(PYTHON_EXE) scripts/m1_access.py $(CHECK_GDS)
+
+check-m1-access-fails:
+	@mkdir -p $(BAD_DIR)
+	$(PYTHON_EXE) tests/cases/bad_m1_access.py $(CHECK_GDS) $(BAD_DIR)/m1_access.gds
+	$(call expect_failure,$(PYTHON_EXE) scripts/m1_access.py $(BAD_DIR)/m1_access.gds,$(BAD_DIR)/m1_access.log,^m1: FAIL: 1 router M1 shapes widen)
