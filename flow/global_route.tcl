@@ -39,6 +39,7 @@ save_stage 4_1_groute
 estimate_parasitics -global_routing
 report_port_skew core_clk [get_ports {tx_in_* fb_in_*}] [get_ports {tx_out_*}] 20
 report_clock_pin_slew
+report_clock_skew
 report_worst_slack -max
 report_tns
 report_worst_slack -min
