@@ -23,9 +23,9 @@ set_wire_rc -clock -layer M5
 
 # Build core_clk and ring_clk
 # The root gates stay single, so each one roots the subtree of its units.
-# The skew bound keeps the port registers near the mean arrival. Clock nets get
-# no non-default rule, because the rule names only M1 to M7 and a reader with
-# the full kit stack refuses it.
+# The skew bound keeps the port registers near the mean arrival. The builder
+# gives no rule of its own, since its levels take in leaf nets too: the trunk
+# rule is given below, once the SRAMs hang on the tree.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
     -no_inverters -no_gate_clones -max_skew 15 -apply_ndr none
@@ -88,6 +88,23 @@ dict for {name root} $sram_roots {
     puts [format "clock: %s beside %s, %.1f um away" $name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 global_connect
+
+# Route the trunks at double spacing
+# Every net that drives a clock buffer or gate gets the rule. The leaf nets into
+# registers and SRAMs keep the default rule, since they are many and short.
+create_ndr -name clock_trunk -width *1 -spacing *2
+set trunk_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach term [$net getITerms] {
+        if {[$term isInputSignal] && [regexp {^(BUF|ICG)} [[[$term getInst] getMaster] getName]]} {
+            assign_ndr -ndr clock_trunk -net [$net getName]
+            incr trunk_nets
+            break
+        }
+    }
+}
+puts "clock: $trunk_nets trunk nets at double spacing"
 
 # Re-read the port delays against the built tree
 set_propagated_clock [all_clocks]
