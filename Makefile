@@ -8,6 +8,7 @@ CONFIG := signoff/dpd.toml
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/equivalence.mk
 include tools/checks.mk
 include scripts/checks.mk
@@ -20,7 +21,8 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, scan and placement"
 	@echo "make finish    clock trees, routing, ECO, final database and GDS"
-	@echo "make checks    the project's own checks on the final layout"
+	@echo "make views     hand-off views of the final layout in build/views"
+	@echo "make checks    the project's own checks on the final layout and its views"
 	@echo "make signoff   the layout from a clean checkout to GDS, then the sign-off and the own checks"
 
 # Run the checks of every landing
