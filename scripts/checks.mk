@@ -8,13 +8,14 @@ CHECK_OPENROAD ?= openroad -no_splash -exit
 PYTHON_EXE ?= python3
 BAD_DIR := $(CHECKS_DIR)/bad
 
-.PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
+.PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
+	check-views
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails
+	check-gds-layers-fails check-views-fails
 
-checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
+checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-views
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails
+	check-gds-layers-fails check-views-fails
 
 # Expect a check to fail on its bad case
 # $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
@@ -78,3 +79,16 @@ check-gds-layers-fails:
 	$(PYTHON_EXE) tests/cases/gds_cases.py $(BAD_DIR)/gds
 	$(PYTHON_EXE) scripts/gds_layers.py $(BAD_DIR)/gds/good.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/gds_layers.py $(BAD_DIR)/gds/bad_m8.gds,$(BAD_DIR)/gds.log,^gds_layers: FAIL: 1 shapes above M7 .M8 1,)
+
+# Abstract in a parent, and timing models against flat timing at SS and FF
+MODEL_CORNERS := ss ff
+check-views: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEW_KIT_FILES) $(VIEWS_SDC) \
+		$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/dpd_$(corner).lib $(VIEWS_DIR)/dpd_$(corner).spef)
+	$(CHECK_OPENROAD) scripts/check_abstract.tcl
+	$(foreach corner,$(MODEL_CORNERS),scripts/check_model.sh $(corner) $(CHECKS_DIR)/model &&) true
+
+check-views-fails: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEW_KIT_FILES) $(VIEWS_SDC) $(VIEWS_DIR)/dpd_ss.spef
+	$(PYTHON_EXE) tests/cases/bad_abstract.py $(VIEWS_DIR)/dpd.lef $(BAD_DIR)/views/dpd.lef
+	$(call expect_failure,CHECK_LEF=$(BAD_DIR)/views/dpd.lef $(CHECK_OPENROAD) scripts/check_abstract.tcl,$(BAD_DIR)/abstract.log,^abstract: FAIL: u_dpd_0/tx_out_valid on M4 is on the east edge. frozen west)
+	BAD_DIR=$(BAD_DIR)/views $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/model.log 2>&1
+	$(call expect_failure,scripts/check_model.sh ss $(BAD_DIR)/model $(BAD_DIR)/views/dpd_ss.lib,$(BAD_DIR)/model.log,^model: FAIL: ss: [0-9]+ of 206 figures differ by more than)
