@@ -25,8 +25,7 @@ set budgeted {
 # loads and the global derates. The model's delay arcs are written without
 # derate, and a parent's 5% on cell delays applies to them as to any cell.
 # The flat side takes all but the port budgets, which are set here to zero at
-# the clock port. Neither takes the clock uncertainty, which the model leaves
-# to the parent.
+# the clock port.
 if {![file exists $sdc_file]} { fail "$sdc_file is missing" }
 set channel [open $sdc_file]
 set lines [split [read $channel] "\n"]
@@ -39,7 +38,7 @@ foreach line $lines {
                 || ($command eq "set_timing_derate" && [string is double [lindex $line end]])} {
             lappend kept $line
         }
-    } elseif {$command ni {set_input_delay set_output_delay set_clock_uncertainty}} {
+    } elseif {$command ni {set_input_delay set_output_delay}} {
         lappend kept $line
     }
 }
@@ -105,6 +104,29 @@ if {$side eq "flat"} {
 # Read the constraints and set every budget to zero at the clock port
 read_sdc $side_sdc
 set_propagated_clock [all_clocks]
+set periods [dict create]
+if {$side eq "flat"} {
+    # Take the shortest period with the uncertainty, as the model states it
+    with_output_to_variable report { report_clock_min_period }
+    foreach {line clock period} [regexp -all -inline -line {^(\S+) period_min = (-?[0-9.]+)} $report] {
+        dict set periods $clock $period
+    }
+
+    # Leave out the uncertainty from here on, since the model leaves it to the parent
+    set_clock_uncertainty 0 [all_clocks]
+} else {
+    set channel [open $model_file]
+    set text [read $channel]
+    close $channel
+    foreach clock [dict keys $budgeted] {
+        set start [string first "pin(\"$clock\")" $text]
+        set end [string first "\n    pin(" $text [expr {$start + 1}]]
+        if {$start >= 0 && [regexp {timing_type : minimum_period;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+                [string range $text $start $end] -> period]} {
+            dict set periods $clock $period
+        }
+    }
+}
 set ports {}
 dict for {clock patterns} $budgeted {
     foreach port [get_ports $patterns] {
@@ -132,6 +154,10 @@ proc port_slack {port direction delay} {
 # the outputs the latest and earliest clock-to-output.
 set channel [open $output_file w]
 set count 0
+foreach clock [dict keys $budgeted] {
+    if {![dict exists $periods $clock]} { fail "no minimum period of $clock on the $side side" }
+    puts $channel [format "%s\t%s\tperiod\t%.3f" $clock $clock [dict get $periods $clock]]
+}
 foreach entry $ports {
     lassign $entry port clock direction
     set period [get_property [get_clocks $clock] period]
