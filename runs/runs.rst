@@ -15,4 +15,5 @@ place-01   5be92c4 placement    +35.7     0        --       --       --    10,23
 route-01   9d874e0 route, ECO   +46.9     0        +10.8    0        0     10,510     ``route-01.rst``
 signoff-01 8316a24 sign-off     +43.0     0        +13.4    0        1     10,534     ``signoff-01.rst``
 eco-01     9bc5742 ECO          +36.9     0        +13.4    0        1     10,516     ``eco-01.rst``
+views-01   8bbb69a views        +36.9     0        +13.4    --       --    10,516     ``views-01.rst``
 ========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

@@ -1,0 +1,408 @@
+Integration of the dpd block
+============================
+
+The dpd block predistorts one transmit chain, so the transceiver holds two
+copies of it, one for each chain. It is hardened flat in ASAP7 with M1 to M7
+only, runs ``core_clk`` at 1.1 GHz and holds 11 SRAM macros. Its outline is
+frozen at 169.506 x 122.310 um. This guide tells you how to place the two
+copies, feed their supplies and clocks, meet their port budgets and reach
+them over the register ring and the scan chains. The ports and registers
+themselves are defined in the interface description (*Interface of the dpd
+block*).
+
+Figures in this guide come from the view build ``views-01`` (``make views``
+and ``make check-views`` on the routed layout that the sign-off run
+``signoff-01`` judged) unless they name another run. Figures marked
+*final sign-off* are left open until that run.
+
+Views
+-----
+
+``make views`` builds every view from the final routed database into
+``build/views/``. A step reruns only when the content of its inputs changes.
+The abstract and the three timing models are also committed under ``views/``,
+and the sign-off holds each committed file equal to the one just built, so a
+layout change that moves them shows at once. Copy them again with
+``make update-views`` after such a change.
+
+=============================================== ===================================================================
+File in ``build/views/``                        Content
+=============================================== ===================================================================
+``dpd.odb``, ``dpd.def``                        routed database and its DEF
+``dpd.gds``                                     GDS with the standard cells and the filler cells drawn
+``dpd.lef`` (also ``views/dpd.lef``)            abstract on the seven-layer stack
+``dpd_ss.lib``, ``dpd_tt.lib``, ``dpd_ff.lib``  timing models of the functional mode (also under ``views/``)
+``dpd_ss.spef``, ``dpd_tt.spef``,               parasitics of the routed block at each corner
+``dpd_ff.spef``
+``dpd.v``                                       netlist without the physical-only cells (fillers and taps)
+``dpd_physical.v``                              netlist with fillers, taps and the supply connections
+``dpd_func.sdc``, ``dpd_scan_shift.sdc``        constraints of each mode, as the block is signed off
+``dpd_func_views.sdc``                          functional constraints without ``set_driving_cell``, from which
+                                                the models are written
+``kit/``                                        seven-layer technology LEF, layer RC (``setRC.tcl``), extraction
+                                                rules, tracks and the routing layer set
+=============================================== ===================================================================
+
+The constraints source the sign-off command's SDC helper, whose
+``at_mean_arrival`` counts the port budgets from the mean clock arrival at the
+block's registers. ASAP7 has one set of extraction rules, so the three SPEF
+files hold the same RC and differ only in the corner they were written for.
+
+Abstract
+~~~~~~~~
+
+The abstract is a BLOCK macro of 169.506 x 122.310 um with 125 signal pins
+and the supply pins VDD and VSS. Every signal pin is a 0.024 x 0.084 um
+rectangle that touches the outline on its frozen edge, on M4 at the west and
+east edges and on M5 at the north and south edges. The pin positions below
+are measured from the block's lower left corner in R0. On the west edge the
+pins stand 0.096 um apart (every second M4 track) in two groups, the output
+data at y 46.188 to 48.780 and the valid and frame bits with the input data
+at y 73.164 to 76.140. The bits of a bus are not in index order along an
+edge, so take the order from the abstract.
+
+===== ===== ====================================================== ======================
+Edge  Layer Pins                                                   Span of pin centres
+===== ===== ====================================================== ======================
+west  M4    ``tx_in_*``, ``tx_out_*`` (60)                          y 46.188 to 76.140
+south M5    ``fb_in_*`` (25)                                        x 124.908 to 127.404
+north M5    ``core_clk`` (x 84.204), ``core_rst_n``, ``ring_clk``,  x 82.572 to 90.348
+            ``ring_rst_n``, ``ring_in_*``, ``ring_out_*`` (22)
+east  M4    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   y 17.580 to 108.204
+            (18)
+===== ===== ====================================================== ======================
+
+M1 to M7 are obstructed over the whole outline, and so are the threshold-voltage
+implant layers (LVTN, LVTP, RVTN, RVTP). No cut layer is listed, because no
+via can land between two obstructed metals. You can therefore route nothing
+across a copy, and you reach it only at its pins. The abstract holds no shape
+on M8, M9, V7 or V8, and it reads with the seven-layer technology of
+``build/views/kit``.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is one Liberty cell ``dpd`` in ps and fF, written in a session of
+its own with only that corner's libraries loaded, on that corner's extracted
+parasitics and from the functional constraints without ``set_driving_cell``.
+The SRAMs inside have typical views only, so every corner's model times them
+with their typical Liberty and the 10% derate of the constraints.
+
+=============================================== =====================================================================
+Pins                                            Arcs
+=============================================== =====================================================================
+``core_clk``, ``ring_clk``                      minimum period, minimum pulse width, and the earliest and latest
+                                                clock tree path to the registers and SRAMs
+``tx_in_*``, ``fb_in_*``                        setup and hold against the rising edge of ``core_clk``
+``ring_in_*``                                   setup and hold against the rising edge of ``ring_clk``
+``tx_out_*``, ``ring_out_*``                    latest and earliest clock to output from their clock (the earliest
+                                                are the timing groups with an ``sdf_cond``)
+``core_rst_n``, ``ring_rst_n``                  setup against both clocks, no hold (the constraints take it out)
+``scan_in``, ``scan_out``                       setup and hold, and clock to output, on the clock of each chain
+``scan_en``, ``scan_mode``                      capacitance only, since both are held at 0 in the functional mode
+=============================================== =====================================================================
+
+Every pin carries its capacitance and transition limit. The inputs load
+0.69 to 1.57 fF, except ``scan_mode`` (5.29 fF) and the clock pins
+(``core_clk`` 3.87 fF, ``ring_clk`` 3.58 fF). The minimum period of
+``core_clk`` is 872.1 ps at SS, 607.0 ps at TT and 470.7 ps at FF.
+
+Time the parent with propagated clocks. The setup and hold arcs then count
+from the edge at the block's clock pin. With ideal clocks OpenSTA also
+counts the model's clock tree path, so its figures differ from the ones
+here. The delay arcs (clock to output and the clock tree paths) are written
+without on-chip variation, so your constraints' 5% derate on cell delays
+applies to them as to any cell. Do not set another derate on the copies. The
+setup and hold arcs already hold the block's own 5% derate. The models leave
+out the exceptions that name a ``-to`` point, such as the one-period bound on
+the scan outputs, so those arcs are pessimistic in the functional mode.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` runs two checks, and ``make check-views-fails`` shows
+each of them failing on its bad case.
+
+The abstract check reads the abstract with the seven-layer technology and
+places two copies in a parent as the next section does. Every pin must lie
+inside the outline on M7 or below, on its frozen edge and layer, within its
+planned span (the transmit pins within 15 um of the middle of the west edge,
+``core_clk`` within 1 um and the other north pins within 20 um of the middle
+of the north edge) and on your M4 or M5 tracks. Its bad case moves
+``tx_out_valid`` to the east edge.
+
+The model check times the routed netlist flat in OpenSTA on the corner's
+SPEF, with the constraints that the model was written from, and times the
+model alone in a parent. Both sides set every budgeted port's delay to 0 at
+the clock port and leave out the clock uncertainty, which the model leaves to
+you. Each port's setup and hold, or latest and earliest clock to output, must
+agree within 2 ps. Both sides start from the same netlist, parasitics and
+constraints, so only three things separate them: two timers' delay
+calculation on the same RC (the layout tool writes the model, and OpenSTA
+times flat), the linear interpolation of the output tables between their
+2.88 and 11.52 fF points at the 4 fF port load, and the rounding of table
+values to 0.01 ps. The bound is twice the worst difference seen, a tenth of the
+flow's 20 ps setup margin and a fifth of its 10 ps hold margin, so a model
+that passes cannot hide a miss that the margins would have caught.
+
+The check also compares each clock's minimum period, within 1% of the
+period. Each timer finds that figure on its own worst inner path, so the
+difference grows with the path, and 1% is what the sign-off allows a
+rebuilt Liberty figure. It has two bad cases. One writes the SS model with
+the extraction left unread, so that the model times the block without its
+wires. The other writes the FF model in a session with both corners
+loaded, which gives it the slow corner's minimum period (872.1 ps for
+470.7 ps).
+
+======== ======= ==================================== ================================= =================
+Corner   Ports   Worst port difference (ps)           Worst minimum period difference   Result
+======== ======= ==================================== ================================= =================
+SS       103     +0.87 (``ring_in_data[6]`` setup)    +1.51 ps, 0.22% (``ring_clk``)    pass
+FF       103     +0.40 (``ring_in_data[6]`` setup)    +3.81 ps, 0.82% (``core_clk``)    pass
+======== ======= ==================================== ================================= =================
+
+Where the model is optimistic, it is by 0.10 ps at most (the earliest
+transmit outputs at SS).
+
+Placing the two copies
+----------------------
+
+Place the copy of chain 0 in R0 and the copy of chain 1 in MY, side by side
+along x, so that their east edges face each other across a channel. Each
+copy then turns its transmit pins outwards to its own chain and its
+feedback pins south to its own observation receiver, and both keep the
+clocks, resets and ring on the north side.
+
+========= ================================== =============================================================
+Edge      Pins                               Neighbour
+========= ================================== =============================================================
+west (R0) transmit in and out                the chain's crest-factor reduction and interpolator. In the MY
+                                             copy this edge faces east, away from the other copy.
+south     feedback in                        the observation receiver's decimator of the same chain
+north     clocks, resets, register ring      the clock and reset source, the host's ring and the other copy
+east (R0) scan and test                      the channel between the copies, which leads to the test
+                                             controller
+========= ================================== =============================================================
+
+The abstract check places the copies as follows, in um, and you can take
+the same numbers or shift both copies together by a multiple of 2.16 um.
+
+=========== ======= ======================= =====================================================
+Instance    Orient  Lower left              Why
+=========== ======= ======================= =====================================================
+``u_dpd_0`` R0      (8.640, 8.640)          x and y on the 0.048 um grid of the M4 and M5 tracks
+``u_dpd_1`` MY      (192.582, 8.640)        x is 0.006 um past that grid, so that the mirrored
+                                            north and south pins fall on the M5 tracks too
+=========== ======= ======================= =====================================================
+
+The channel between the copies is then 14.436 um wide. Keep it free of
+standard cells with a placement blockage and use it for the 36 scan and test
+wires. With a halo at both edges its rows would be under 14 um long, and
+rows that short beside a macro get no tap cells. On the other three sides,
+keep a placement halo of 2.16 um (the block's own core margin) so that your
+port buffers leave room to fan out from the pins, which stand 0.096 um
+apart. The block's obstruction is the routing keep-out, so no further
+routing blockage is needed.
+
+Power
+-----
+
+The block's grid has M1 and M2 follow-pin rails, M5 straps of 0.12 um at a
+5.4 um pitch (and at 2.7 um over the SRAMs), M6 straps of 0.288 um at 5.4 um
+and M7 straps of 0.544 um at 10.8 um, with 0.64 um between a VDD and a VSS
+strap. The M7 straps are the block's supply pins, 16 for each rail, running
+from y 2.151 to 120.159 um. The grid takes 10.7% of the M6 and 10.4% of the M7
+tracks (``signoff-01``).
+
+========== ============================= =============================
+Copy       VDD straps (left edge, um)    VSS straps (left edge, um)
+========== ============================= =============================
+R0         5.072 + 10.8 k                3.888 + 10.8 k
+MY         1.890 + 10.8 k                3.074 + 10.8 k
+========== ============================= =============================
+
+Here k is 0 to 15, and x counts from the copy's lower left corner. Your
+stack also ends at M7, so nothing of yours can cross a copy, and the straps
+stop 2.15 um inside the outline, where your M7 cannot reach them. Feed each
+copy's straps from the package as the block's own sign-off does, with the
+supply bumps or pads landing on the straps themselves. Put your M7 straps
+outside the copies on the same 10.8 um pitch so that one bump pattern serves
+the whole die.
+
+The static drop is at most 3% of the supply on each rail, from the package
+to every cell. The last sign-off (``signoff-01``) measured 2.37% (16.6 mV of
+0.7 V at TT) inside the block, fed at its M7 straps. That leaves you 0.63%
+(4.4 mV) from the package to each copy's straps. Each copy drew 76.9 mW in
+the workload (``signoff-01``), about 110 mA or 6.9 mA a strap on each rail.
+Both figures rest on the stated SRAM powers and are estimates.
+
+=================================== ===================================
+Figure                              Final sign-off
+=================================== ===================================
+static drop inside the block        *final sign-off: to be filled in*
+power in the workload               *final sign-off: to be filled in*
+=================================== ===================================
+
+Clocks
+------
+
+Each copy has its own ``core_clk`` and ``ring_clk`` pins on the north edge.
+The clock tree inside takes each clock from the pin to the registers and
+SRAMs, and the models give that insertion delay as their clock tree paths.
+The port budgets count from the mean arrival at the block's registers, which
+the view build prints for each corner.
+
+========= ======= ======================== ======================== ==============
+Clock     Corner  Clock tree path (ps)     With 5% OCV (ps)         Mean arrival
+========= ======= ======================== ======================== ==============
+core_clk  SS      192.1 to 250.8           182.5 to 263.4           206.8 ps
+core_clk  TT      145.0 to 185.1           137.8 to 194.3           155.0 ps
+core_clk  FF      116.8 to 149.1           110.9 to 156.6           126.1 ps
+ring_clk  SS      94.9 to 101.9            90.1 to 107.0            98.8 ps
+ring_clk  TT      70.2 to 75.9             66.7 to 79.7             73.4 ps
+ring_clk  FF      56.0 to 60.8             53.2 to 63.8             58.8 ps
+========= ======= ======================== ======================== ==============
+
+The clock tree paths are the rising edges at a 0 ps input transition. The
+latest ``core_clk`` arrival is at a capture SRAM's clock pin, 263.3 ps at SS
+in flat timing. Build your tree so that the edge reaches each copy's
+``core_clk`` pin one mean arrival ahead of your registers that exchange data
+with it, 206.8 ps at SS. Your registers then see the edge when the block's
+registers do, on average, and the budgets below are what you have. Drive
+both copies from the same point of your tree with equal delay, so that their
+mean arrivals match.
+
+Port budgets
+------------
+
+The functional constraints give each port a budget counted from the mean
+arrival. An input budget of 410 ps lets your data reach the pin up to 410 ps
+after the edge reaches the block's registers, and a minimum of 0 asks it to
+change no earlier than that edge. An output budget of 365 ps is the time
+that your logic may take from the pin to the setup of your capturing
+register. The uncertainty of 27 ps (setup) and 8 ps (hold) comes on top.
+
+============================== ======== ================= ======================================================
+Ports                          Clock    Budget (ps)       At the pin, from the edge at the clock pin
+============================== ======== ================= ======================================================
+``tx_in_*``                    core_clk input 0 to 410    block accepts up to 815.0 ps at SS, budget 616.8
+``fb_in_*``                    core_clk input 0 to 455    block accepts up to 910.3 ps at SS, budget 661.8
+``tx_out_*``                   core_clk output 0 to 365   block delivers by 455.2 ps at SS, you capture by 723.8
+``ring_in_*``                  ring_clk input 0 to 4,000  block accepts up to 9,451.4 ps at SS
+``ring_out_*``                 ring_clk output 0 to 4,000 block delivers by 279.8 ps at SS
+``scan_in``, ``scan_out``      either   1 period (909)    bounds only, in the functional mode
+``core_rst_n``, ``ring_rst_n`` none     1 period (909)    bounds only, the release is synchronized inside
+============================== ======== ================= ======================================================
+
+The block's own margin on each budget is large at SS. Hold binds at FF,
+where the block needs ``tx_in_*`` to hold 101.2 ps after the edge at its
+pin (the 8 ps uncertainty included), against the 126.1 ps that a minimum
+budget of 0 gives, so 24.9 ps are to spare. The feedback pins keep 26.0 ps
+and the ring inputs 18.8 ps, and the earliest outputs leave at least
+49.8 ps over your hold requirement. The figures at the pin are the model's
+with the 5% derate on its delay arcs.
+
+In ``scan_shift`` the scan pins have 30% of the 10 ns shift period (3 ns) as
+their input and output delay, the resets 3 ns, and every functional pin one
+shift period.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` assert asynchronously and are released
+through a synchronizer in their own domain. Hold each low for at least
+3 ``ring_clk`` periods (30 ns) and 16 ``core_clk`` cycles (14.5 ns) with both
+clocks running. In the functional mode the 30 ns govern.
+
+================ ========================================================================
+Reset            What you see
+================ ========================================================================
+``core_rst_n``   ``tx_out_valid`` falls within 7 cycles, transmit and feedback samples are
+                 dropped, and an update in progress ends. The first sample taken after the
+                 release is the one at the third ``core_clk`` edge (the fourth if the release
+                 falls inside an edge's setup window). The ring node keeps forwarding, and
+                 answers every access to this copy with status 1 until the second
+                 ``ring_clk`` edge after the release.
+``ring_rst_n``   The ring node drops every byte and holds ``ring_out_valid`` low, and after
+                 the release it takes a header only after an idle cycle. An access in
+                 progress is lost without a response. The transmit path and an update keep
+                 running.
+================ ========================================================================
+
+You can reset one domain of one copy alone. A core reset touches only that
+copy, and the other copy and the ring keep running. A ring reset of either
+copy breaks the ring for both, since its node stops forwarding, so reset the
+ring nodes together, or hold the host's ring traffic until the reset has
+ended.
+
+Register ring
+-------------
+
+Nodes are addressed by position, so both copies are identical. Connect the
+ring in this order, each ``ring_out_*`` to the next ``ring_in_*`` along the
+north side:
+
+=============== ================ ============================
+From            To               Hop count of a request taken
+=============== ================ ============================
+host            ``u_dpd_0``      0
+``u_dpd_0``     ``u_dpd_1``      1
+``u_dpd_1``     host             none
+=============== ================ ============================
+
+A node takes a request whose hop count is 0 and forwards any other with the
+count less one, one ``ring_clk`` cycle later. A request that the host sends
+with a hop count of 2 or more comes back to it untaken.
+
+``u_dpd_0``'s ``ring_out_*`` can drive ``u_dpd_1``'s ``ring_in_*`` directly,
+about 180 um along the north edges in the placement above. The path needs
+well under the 10 ns period. For hold, ``ring_clk`` must reach ``u_dpd_1``'s
+pin no more than 76.6 ps after ``u_dpd_0``'s at FF (174.0 ps at SS), from the
+earliest ``ring_out`` of 116.6 ps, the ``ring_in`` hold of 32.0 ps and the 8 ps
+uncertainty.
+
+Scan
+----
+
+Each copy has eight scan chains, stitched by placement, seven on
+``core_clk`` and one on ``ring_clk``, so no chain crosses clocks. Every flop
+but the eight of the reset synchronizers is on a chain. ASAP7's scan flop
+gives only QN, so a chain inverts once for each flop and for each inverter on
+it. The table gives each chain's net polarity from ``scan_in[k]`` to
+``scan_out[k]``, as the chain trace of the views' DEF finds it.
+
+======= ========= ======= ===============
+Chain   Clock     Flops   From in to out
+======= ========= ======= ===============
+0       core_clk  930     not inverting
+1 to 6  core_clk  931     inverting
+7       ring_clk  178     not inverting
+======= ========= ======= ===============
+
+For shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at
+100 MHz. ``scan_en`` selects every flop's scan input and opens every clock
+gate, and ``scan_mode`` bypasses the reset synchronizers, so the reset pins
+reach the registers directly. A full load takes 931 shift cycles (9.31 us).
+You can give each copy its own eight scan inputs and outputs, or join
+chain k of one copy to chain k of the other for eight chains of up to
+1,862 flops.
+
+What rests on estimates or went unchecked
+------------------------------------------
+
+* The SRAMs have typical views only. Their timing in every model, their
+  power (3, 6 and 5 mW for each 64x28, 256x64 and 128x64 macro, 47 mW a
+  copy) and so the drop and the power above are estimates.
+* The DRC deck of ``signoff-01`` ran on 45 of the die's 221 windows. The
+  rest was reached by no draw and is unchecked, and one marker
+  (V0.M1.AUX.3) stays open.
+* The SRAM cells are empty in the GDS, because the kit ships no layout for
+  them. Your GDS merge must accept these three empty cells, and no DRC or LVS
+  sees inside them.
+* The models cover the functional mode only. Shift is not modelled, and the
+  model check compares the budgeted ports at SS and FF, not the scan and
+  reset pins and not TT.
+* The abstract check places the copies but does not route to them, so pin
+  access from a routed parent is untried.
+* The M7 straps end inside the outline, so a copy cannot join your M7 mesh
+  by metal. Extending them to the outline would change the block's grid.
