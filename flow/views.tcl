@@ -30,7 +30,7 @@ proc set_title {file title comment} {
     puts "views: wrote $file"
 }
 
-# Read the stack and the routed block
+# Read the stack, cells and macros
 read_lef $kit/tech.lef
 foreach vt {R L} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
