@@ -8,14 +8,14 @@ CHECK_OPENROAD ?= openroad -no_splash -exit
 PYTHON_EXE ?= python3
 BAD_DIR := $(CHECKS_DIR)/bad
 
-.PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers
-.PHONY: check-m1-access
+.PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
+	check-m1-access check-views
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails
 
-checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access
+checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access check-views
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails
 
 # Expect a check to fail on its bad case
 # $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
@@ -92,3 +92,19 @@ check-m1-access-fails:
 	@mkdir -p $(BAD_DIR)
 	$(PYTHON_EXE) tests/cases/bad_m1_access.py $(CHECK_GDS) $(BAD_DIR)/m1_access.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/m1_access.py $(BAD_DIR)/m1_access.gds,$(BAD_DIR)/m1_access.log,^m1: FAIL: 1 router M1 shapes widen)
+
+# Abstract in a parent, and timing models against flat timing at SS and FF
+MODEL_CORNERS := ss ff
+check-views: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEW_KIT_FILES) $(VIEWS_SDC) \
+		$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/dpd_$(corner).lib $(VIEWS_DIR)/dpd_$(corner).spef)
+	$(CHECK_OPENROAD) scripts/check_abstract.tcl
+	$(foreach corner,$(MODEL_CORNERS),scripts/check_model.sh $(corner) $(CHECKS_DIR)/model &&) true
+
+check-views-fails: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEW_KIT_FILES) $(VIEWS_SDC) \
+		$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/dpd_$(corner).spef)
+	$(PYTHON_EXE) tests/cases/bad_abstract.py $(VIEWS_DIR)/dpd.lef $(BAD_DIR)/views/dpd.lef
+	$(call expect_failure,CHECK_LEF=$(BAD_DIR)/views/dpd.lef $(CHECK_OPENROAD) scripts/check_abstract.tcl,$(BAD_DIR)/abstract.log,^abstract: FAIL: u_dpd_0/tx_out_valid on M4 is on the east edge. frozen west)
+	BAD_CASE=wires BAD_DIR=$(BAD_DIR)/views $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/wires.log 2>&1
+	$(call expect_failure,scripts/check_model.sh ss $(BAD_DIR)/model $(BAD_DIR)/views/dpd_ss.lib,$(BAD_DIR)/model_wires.log,^model: FAIL: ss: [0-9]+ of 208 figures differ by more than 2.0 ps)
+	BAD_CASE=corners BAD_DIR=$(BAD_DIR)/views $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/corners.log 2>&1
+	$(call expect_failure,scripts/check_model.sh ff $(BAD_DIR)/model $(BAD_DIR)/views/dpd_ff.lib,$(BAD_DIR)/model_corners.log,^model: FAIL: ff: core_clk period: model 872)
