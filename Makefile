@@ -23,7 +23,7 @@ help:
 	@echo "make finish    clock trees, routing, ECO, final database and GDS"
 	@echo "make views     hand-off views of the final layout in build/views"
 	@echo "make checks    the project's own checks on the final layout and its views"
-	@echo "make signoff   the layout from a clean checkout to GDS, then the sign-off and the own checks"
+	@echo "make signoff   the layout from a clean checkout to GDS and views, then the sign-off and the own checks"
 
 # Run the checks of every landing
 test:
@@ -33,7 +33,10 @@ test:
 unit:
 	tools/unit.sh $(UNIT)
 
-# Build to GDS, then run the sign-off and the own checks
-signoff: finish
-	$(SIGNOFF) run $(CONFIG)
+# Build to GDS and the views, then run the sign-off and the own checks
+# The sign-off holds the committed views to the ones just built.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
+signoff: finish views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) checks
