@@ -1,7 +1,7 @@
 # Tool commands for the flow's make rules
 
 SYNTH_THREADS ?= 6
-PNR_THREADS ?= 6
+PNR_THREADS ?= 8
 export SYNTH_THREADS PNR_THREADS
 
 # Synthesis: the script takes the output folder, kit folder, SDC and sources
