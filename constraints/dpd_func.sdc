@@ -54,8 +54,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 # Scan chains, idle in functional mode
 # The scan pins have a budget in shift only and carry no data here. Bound them to one core period.
 set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-# The scan outputs carry no data here either. Bound them to one core period.
-set_max_delay 909 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+# scan_out needs no bound here: scan_mode holds it at 0 in this mode.
 
 # Resets
 # core_rst_n and ring_rst_n set the reset synchronizers asynchronously, and

@@ -130,7 +130,7 @@ proc stitch {index chain} {
     $hold setPlacementStatus PLACED
     [$hold findITerm A] connect $previous
     [$hold findITerm B] connect $::scan_mode_net
-    set previous [odb::dbNet_create $block "scan_hold_$index"]
+    set previous [odb::dbNet_create $block "scan_held_$index"]
     [$hold findITerm Y] connect $previous
 
     # Find the tie cell behind the port and its buffers, then drive from the chain
