@@ -5,6 +5,7 @@ module solver_tb;
   localparam int CASE_WORDS = 128 + 3 + 18;
   localparam int MAX_CASES = 64;
   localparam int CYCLE_LIMIT = 3000;
+  localparam int SCHEDULE_WORDS = 1024;
   localparam int WATCHDOG = 6000;
 
   logic clk = 1'b0;
@@ -75,6 +76,7 @@ module solver_tb;
   end
 
   logic [63:0] cases [MAX_CASES * CASE_WORDS];
+  logic [31:0] schedules [MAX_CASES * SCHEDULE_WORDS];
   int case_count;
   int errors = 0;
   int success_cycles = -1;
@@ -84,6 +86,7 @@ module solver_tb;
       cases[index] = 64'hFFFF_FFFF_FFFF_FFFF;
     end
     $readmemh("tests/unit/solver/vectors/solver_cases.hex", cases);
+    $readmemh("tests/unit/solver/vectors/solver_schedule.hex", schedules);
     case_count = 0;
     while (case_count < MAX_CASES && cases[case_count * CASE_WORDS + 130] != 64'hFFFF_FFFF_FFFF_FFFF) begin
       case_count++;
@@ -105,7 +108,14 @@ module solver_tb;
       logic [2:0] expected_code;
       logic finished;
       int case_errors;
+      int schedule_base;
+      int accesses;
+      int expected_accesses;
+      logic [31:0] seen;
       base = number * CASE_WORDS;
+      schedule_base = number * SCHEDULE_WORDS;
+      expected_accesses = int'(schedules[schedule_base + 1]);
+      accesses = 0;
       case_errors = 0;
       for (int word = 0; word < 128; word++) begin
         memory[word] = cases[base + word];
@@ -126,12 +136,38 @@ module solver_tb;
       cycles = 1;
       finished = 1'b0;
       while (!finished && cycles < WATCHDOG) begin
+        // Compare each memory access with the model's schedule, cycle by cycle
+        if (solve_mem_enable) begin
+          seen = {cycles[23:0], solve_mem_write, solve_mem_addr};
+          if (accesses >= expected_accesses) begin
+            $display("case %0d: access %0d (cycle %0d, word %0d, write %0d) beyond the model's %0d", number,
+                     accesses, cycles, solve_mem_addr, solve_mem_write, expected_accesses);
+            case_errors++;
+          end else if (seen !== schedules[schedule_base + 2 + accesses]) begin
+            $display("case %0d: access %0d at cycle %0d, word %0d, write %0d; the model has cycle %0d, word %0d, write %0d",
+                     number, accesses, cycles, solve_mem_addr, solve_mem_write,
+                     schedules[schedule_base + 2 + accesses][31:8], schedules[schedule_base + 2 + accesses][6:0],
+                     schedules[schedule_base + 2 + accesses][7]);
+            case_errors++;
+          end
+          accesses++;
+        end
         if (solve_done || solve_error) begin
           finished = 1'b1;
         end else begin
           @(negedge clk);
           cycles++;
         end
+      end
+      if (finished && cycles != int'(schedules[schedule_base])) begin
+        $display("case %0d: %s after %0d cycles, the model's schedule gives %0d", number,
+                 solve_error ? "error" : "done", cycles, schedules[schedule_base]);
+        case_errors++;
+      end
+      if (finished && accesses != expected_accesses) begin
+        $display("case %0d: %0d memory accesses, the model's schedule gives %0d", number, accesses,
+                 expected_accesses);
+        case_errors++;
       end
 
       if (!finished) begin
