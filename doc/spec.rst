@@ -65,6 +65,11 @@ radix-4 Booth partial products with exact 4-2 compressors and full adders).
 No approximate compressor is used anywhere, because actuator error lands
 directly in the transmit spectrum.
 
+A gain table macro is enabled only for a write, or for the read of a valid
+sample of its bank at the edge at which that sample enters stage 4. Every
+valid sample thus enables the three macros of its bank once, and an edge with
+no valid sample in stage 3 reads none.
+
 When ``bypass`` is set (its reset value), stage 8 selects x(n) instead of the
 sum, so the latency does not change. All three taps read the bank that the
 sample latched at stage 1, so one output never mixes old and new
@@ -210,6 +215,30 @@ Gated clock    Units        Wake term (OR of)
 A one-cycle ``done`` or ``error`` pulse from a gated unit is seen by the
 update control because the control keeps that unit's wake term high until the
 cycle after it has seen the pulse.
+
+Each gate therefore shuts a fixed number of edges after its unit's work
+ends. Counted in ``clk`` edges, the last edge that a gate lets through is:
+
+============== ==========================================================================
+Gated clock    Last edge let through
+============== ==========================================================================
+``clk_act``    the ninth edge after the one that took the last sample at the pin, which
+               clears ``tx_out_valid``, and the second edge after a build's last table
+               write, at which the end marker leaves stage W3
+``clk_cap``    the third edge after the one that raises ``corr_done`` or
+               ``capture_error``
+``clk_corr``   the third edge after the one that raises ``corr_done``
+``clk_solve``  the third edge after the one that raises ``swap_armed`` at the end of a
+               build, or ``solve_error``
+============== ==========================================================================
+
+``corr_done`` rises at the edge of the correlation memory's last write (word
+107), and ``swap_armed`` one edge after a build's last table write. A gate
+then lets no edge through until its unit is started again: ``clk_cap`` until
+``COMMAND.update`` is taken, ``clk_corr`` until ``capture_done``,
+``clk_solve`` until ``corr_done`` or ``COMMAND.build``, and ``clk_act`` while
+no sample is at the pin or in stages 1 to 8 and no build runs. After a core
+reset every gate lets edges through up to the one after ``rst`` falls.
 
 Stage 1 and the swap state of the actuator, the table write stages W1 and W2,
 the update control, the register file, the core side of the crossing and the
