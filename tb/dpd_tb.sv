@@ -267,6 +267,53 @@ module dpd_tb;
   int last_update_cycles;
   int error_print_limit;
 
+  // Probes of the macros and clock gates
+  // The bench sees the design only through probes bound to the macro models and the clock-gate cell. Each
+  // edge of core_clk is judged at the falling edge after it, from the probes' records of that edge.
+  localparam int TABLE_ENTRIES = 192;
+  localparam int TABLE_TAPS = 3;
+  localparam int HISTORY = 16;
+  localparam int STAGES_WAKING = 8;
+  localparam logic [6:0] CORR_LAST_WORD = 7'd107;
+  localparam int SCHEDULE_WORDS = 1024;
+  localparam int SCHEDULE_SOLVED = 0;
+  localparam int SCHEDULE_FLOOR = 1;
+  localparam int SCHEDULE_PIVOT = 2;
+
+  // Edges counted from the one that raises the pulse ending a unit's work
+  localparam int GATE_LAST_EDGE = 3;
+  localparam int ACT_LAST_EDGE_AFTER_WRITE = 2;
+  localparam int ACT_LAST_EDGE_AFTER_SAMPLE = 9;
+
+  realtime core_edge_ns;
+  bit probes_checked;
+  bit gate_visible [4];
+  bit pin_valid_history [HISTORY];
+  bit taken_history [HISTORY];
+  longint table_reads_due [$];
+  longint table_edges_checked;
+  longint gate_edges_checked [4];
+  int table_read_errors;
+
+  // Unit windows
+  bit build_window;
+  int build_writes;
+  longint build_last_write;
+  bit cap_quiet;
+  bit corr_quiet;
+  bit solve_quiet;
+  longint corr_end_edge;
+  longint corr_end_count;
+  longint command_queued_cycle;
+  logic [6:0] corr_previous_addr;
+  bit corr_previous_write;
+
+  // Solver trace and the model's schedules
+  logic [31:0] schedule_words [0:3*SCHEDULE_WORDS-1];
+  bit solver_trace_on;
+  longint solver_trace_edges [$];
+  logic [7:0] solver_trace_accesses [$];
+
   function automatic void fail(string message);
     error_count++;
     if (error_count <= error_print_limit) begin
@@ -465,9 +512,12 @@ module dpd_tb;
       valid = 0;
     end
 
+    pin_valid_history[history_slot(cycle)] = valid;
+    taken_history[history_slot(cycle + 1)] = valid && accepting;
     frame = 0;
     sample = 28'($urandom);
     if (valid && accepting) begin
+      table_reads_due.push_back(cycle + 1 + 3);
       sample = next_sample();
       case (frame_mode)
         FRAME_PERIOD: frame = frames_allowed && (source_index % longint'(frame_period) == 0);
@@ -624,6 +674,7 @@ module dpd_tb;
   always @(posedge core_clk) begin : core_side
     bit reset_low;
     cycle = cycle + 1;
+    core_edge_ns = $realtime;
     if (core_reset_core_request && !core_reset_by_core) begin
       core_side_release_ns = $realtime;
     end
@@ -637,6 +688,7 @@ module dpd_tb;
       feedback_due.delete();
       feedback_index.delete();
       reset_reference();
+      reset_probe_state();
     end
     if (!reset_low && core_reset_seen) begin
       core_reset_seen = 0;
@@ -699,6 +751,7 @@ module dpd_tb;
   // Queue one ring frame
   task automatic queue_ring_frame(logic [7:0] bytes [6]);
     ring_slot_t slot;
+    note_command_frame(bytes);
     for (int position = 0; position < 6; position++) begin
       slot.valid = 1;
       slot.data = bytes[position];
@@ -709,6 +762,7 @@ module dpd_tb;
   // Queue a frame with an idle cycle after its first bytes
   task automatic queue_cut_frame(logic [7:0] bytes [6], int cut);
     ring_slot_t slot;
+    note_command_frame(bytes);
     for (int position = 0; position < 6; position++) begin
       if (position == cut) begin
         slot.valid = 0;
@@ -761,6 +815,7 @@ module dpd_tb;
     logic [7:0] request [6];
     logic [7:0] response [6];
     int waited;
+    longint request_cycle;
     forever begin
       @(host_start);
       host_write = (host_operation == HOST_WRITE) ? 1'b1 : (host_operation == HOST_RAW) ? host_write : 1'b0;
@@ -775,6 +830,7 @@ module dpd_tb;
         ring_received.delete();
         ring_received_edge.delete();
       end
+      request_cycle = cycle;
       queue_ring_frame(request);
       host_answered = 0;
       host_status = -1;
@@ -824,10 +880,288 @@ module dpd_tb;
         fail($sformatf("%s: register %h reads %h, expected %h", host_what, host_address, host_read_data,
                        host_expected));
       end
+      if (host_answered && host_status == 0 && !host_write && host_address == ADDR_STATUS
+          && host_read_data[0] === 1'b0) begin
+        note_status_idle(request_cycle);
+      end
       host_done_ns = $realtime;
       host_pending = 0;
     end
   end
+
+  // Probe checks
+  function automatic string gate_label(int gate);
+    return dpd_tb_probe_pkg::gate_names[gate].substr(7, dpd_tb_probe_pkg::gate_names[gate].len() - 1);
+  endfunction
+
+  // Find the probes once the design has come up
+  task automatic check_probes_bound();
+    int found;
+    found = 0;
+    for (int gate = 0; gate < 4; gate++) begin
+      gate_visible[gate] = dpd_tb_probe_pkg::gate_cells[gate] == 1;
+      if (dpd_tb_probe_pkg::gate_cells[gate] > 1) begin
+        fail($sformatf("probes: %0d gate cells named %s", dpd_tb_probe_pkg::gate_cells[gate],
+                       dpd_tb_probe_pkg::gate_names[gate]));
+      end
+      found += int'(gate_visible[gate]);
+    end
+    if (found != 0 && found != 4) begin
+      fail($sformatf("probes: %0d of the 4 root gate cells found", found));
+    end
+    if (dpd_tb_probe_pkg::table_macros != 2 * TABLE_TAPS || dpd_tb_probe_pkg::capture_macros != 4
+        || dpd_tb_probe_pkg::corr_macros != 1) begin
+      fail($sformatf("probes: %0d table, %0d capture and %0d correlation macros, expected 6, 4 and 1",
+                     dpd_tb_probe_pkg::table_macros, dpd_tb_probe_pkg::capture_macros,
+                     dpd_tb_probe_pkg::corr_macros));
+    end
+    if (found == 4) begin
+      say($sformatf("probes: 4 root gate cells, %0d other gate cells, 11 macros",
+                    dpd_tb_probe_pkg::other_gate_cells));
+    end else begin
+      say("probes: no root gate cell (a flattened netlist), so clk_act and clk_cap are judged at their macros and clk_corr and clk_solve not at all");
+    end
+    probes_checked = 1;
+  endtask
+
+  function automatic void open_build_window();
+    if (!build_window) begin
+      build_window = 1;
+      build_writes = 0;
+    end
+  endfunction
+
+  function automatic int history_slot(longint edge_index);
+    return int'(((edge_index % HISTORY) + HISTORY) % HISTORY);
+  endfunction
+
+  // Note a command that may start an update or a build
+  function automatic void note_command_frame(logic [7:0] bytes [6]);
+    if (bytes[0][7] == 1'b0 && bytes[0][6] == 1'b1 && bytes[1] == ADDR_COMMAND && bytes[2][1:0] != 2'b00) begin
+      command_queued_cycle = cycle;
+      if (bytes[2][0]) begin
+        cap_quiet = 0;
+        corr_quiet = 0;
+      end
+      if (bytes[2][1]) begin
+        solve_quiet = 0;
+        open_build_window();
+      end
+    end
+  endfunction
+
+  // Close every unit's window once STATUS shows no update or build
+  function automatic void note_status_idle(longint request_cycle);
+    if (command_queued_cycle < request_cycle) begin
+      cap_quiet = 1;
+      corr_quiet = 1;
+      solve_quiet = 1;
+      build_window = 0;
+    end
+  endfunction
+
+  function automatic void reset_probe_state();
+    table_reads_due.delete();
+    for (int index = 0; index < HISTORY; index++) begin
+      pin_valid_history[index] = 0;
+      taken_history[index] = 0;
+    end
+    solver_trace_on = 0;
+    build_window = 0;
+    if (ring_send_queue.size() == 0 && !host_pending) begin
+      cap_quiet = 1;
+      corr_quiet = 1;
+      solve_quiet = 1;
+    end
+  endfunction
+
+  // Judge one core_clk edge
+  always @(negedge core_clk) begin : probe_side
+    longint edge_index;
+    bit open [4];
+    bit known [4];
+    bit table_edge;
+    bit capture_edge;
+    bit corr_edge;
+    bit wake;
+    int reads;
+    int expected_reads;
+    edge_index = cycle;
+    table_edge = dpd_tb_probe_pkg::table_edge_ns == core_edge_ns;
+    capture_edge = dpd_tb_probe_pkg::capture_edge_ns == core_edge_ns;
+    corr_edge = dpd_tb_probe_pkg::corr_edge_ns == core_edge_ns;
+    if (probes_checked && core_checks_on && !core_reset_seen && edge_index >= reset_rise_edge + 3) begin
+      for (int gate = 0; gate < 4; gate++) begin
+        known[gate] = gate_visible[gate] && dpd_tb_probe_pkg::gate_edge_ns[gate] == core_edge_ns;
+        open[gate] = known[gate] && dpd_tb_probe_pkg::gate_enable[gate];
+      end
+      if (gate_visible[0] && !known[0]) begin
+        fail($sformatf("probes: no record of the gate cells at edge %0d", edge_index));
+      end
+
+      // The macros' clocks show the gates of clk_act and clk_cap
+      if (known[0] && open[0] != table_edge) begin
+        fail($sformatf("edge %0d: clk_act %s at the tables but its gate's enable is %0d", edge_index,
+                       table_edge ? "runs" : "is stopped", open[0]));
+      end
+      if (known[1] && open[1] != capture_edge) begin
+        fail($sformatf("edge %0d: clk_cap %s at the capture memories but its gate's enable is %0d",
+                       edge_index, capture_edge ? "runs" : "is stopped", open[1]));
+      end
+      if (!gate_visible[0]) begin
+        known[0] = 1;
+        open[0] = table_edge;
+      end
+      if (!gate_visible[1]) begin
+        known[1] = 1;
+        open[1] = capture_edge;
+      end
+
+      // Correlation memory: the correlation's last write ends the capture's and the correlation's work
+      if (corr_edge && dpd_tb_probe_pkg::corr_enable) begin
+        if (solver_trace_on) begin
+          solver_trace_edges.push_back(edge_index);
+          solver_trace_accesses.push_back({dpd_tb_probe_pkg::corr_write, dpd_tb_probe_pkg::corr_addr});
+        end
+        if (dpd_tb_probe_pkg::corr_write && dpd_tb_probe_pkg::corr_addr == CORR_LAST_WORD
+            && corr_previous_write && corr_previous_addr == CORR_LAST_WORD - 7'd1) begin
+          corr_end_edge = edge_index;
+          corr_end_count++;
+          solver_trace_on = 1;
+          solver_trace_edges.delete();
+          solver_trace_accesses.delete();
+          solve_quiet = 0;
+          open_build_window();
+        end
+      end
+      corr_previous_write = corr_edge && dpd_tb_probe_pkg::corr_enable && dpd_tb_probe_pkg::corr_write;
+      corr_previous_addr = dpd_tb_probe_pkg::corr_addr;
+      if (edge_index > corr_end_edge && edge_index <= corr_end_edge + GATE_LAST_EDGE) begin
+        for (int gate = 1; gate <= 2; gate++) begin
+          if (known[gate] && !open[gate]) begin
+            fail($sformatf("%s stopped at edge %0d, %0d after the correlation's last write", gate_label(gate),
+                           edge_index, edge_index - corr_end_edge));
+          end
+        end
+      end
+      if (edge_index == corr_end_edge + GATE_LAST_EDGE + 1) begin
+        cap_quiet = 1;
+        corr_quiet = 1;
+      end
+
+      // Gain tables: three reads for each sample, one write at a time, and nothing else
+      reads = table_edge ? dpd_tb_probe_pkg::table_reads : 0;
+      expected_reads = 0;
+      while (table_reads_due.size() > 0 && table_reads_due[0] < edge_index) begin
+        void'(table_reads_due.pop_front());
+      end
+      if (table_reads_due.size() > 0 && table_reads_due[0] == edge_index) begin
+        void'(table_reads_due.pop_front());
+        expected_reads = TABLE_TAPS;
+      end
+      if (reads != expected_reads) begin
+        table_read_errors++;
+        fail($sformatf("edge %0d: %0d table macros read, the sample stream needs %0d", edge_index, reads,
+                       expected_reads));
+      end
+      if (table_edge && dpd_tb_probe_pkg::table_writes > 0) begin
+        if (dpd_tb_probe_pkg::table_writes > 1) begin
+          fail($sformatf("edge %0d: %0d table macros written at once", edge_index, dpd_tb_probe_pkg::table_writes));
+        end
+        if (!build_window) begin
+          fail($sformatf("edge %0d: a table macro written outside a build", edge_index));
+        end
+        build_writes += dpd_tb_probe_pkg::table_writes;
+        build_last_write = edge_index;
+        if (build_writes > TABLE_ENTRIES) begin
+          fail($sformatf("edge %0d: %0d table writes in one build", edge_index, build_writes));
+        end
+      end
+      table_edges_checked++;
+
+      // The build's end: clk_act up to the second edge after its last write, clk_solve up to the fourth
+      if (build_window && build_writes == TABLE_ENTRIES) begin
+        if (edge_index == build_last_write + ACT_LAST_EDGE_AFTER_WRITE && !open[0]) begin
+          fail($sformatf("clk_act stopped at edge %0d, before the end marker left stage W3", edge_index));
+        end
+        if (edge_index == build_last_write + 1 + GATE_LAST_EDGE && known[3] && !open[3]) begin
+          fail($sformatf("clk_solve stopped at edge %0d, before the build's end was seen", edge_index));
+        end
+        if (edge_index > build_last_write + ACT_LAST_EDGE_AFTER_WRITE) begin
+          build_window = 0;
+        end
+      end
+      if (!build_window && build_writes == TABLE_ENTRIES && edge_index > build_last_write + 1 + GATE_LAST_EDGE) begin
+        solve_quiet = 1;
+        build_writes = 0;
+      end
+
+      // Gates of idle units
+      wake = 0;
+      for (int back = 0; back < STAGES_WAKING; back++) begin
+        wake |= taken_history[history_slot(edge_index - 2 - back)];
+      end
+      wake |= pin_valid_history[history_slot(edge_index - 2)];
+      if (wake && !open[0]) begin
+        fail($sformatf("clk_act stopped at edge %0d with a sample in the pipeline", edge_index));
+      end
+      if (!wake && !build_window && open[0]) begin
+        fail($sformatf("clk_act runs at edge %0d with no sample in the pipeline and no build", edge_index));
+      end
+      if (cap_quiet && known[1] && open[1]) begin
+        fail($sformatf("clk_cap runs at edge %0d while the capture is idle", edge_index));
+      end
+      if (corr_quiet && known[2] && open[2]) begin
+        fail($sformatf("clk_corr runs at edge %0d while the correlation is idle", edge_index));
+      end
+      if (solve_quiet && known[3] && open[3]) begin
+        fail($sformatf("clk_solve runs at edge %0d while the solver and the builder are idle", edge_index));
+      end
+      for (int gate = 0; gate < 4; gate++) begin
+        if (known[gate]) begin
+          gate_edges_checked[gate]++;
+        end
+      end
+    end
+  end
+
+  // Compare the solver's accesses since the correlation's end with the model's schedule
+  task automatic check_solver_trace(int schedule, string what);
+    int base;
+    int count;
+    int mismatches;
+    longint first;
+    base = schedule * SCHEDULE_WORDS;
+    count = int'(schedule_words[base + 1]);
+    if (!solver_trace_on) begin
+      fail($sformatf("%s: no end of the correlation seen at the correlation memory", what));
+      return;
+    end
+    solver_trace_on = 0;
+    if (solver_trace_edges.size() != count) begin
+      fail($sformatf("%s: the solver made %0d memory accesses, the model's schedule %0d", what,
+                     solver_trace_edges.size(), count));
+    end
+    mismatches = 0;
+    first = solver_trace_edges.size() > 0 ? solver_trace_edges[0] : 0;
+    for (int index = 0; index < solver_trace_edges.size() && index < count; index++) begin
+      logic [31:0] expected;
+      longint offset;
+      expected = schedule_words[base + 2 + index];
+      offset = solver_trace_edges[index] - first + longint'(schedule_words[base + 2][31:8]);
+      if (offset != longint'(expected[31:8]) || solver_trace_accesses[index] != expected[7:0]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("%s: solver access %0d at cycle %0d, word %0d, write %0d; the model has cycle %0d, word %0d, write %0d",
+                         what, index, offset, solver_trace_accesses[index][6:0], solver_trace_accesses[index][7],
+                         expected[31:8], expected[6:0], expected[7]));
+        end
+      end
+    end
+    say($sformatf("%s: %0d solver accesses over %0d cycles against the model's schedule, %0d mismatches", what,
+                  solver_trace_edges.size(),
+                  solver_trace_edges.size() > 0 ? solver_trace_edges[$] - first : 0, mismatches));
+  endtask
 
   // Make one ring access
   task automatic host_call(int operation, bit write, logic [7:0] address, logic [31:0] data);
@@ -1143,6 +1477,7 @@ module dpd_tb;
     ring_edge_resets(1'b1, 1'b1);
     repeat (4) @(posedge ring_clk);
     say("out of reset");
+    check_probes_bound();
   endtask
 
   // Install the case's first tables: build, swap by command, bypass off
@@ -1241,6 +1576,9 @@ module dpd_tb;
     if (int'(status_word[10:8]) != expected_error) begin
       fail($sformatf("update %0d ended with error %0d, the model gives %0d", update, status_word[10:8],
                      expected_error));
+    end
+    if (expected_error == 0) begin
+      check_solver_trace(SCHEDULE_SOLVED, $sformatf("update %0d", update));
     end
     if (expected_error != 0) begin
       return;
@@ -2346,6 +2684,7 @@ module dpd_tb;
     if (int'(word[10:8]) != error) begin
       fail($sformatf("%s: %s, expected error %0d", what, status_text(word), error));
     end
+    check_solver_trace(error == ERROR_ENERGY_FLOOR ? SCHEDULE_FLOOR : SCHEDULE_PIVOT, what);
   endtask
 
   task automatic test_solver();
@@ -2586,6 +2925,25 @@ module dpd_tb;
     feedback_stop_index = 64'h7fff_ffff_ffff_ffff;
     feedback_sent = 0;
     last_update_cycles = 0;
+    probes_checked = 0;
+    build_window = 0;
+    build_writes = 0;
+    build_last_write = -100;
+    cap_quiet = 1;
+    corr_quiet = 1;
+    solve_quiet = 1;
+    corr_end_edge = -100;
+    corr_end_count = 0;
+    command_queued_cycle = -1;
+    corr_previous_write = 0;
+    corr_previous_addr = '0;
+    solver_trace_on = 0;
+    table_edges_checked = 0;
+    table_read_errors = 0;
+    for (int gate = 0; gate < 4; gate++) begin
+      gate_edges_checked[gate] = 0;
+    end
+    $readmemh("tests/cases/solver_schedule.hex", schedule_words);
     case_tx_count = 1;
     case_fb_count = 0;
     reset_reference();
