@@ -273,7 +273,6 @@ module dpd_tb;
   localparam int TABLE_ENTRIES = 192;
   localparam int TABLE_TAPS = 3;
   localparam int HISTORY = 16;
-  localparam int STAGES_WAKING = 8;
   localparam logic [6:0] CORR_LAST_WORD = 7'd107;
   localparam int SCHEDULE_WORDS = 1024;
   localparam int SCHEDULE_SOLVED = 0;
@@ -293,7 +292,6 @@ module dpd_tb;
   longint table_reads_due [$];
   longint table_edges_checked;
   longint gate_edges_checked [4];
-  int table_read_errors;
 
   // Unit windows
   bit build_window;
@@ -891,7 +889,7 @@ module dpd_tb;
 
   // Probe checks
   function automatic string gate_label(int gate);
-    return dpd_tb_probe_pkg::gate_names[gate].substr(7, dpd_tb_probe_pkg::gate_names[gate].len() - 1);
+    return {"clk_", dpd_tb_probe_pkg::gate_names[gate].substr(7, dpd_tb_probe_pkg::gate_names[gate].len() - 1)};
   endfunction
 
   // Find the probes once the design has come up
@@ -1060,7 +1058,6 @@ module dpd_tb;
         expected_reads = TABLE_TAPS;
       end
       if (reads != expected_reads) begin
-        table_read_errors++;
         fail($sformatf("edge %0d: %0d table macros read, the sample stream needs %0d", edge_index, reads,
                        expected_reads));
       end
@@ -1097,11 +1094,11 @@ module dpd_tb;
       end
 
       // Gates of idle units
-      wake = 0;
-      for (int back = 0; back < STAGES_WAKING; back++) begin
-        wake |= taken_history[history_slot(edge_index - 2 - back)];
+      // A sample at the pin in cycle t - 2 or taken at edge t - 9 to t - 2 keeps clk_act running at edge t
+      wake = pin_valid_history[history_slot(edge_index - 2)];
+      for (int back = 2; back <= ACT_LAST_EDGE_AFTER_SAMPLE; back++) begin
+        wake |= taken_history[history_slot(edge_index - back)];
       end
-      wake |= pin_valid_history[history_slot(edge_index - 2)];
       if (wake && !open[0]) begin
         fail($sformatf("clk_act stopped at edge %0d with a sample in the pipeline", edge_index));
       end
@@ -2939,7 +2936,6 @@ module dpd_tb;
     corr_previous_addr = '0;
     solver_trace_on = 0;
     table_edges_checked = 0;
-    table_read_errors = 0;
     for (int gate = 0; gate < 4; gate++) begin
       gate_edges_checked[gate] = 0;
     end
@@ -2988,6 +2984,9 @@ module dpd_tb;
     if (expected_outputs.size() != 0) begin
       fail($sformatf("%0d outputs never seen", expected_outputs.size()));
     end
+    say($sformatf("probes: %0d edges judged at the tables, gates judged at %0d, %0d, %0d and %0d edges, %0d ends of a correlation",
+                  table_edges_checked, gate_edges_checked[0], gate_edges_checked[1], gate_edges_checked[2],
+                  gate_edges_checked[3], corr_end_count));
     say($sformatf("%0d outputs checked, %0d output errors, %0d errors in all", outputs_seen, output_errors,
                   error_count));
     if (error_count == 0) begin
