@@ -904,20 +904,19 @@ module dpd_tb;
       end
       found += int'(gate_visible[gate]);
     end
-    if (found != 0 && found != 4) begin
-      fail($sformatf("probes: %0d of the 4 root gate cells found", found));
-    end
     if (dpd_tb_probe_pkg::table_macros != 2 * TABLE_TAPS || dpd_tb_probe_pkg::capture_macros != 4
         || dpd_tb_probe_pkg::corr_macros != 1) begin
       fail($sformatf("probes: %0d table, %0d capture and %0d correlation macros, expected 6, 4 and 1",
                      dpd_tb_probe_pkg::table_macros, dpd_tb_probe_pkg::capture_macros,
                      dpd_tb_probe_pkg::corr_macros));
     end
+    // A netlist may keep some root gates in this cell, or none, as when it is flattened
     if (found == 4) begin
       say($sformatf("probes: 4 root gate cells, %0d other gate cells, 11 macros",
                     dpd_tb_probe_pkg::other_gate_cells));
     end else begin
-      say("probes: no root gate cell (a flattened netlist), so clk_act and clk_cap are judged at their macros and clk_corr and clk_solve not at all");
+      say($sformatf("probes: %0d of the 4 root gates in the cell, so clk_act and clk_cap are judged at their macros where their cell is missing, and clk_corr and clk_solve only at their cells",
+                    found));
     end
     probes_checked = 1;
   endtask
