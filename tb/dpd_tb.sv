@@ -307,7 +307,7 @@ module dpd_tb;
   bit corr_previous_write;
 
   // Solver trace and the model's schedules
-  logic [31:0] schedule_words [0:3*SCHEDULE_WORDS-1];
+  logic [31:0] schedule_words [0:11*SCHEDULE_WORDS-1];
   bit solver_trace_on;
   longint solver_trace_edges [$];
   logic [7:0] solver_trace_accesses [$];
@@ -1573,8 +1573,11 @@ module dpd_tb;
       fail($sformatf("update %0d ended with error %0d, the model gives %0d", update, status_word[10:8],
                      expected_error));
     end
-    if (expected_error == 0) begin
-      check_solver_trace(SCHEDULE_SOLVED, $sformatf("update %0d", update));
+    if (expected_error == ERROR_NONE || expected_error == ERROR_ENERGY_FLOOR) begin
+      check_solver_trace(expected_error == ERROR_NONE ? SCHEDULE_SOLVED : SCHEDULE_FLOOR,
+                         $sformatf("update %0d", update));
+    end else if (expected_error == ERROR_PIVOT) begin
+      check_solver_trace(SCHEDULE_PIVOT + case_update_word(update, 7), $sformatf("update %0d", update));
     end
     if (expected_error != 0) begin
       return;
@@ -2707,6 +2710,21 @@ module dpd_tb;
     source_mode = SOURCE_RANDOM;
     check_armed_tables(ERROR_NONE, "the update with the extreme load");
 
+    // First pivots exactly at half a negative load, which passes, and one step below it, which aborts
+    load_case("tests/cases/boundary.hex");
+    source_index = 0;
+    rate_phase = 0;
+    install_case_tables();
+    feedback_mode = FEEDBACK_CASE;
+    source_mode = SOURCE_CASE;
+    stream_finish(VALID_RATE, case_resume);
+    case_update(0, case_segment, 0, word, unused);
+    case_update(1, 1400, 0, word, unused);
+    reg_write(ADDR_LOAD_RATIO, LOAD_RATIO_RESET);
+    stream_stop_drained();
+    feedback_mode = FEEDBACK_OFF;
+    source_mode = SOURCE_RANDOM;
+
     // Solver errors, with set B armed
     install_active_and_armed(set_b);
     failing_solution(FEEDBACK_ZERO, ERROR_ENERGY_FLOOR, "update with all-zero feedback");
@@ -2863,7 +2881,7 @@ module dpd_tb;
   // Watchdog
   initial begin
     longint limit_ns;
-    limit_ns = 400000;
+    limit_ns = 600000;
     void'($value$plusargs("watchdog_ns=%d", limit_ns));
     #(limit_ns * 1.0);
     fail($sformatf("watchdog: no end after %0d ns", limit_ns));

@@ -184,8 +184,31 @@ def carry_load_ratio(model, x, y):
     raise ValueError("no ratio carries for this mean")
 
 
+def boundary_load_ratio(model, x, y, below):
+    """Negative LOAD_RATIO that puts the first pivot exactly at half the load, or one step below it.
+
+    With a load of about -2 a_00 the first pivot a_00 + load and half the load are both about -a_00, so
+    the pivot test compares two values that are equal or one step apart. The ratio is searched near
+    -2 a_00 / mean among the FP32 values.
+    """
+    words = correlation.memory_words(x, y) + [0] * (dpd_model.MEMORY_WORDS - correlation.WORDS)
+    trace = {}
+    solver.solve(words, model.energy_floor, builder.float_word(1.0), trace)
+    mean = trace["load"]
+    first = solver.convert(words[0])
+    start = builder.float_word(-2.0 * solver.to_float(first) / solver.to_float(mean))
+    for step in range(-256, 257):
+        ratio = start + step
+        load = solver.fmul(mean, ratio)
+        pivot = solver.fadd(first, load)
+        half = solver.fmul(load, solver.HALF)
+        if pivot == half + (1 if below else 0):
+            return ratio
+    raise ValueError("no ratio puts the first pivot at half the load for this capture")
+
+
 def run_case(name, length, resume, segment, carriers, updates, frame_period, delay, seed, extreme_loads=(),
-             edge_feedback=False, carry_loads=()):
+             edge_feedback=False, carry_loads=(), boundary_loads=None):
     """Write one case.
 
     The bench plays the transmit samples cyclically. carriers lists
@@ -195,8 +218,11 @@ def run_case(name, length, resume, segment, carriers, updates, frame_period, del
     LOAD_RATIO of extreme_load_ratio(), the others with its reset value.
     With edge_feedback, the feedback is rounding_edge_feedback() in place of
     the amplifier's output. The updates in carry_loads run with the
-    LOAD_RATIO of carry_load_ratio().
+    LOAD_RATIO of carry_load_ratio(), and those in boundary_loads with that
+    of boundary_load_ratio(), below or not as the dictionary says. Word 7 of
+    an update's record holds the row whose pivot aborts it.
     """
+    boundary_loads = boundary_loads or {}
     model = dpd_model.Dpd()
     initial = initial_coefficients()
     model.build(initial)
@@ -224,18 +250,25 @@ def run_case(name, length, resume, segment, carriers, updates, frame_period, del
         model.capture_offset = offset
         records = capture_records(outputs[: first + 1400], feedback, first, delay)
         model.load_ratio = dpd_model.LOAD_RATIO_RESET
-        if update in extreme_loads or update in carry_loads:
+        if update in extreme_loads or update in carry_loads or update in boundary_loads:
             _, _, x, y = capture.capture(records, offset, model.gap_limit, model.capture_timeout)
             if update in extreme_loads:
                 model.load_ratio = extreme_load_ratio(model, x, y)
-            else:
+            elif update in carry_loads:
                 model.load_ratio = carry_load_ratio(model, x, y)
+            else:
+                model.load_ratio = boundary_load_ratio(model, x, y, boundary_loads[update])
         code, x, y, words = model.update(records)
         assert x == outputs[first : first + 1024], "capture does not start at the resumed sample"
         assert y == feedback[first + offset : first + offset + 1024], "feedback not aligned"
         saturated = model.saturated if code == 0 else 0
+        trace = {}
+        words_in = correlation.memory_words(x, y) + [0] * (dpd_model.MEMORY_WORDS - correlation.WORDS)
+        solver.solve(words_in, model.energy_floor, model.load_ratio, trace)
+        pivot_row = len(trace.get("pivots", [])) - 1 if code == solver.ERROR_PIVOT else 0
         print(f"{name}: update {update} from sample {first}, offset {offset}, LOAD_RATIO {model.load_ratio:08x}: "
-              f"error {code}, {saturated} saturated entries")
+              f"error {code}" + (f" at row {pivot_row}" if code == solver.ERROR_PIVOT else "")
+              + f", {saturated} saturated entries")
         results.append((code, saturated, words))
 
         # Feedback of the samples that this capture can take
@@ -243,7 +276,7 @@ def run_case(name, length, resume, segment, carriers, updates, frame_period, del
         base = SAMPLES + len(samples)
         samples += [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in window]
         memory[UPDATES + UPDATE_STRIDE * update] = [code, saturated, first, offset, base, len(window),
-                                                    model.load_ratio, 0] + words
+                                                    model.load_ratio, pivot_row] + words
     memory[SAMPLES] = samples
 
     path = os.path.join(HERE, name + ".hex")
@@ -258,17 +291,21 @@ def run_case(name, length, resume, segment, carriers, updates, frame_period, del
 
 
 def write_schedules():
-    """The solver's memory accesses, as cycle, write flag and address, for a solution and for both aborts.
+    """The solver's memory accesses, as cycle, write flag and address, for a solution and every abort.
 
     The schedule does not depend on the data beyond the outcome, so one system stands for each: a diagonal
-    matrix that passes every check, the same below the energy floor, and one whose first pivot fails.
+    matrix that passes every check, the same below the energy floor, and for each row one whose pivot of
+    that row alone fails.
     """
     words = [0] * dpd_model.MEMORY_WORDS
     for row in range(solver.TERMS):
         words[2 * solver.entry(row, row)] = 1 << 32
     outcomes = [("solution", words, solver.ONE, solver.ONE, solver.ERROR_NONE),
-                ("energy floor", words, 0x40000000, solver.ONE, solver.ERROR_ENERGY_FLOOR),
-                ("first pivot", words, solver.ONE, builder.float_word(-20.0), solver.ERROR_PIVOT)]
+                ("energy floor", words, 0x40000000, solver.ONE, solver.ERROR_ENERGY_FLOOR)]
+    for row in range(solver.TERMS):
+        weak = list(words)
+        weak[2 * solver.entry(row, row)] = 1 << 30
+        outcomes.append((f"pivot of row {row}", weak, 0, builder.float_word(-1.0), solver.ERROR_PIVOT))
     memory = []
     for name, case_words, floor, ratio, expected in outcomes:
         code, pulse, accesses = solver_cycles.schedule(case_words, floor, ratio)
@@ -303,6 +340,12 @@ def main():
                         extreme_loads=(1,), edge_feedback=True, carry_loads=(0,))
     assert solution[0][0] == 0 and solution[1][0] == 0, "an update of the solver case aborted"
     assert not any(word & 0x7FFFFFFF for word in solution[1][2]), "the extreme load left a coefficient"
+
+    # First pivots exactly at half a negative load and one step below it: the first passes the pivot test
+    boundary = run_case("boundary", length=4096, resume=2000, segment=1400,
+                        carriers=[(0, 20e6, -14.0)], updates=[0, 0], frame_period=1024, delay=6, seed=31,
+                        boundary_loads={0: False, 1: True})
+    assert boundary[1][0] == solver.ERROR_PIVOT, "the pivot below half the load did not abort"
 
 
 if __name__ == "__main__":
