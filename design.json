@@ -64,7 +64,6 @@
     "top": "dpd_tb",
     "files": [
       "tb/dpd_tb_pkg.sv",
-      "tb/dpd_tb_probes.sv",
       "tb/dpd_tb.sv"
     ],
     "inc": [],

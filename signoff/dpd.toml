@@ -32,6 +32,15 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
 
+# The testbench again, with its probes on the macro models and the clock-gate cell
+# They judge each root gate's last edge and idle time, the gain tables' reads
+# and writes, and the solver's memory schedule against the model.
+[[extra_bench]]
+top = "dpd_tb"
+files = ["tb/dpd_tb_pkg.sv", "tb/dpd_tb_probes.sv", "tb/dpd_tb.sv"]
+defines = ["DPD_TB_PROBES"]
+plusargs = ["+test=workload", "+test=idle", "+test=transmit", "+test=commands", "+test=solver", "+test=capture_errors"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -888,12 +888,17 @@ module dpd_tb;
   end
 
   // Probe checks
+  // The probes bind to the macro models and the gate cell, so they stand in a
+  // bench of their own, built with DPD_TB_PROBES.
+`ifdef DPD_TB_PROBES
   function automatic string gate_label(int gate);
     return {"clk_", dpd_tb_probe_pkg::gate_names[gate].substr(7, dpd_tb_probe_pkg::gate_names[gate].len() - 1)};
   endfunction
+`endif
 
   // Find the probes once the design has come up
   task automatic check_probes_bound();
+`ifdef DPD_TB_PROBES
     int found;
     found = 0;
     for (int gate = 0; gate < 4; gate++) begin
@@ -919,6 +924,9 @@ module dpd_tb;
                     found));
     end
     probes_checked = 1;
+`else
+    say("probes: not compiled in, so the gates, tables and solver schedule are judged in the probe bench only");
+`endif
   endtask
 
   function automatic void open_build_window();
@@ -972,6 +980,7 @@ module dpd_tb;
     end
   endfunction
 
+`ifdef DPD_TB_PROBES
   // Judge one core_clk edge
   always @(negedge core_clk) begin : probe_side
     longint edge_index;
@@ -1120,9 +1129,11 @@ module dpd_tb;
       end
     end
   end
+`endif
 
   // Compare the solver's accesses since the correlation's end with the model's schedule
   task automatic check_solver_trace(int schedule, string what);
+`ifdef DPD_TB_PROBES
     int base;
     int count;
     int mismatches;
@@ -1157,6 +1168,7 @@ module dpd_tb;
     say($sformatf("%s: %0d solver accesses over %0d cycles against the model's schedule, %0d mismatches", what,
                   solver_trace_edges.size(),
                   solver_trace_edges.size() > 0 ? solver_trace_edges[$] - first : 0, mismatches));
+`endif
   endtask
 
   // Make one ring access
