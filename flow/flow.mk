@@ -155,3 +155,8 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.sum
 	@grep -h "^gds: " $(FLOW_DIR)/gds.log
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(FLOW_DIR)/final.png $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1
 $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.odb
+
+# Small picture of the routed layout for the README
+.PHONY: doc-picture
+doc-picture: $(FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=560 $(OPENROAD) -exit flow/picture.tcl > $(FLOW_DIR)/doc_picture.log 2>&1

@@ -1,7 +1,7 @@
 # Placement picture
 #
 # Usage: QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
-# with PICTURE_DEF and PICTURE_PNG set.
+# with PICTURE_DEF and PICTURE_PNG set, and PICTURE_WIDTH in pixels if not 900.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set kit build/kit
@@ -17,4 +17,6 @@ foreach macro {fakeram7_64x28 fakeram_256x64 fakeram7_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # Draw cells, macros and pins without the supply wires
-save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width 900
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)

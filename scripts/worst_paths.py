@@ -63,6 +63,15 @@ def parse_path(block, file_name):
                 end_pin = point
         if abs(time - arrival_time) < 1e-9:
             seen_arrival = True
+    # An input port launches with no clock pin: every stage up to the arrival is data
+    if launch is None:
+        data = []
+        for delay, time, point, cell in rows:
+            if cell:
+                data.append((delay, point, cell))
+            if abs(time - arrival_time) < 1e-9:
+                end_pin = point
+                break
     return {
         "start": start.group(1),
         "end": end.group(1),
