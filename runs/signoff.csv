@@ -6,16 +6,16 @@ dpd,bench_tx_msps,983.138
 dpd,bench_update_cycles,60206
 dpd,bench_workload_end_ns,80749
 dpd,bench_workload_start_ns,14729
-dpd,cell_area_um2,6683.02
+dpd,cell_area_um2,6687.39
 dpd,core_area_um2,19490.3
 dpd,die_area_um2,20732.3
-dpd,excepted_endpoints,5175
-dpd,exceptions,20
-dpd,hold_slack_ns,0.013377
+dpd,excepted_endpoints,5167
+dpd,exceptions,19
+dpd,hold_slack_ns,0.010175
 dpd,max_delays_ns,13.909
 dpd,period_ns,0.909
-dpd,power_mw,76.9358
-dpd,setup_slack_ns,0.043045
+dpd,power_mw,77.0136
+dpd,setup_slack_ns,0.04378
 dpd,synth_cells,40802
-dpd,timed_endpoints,27892
-dpd,wire_length_um,202615
+dpd,timed_endpoints,27884
+dpd,wire_length_um,202109
