@@ -231,7 +231,7 @@ proc clock_port {term} {
     return ""
 }
 
-# Next scan inputs reached from a net through buffers and inverters
+# Next scan inputs reached from a net through buffers, inverters and the gate that holds scan_out
 proc scan_loads {net} {
     set found {}
     set ports {}
@@ -245,7 +245,8 @@ proc scan_loads {net} {
             if {[$term isOutputSignal]} continue
             set inst [$term getInst]
             if {[[$term getMTerm] getName] eq "SI"} { lappend found $inst; continue }
-            if {[is_passing $inst]} {
+            set held [expr {[string match scan_hold_* [$inst getName]] && [[$term getMTerm] getName] eq "A"}]
+            if {[is_passing $inst] || $held} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }
