@@ -10,10 +10,11 @@ them over the register ring and the scan chains. The ports and registers
 themselves are defined in the interface description (*Interface of the dpd
 block*).
 
-Figures in this guide come from the view build ``views-01`` (``make views``
-and ``make check-views`` on the routed layout that the sign-off run
-``signoff-01`` judged) unless they name another run. Figures marked
-*final sign-off* are left open until that run.
+Figures in this guide come from the view build of commit 69b9c0a (``make
+views`` and the checks ``make check-views``, ``make check-scan`` and ``make
+check-grid-tracks`` on the final routed layout of that commit) unless they
+name another run. Figures marked *final sign-off* are left open until that
+run.
 
 Views
 -----
@@ -72,12 +73,13 @@ east  M4    ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``   y 17.580 to 
             (18)
 ===== ===== ====================================================== ======================
 
-M1 to M7 are obstructed over the whole outline, and so are the threshold-voltage
-implant layers (LVTN, LVTP, RVTN, RVTP). No cut layer is listed, because no
-via can land between two obstructed metals. You can therefore route nothing
-across a copy, and you reach it only at its pins. The abstract holds no shape
-on M8, M9, V7 or V8, and it reads with the seven-layer technology of
-``build/views/kit``.
+Inside the block, signals are routed on M2 to M7, and M1 is left to the cells.
+M1 to M7 are obstructed over the whole outline, and so are the
+threshold-voltage implant layers (LVTN, LVTP, RVTN, RVTP). No cut layer is
+listed, because no via can land between two obstructed metals. You can
+therefore route nothing across a copy, and you reach it only at its pins. The
+abstract holds no shape on M8, M9, V7 or V8, and it reads with the seven-layer
+technology of ``build/views/kit``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -98,14 +100,16 @@ Pins                                            Arcs
 ``tx_out_*``, ``ring_out_*``                    latest and earliest clock to output from their clock (the earliest
                                                 are the timing groups with an ``sdf_cond``)
 ``core_rst_n``, ``ring_rst_n``                  setup against both clocks, no hold (the constraints take it out)
-``scan_in``, ``scan_out``                       setup and hold, and clock to output, on the clock of each chain
+``scan_in``                                     setup and hold on the clock of each chain
+``scan_out``                                    capacitance only, since ``scan_mode`` holds them at 0 in the
+                                                functional mode
 ``scan_en``, ``scan_mode``                      capacitance only, since both are held at 0 in the functional mode
 =============================================== =====================================================================
 
-Every pin carries its capacitance and transition limit. The inputs load
-0.69 to 1.57 fF, except ``scan_mode`` (5.29 fF) and the clock pins
-(``core_clk`` 3.87 fF, ``ring_clk`` 3.58 fF). The minimum period of
-``core_clk`` is 872.1 ps at SS, 607.0 ps at TT and 470.7 ps at FF.
+Every pin carries its capacitance and transition limit. At SS the inputs
+load 0.68 to 1.91 fF, except the clock pins (``core_clk`` 2.55 fF,
+``ring_clk`` 3.57 fF). The minimum period of ``core_clk`` is 872.1 ps at SS,
+604.4 ps at TT and 464.7 ps at FF.
 
 Time the parent with propagated clocks. The setup and hold arcs then count
 from the edge at the block's clock pin. With ideal clocks OpenSTA also
@@ -114,8 +118,10 @@ here. The delay arcs (clock to output and the clock tree paths) are written
 without on-chip variation, so your constraints' 5% derate on cell delays
 applies to them as to any cell. Do not set another derate on the copies. The
 setup and hold arcs already hold the block's own 5% derate. The models leave
-out the exceptions that name a ``-to`` point, such as the one-period bound on
-the scan outputs, so those arcs are pessimistic in the functional mode.
+out the exceptions that name a ``-to`` point. In the functional constraints
+these are only the bounds between the two clocks. The model check finds
+every port figure within 0.85 ps of flat timing, which applies them, so no
+port arc is affected.
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -131,17 +137,17 @@ planned span (the transmit pins within 15 um of the middle of the west edge,
 of the north edge) and on your M4 or M5 tracks. Its bad case moves
 ``tx_out_valid`` to the east edge.
 
-The model check times the routed netlist flat in OpenSTA on the corner's
-SPEF, with the constraints that the model was written from, and times the
-model alone in a parent. Both sides set every budgeted port's delay to 0 at
-the clock port and leave out the clock uncertainty, which the model leaves to
-you. Each port's setup and hold, or latest and earliest clock to output, must
-agree within 2 ps. Both sides start from the same netlist, parasitics and
-constraints, so only three things separate them: two timers' delay
-calculation on the same RC (the layout tool writes the model, and OpenSTA
-times flat), the linear interpolation of the output tables between their
-2.88 and 11.52 fF points at the 4 fF port load, and the rounding of table
-values to 0.01 ps. The bound is twice the worst difference seen, a tenth of the
+The model check times the routed netlist flat in OpenSTA on the corner's SPEF,
+with the constraints that the model was written from, and times the model
+alone in a parent. Both sides set every budgeted port's delay to 0 at the
+clock port and leave out the clock uncertainty, which the model leaves to you.
+Each port's setup and hold, or latest and earliest clock to output, must agree
+within 2 ps. Both sides start from the same netlist, parasitics and
+constraints, so only three things separate them: two timers' delay calculation
+on the same RC (the layout tool writes the model, and OpenSTA times flat), the
+linear interpolation of the output tables at the 4 fF port load between their
+first point (the pin's own load) and 5.76 fF, and the rounding of table values
+to 0.01 ps. The bound is twice the worst difference seen, a tenth of the
 flow's 20 ps setup margin and a fifth of its 10 ps hold margin, so a model
 that passes cannot hide a miss that the margins would have caught.
 
@@ -152,17 +158,17 @@ rebuilt Liberty figure. It has two bad cases. One writes the SS model with
 the extraction left unread, so that the model times the block without its
 wires. The other writes the FF model in a session with both corners
 loaded, which gives it the slow corner's minimum period (872.1 ps for
-470.7 ps).
+464.7 ps).
 
 ======== ======= ==================================== ================================= =================
 Corner   Ports   Worst port difference (ps)           Worst minimum period difference   Result
 ======== ======= ==================================== ================================= =================
-SS       103     +0.87 (``ring_in_data[6]`` setup)    +1.51 ps, 0.22% (``ring_clk``)    pass
-FF       103     +0.40 (``ring_in_data[6]`` setup)    +3.81 ps, 0.82% (``core_clk``)    pass
+SS       103     +0.85 (``ring_in_data[6]`` setup)    +0.74 ps, 0.11% (``ring_clk``)    pass
+FF       103     +0.41 (``tx_in_valid`` setup)        +0.43 ps, 0.12% (``ring_clk``)    pass
 ======== ======= ==================================== ================================= =================
 
-Where the model is optimistic, it is by 0.10 ps at most (the earliest
-transmit outputs at SS).
+Where the model is optimistic, it is by 0.06 ps at most (the hold of
+``fb_in_valid`` at SS and of ``tx_in_frame`` at FF).
 
 Placing the two copies
 ----------------------
@@ -212,7 +218,7 @@ The block's grid has M1 and M2 follow-pin rails, M5 straps of 0.12 um at a
 and M7 straps of 0.544 um at 10.8 um, with 0.64 um between a VDD and a VSS
 strap. The M7 straps are the block's supply pins, 16 for each rail, running
 from y 2.151 to 120.159 um. The grid takes 10.7% of the M6 and 10.4% of the M7
-tracks (``signoff-01``).
+tracks (the view build of commit 69b9c0a).
 
 ========== ============================= =============================
 Copy       VDD straps (left edge, um)    VSS straps (left edge, um)
@@ -248,29 +254,30 @@ Clocks
 
 Each copy has its own ``core_clk`` and ``ring_clk`` pins on the north edge.
 The clock tree inside takes each clock from the pin to the registers and
-SRAMs, and the models give that insertion delay as their clock tree paths.
-The port budgets count from the mean arrival at the block's registers, which
-the view build prints for each corner.
+SRAMs, and the models give that insertion delay as their clock tree paths. The
+nets of both trees that drive clock buffers or gates are routed at double
+spacing (run ``ndr-01``). The port budgets count from the mean arrival at the
+block's registers, which the view build prints for each corner.
 
 ========= ======= ======================== ======================== ==============
 Clock     Corner  Clock tree path (ps)     With 5% OCV (ps)         Mean arrival
 ========= ======= ======================== ======================== ==============
-core_clk  SS      192.1 to 250.8           182.5 to 263.4           206.8 ps
-core_clk  TT      145.0 to 185.1           137.8 to 194.3           155.0 ps
-core_clk  FF      116.8 to 149.1           110.9 to 156.6           126.1 ps
-ring_clk  SS      94.9 to 101.9            90.1 to 107.0            98.8 ps
-ring_clk  TT      70.2 to 75.9             66.7 to 79.7             73.4 ps
-ring_clk  FF      56.0 to 60.8             53.2 to 63.8             58.8 ps
+core_clk  SS      200.0 to 256.6           190.0 to 269.4           212.7 ps
+core_clk  TT      149.3 to 189.3           141.8 to 198.8           158.7 ps
+core_clk  FF      119.4 to 151.8           113.4 to 159.4           128.4 ps
+ring_clk  SS      71.8 to 79.7             68.2 to 83.6             76.3 ps
+ring_clk  TT      53.4 to 59.3             50.7 to 62.2             56.8 ps
+ring_clk  FF      43.2 to 47.6             41.0 to 50.0             45.7 ps
 ========= ======= ======================== ======================== ==============
 
 The clock tree paths are the rising edges at a 0 ps input transition. The
-latest ``core_clk`` arrival is at a capture SRAM's clock pin, 263.3 ps at SS
-in flat timing. Build your tree so that the edge reaches each copy's
+latest ``core_clk`` arrival is at an actuator table SRAM's clock pin, 269.5 ps
+at SS in flat timing. Build your tree so that the edge reaches each copy's
 ``core_clk`` pin one mean arrival ahead of your registers that exchange data
-with it, 206.8 ps at SS. Your registers then see the edge when the block's
-registers do, on average, and the budgets below are what you have. Drive
-both copies from the same point of your tree with equal delay, so that their
-mean arrivals match.
+with it, 212.7 ps at SS. Your registers then see the edge when the block's
+registers do, on average, and the budgets below are what you have. Drive both
+copies from the same point of your tree with equal delay, so that their mean
+arrivals match.
 
 Port budgets
 ------------
@@ -285,26 +292,28 @@ register. The uncertainty of 27 ps (setup) and 8 ps (hold) comes on top.
 ============================== ======== ================= ======================================================
 Ports                          Clock    Budget (ps)       At the pin, from the edge at the clock pin
 ============================== ======== ================= ======================================================
-``tx_in_*``                    core_clk input 0 to 410    block accepts up to 815.0 ps at SS, budget 616.8
-``fb_in_*``                    core_clk input 0 to 455    block accepts up to 910.3 ps at SS, budget 661.8
-``tx_out_*``                   core_clk output 0 to 365   block delivers by 455.2 ps at SS, you capture by 723.8
-``ring_in_*``                  ring_clk input 0 to 4,000  block accepts up to 9,451.4 ps at SS
-``ring_out_*``                 ring_clk output 0 to 4,000 block delivers by 279.8 ps at SS
-``scan_in``, ``scan_out``      either   1 period (909)    bounds only, in the functional mode
+``tx_in_*``                    core_clk input 0 to 410    block accepts up to 814.8 ps at SS, budget 622.7
+``fb_in_*``                    core_clk input 0 to 455    block accepts up to 928.7 ps at SS, budget 667.7
+``tx_out_*``                   core_clk output 0 to 365   block delivers by 469.2 ps at SS, you capture by 729.7
+``ring_in_*``                  ring_clk input 0 to 4,000  block accepts up to 9,436.8 ps at SS
+``ring_out_*``                 ring_clk output 0 to 4,000 block delivers by 262.1 ps at SS
+``scan_in``                    either   1 period (909)    bound only, in the functional mode
+``scan_out``                   none     none              held at 0 while ``scan_mode`` is low
 ``core_rst_n``, ``ring_rst_n`` none     1 period (909)    bounds only, the release is synchronized inside
 ============================== ======== ================= ======================================================
 
 The block's own margin on each budget is large at SS. Hold binds at FF,
-where the block needs ``tx_in_*`` to hold 101.2 ps after the edge at its
-pin (the 8 ps uncertainty included), against the 126.1 ps that a minimum
-budget of 0 gives, so 24.9 ps are to spare. The feedback pins keep 26.0 ps
-and the ring inputs 18.8 ps, and the earliest outputs leave at least
-49.8 ps over your hold requirement. The figures at the pin are the model's
+where the block needs ``tx_in_*`` to hold 104.2 ps after the edge at its
+pin (the 8 ps uncertainty included), against the 128.4 ps that a minimum
+budget of 0 gives, so 24.2 ps are to spare. The feedback pins keep 23.3 ps
+and the ring inputs 15.5 ps, and the earliest outputs leave at least
+53.3 ps over your hold requirement. The figures at the pin are the model's
 with the 5% derate on its delay arcs.
 
-In ``scan_shift`` the scan pins have 30% of the 10 ns shift period (3 ns) as
-their input and output delay, the resets 3 ns, and every functional pin one
-shift period.
+In the functional mode the scan outputs are constant, so you need not time
+them. In ``scan_shift`` the scan pins have 30% of the 10 ns shift period
+(3 ns) as their input and output delay, the resets 3 ns, and every
+functional pin one shift period.
 
 Resets
 ------
@@ -357,8 +366,8 @@ with a hop count of 2 or more comes back to it untaken.
 ``u_dpd_0``'s ``ring_out_*`` can drive ``u_dpd_1``'s ``ring_in_*`` directly,
 about 180 um along the north edges in the placement above. The path needs
 well under the 10 ns period. For hold, ``ring_clk`` must reach ``u_dpd_1``'s
-pin no more than 76.6 ps after ``u_dpd_0``'s at FF (174.0 ps at SS), from the
-earliest ``ring_out`` of 116.6 ps, the ``ring_in`` hold of 32.0 ps and the 8 ps
+pin no more than 76.8 ps after ``u_dpd_0``'s at FF (178.4 ps at SS), from the
+earliest ``ring_out`` of 107.0 ps, the ``ring_in`` hold of 22.2 ps and the 8 ps
 uncertainty.
 
 Scan
@@ -368,8 +377,11 @@ Each copy has eight scan chains, stitched by placement, seven on
 ``core_clk`` and one on ``ring_clk``, so no chain crosses clocks. Every flop
 but the eight of the reset synchronizers is on a chain. ASAP7's scan flop
 gives only QN, so a chain inverts once for each flop and for each inverter on
-it. The table gives each chain's net polarity from ``scan_in[k]`` to
-``scan_out[k]``, as the chain trace of the views' DEF finds it.
+it. Each chain ends in an AND gate with ``scan_mode``, which does not invert,
+so ``scan_out[k]`` is 0 while ``scan_mode`` is low and carries the chain in
+shift. The table gives each chain's net polarity from ``scan_in[k]`` to
+``scan_out[k]``, as the chain trace of the final layout finds it
+(``make check-scan``).
 
 ======= ========= ======= ===============
 Chain   Clock     Flops   From in to out
@@ -393,9 +405,10 @@ What rests on estimates or went unchecked
 * The SRAMs have typical views only. Their timing in every model, their
   power (3, 6 and 5 mW for each 64x28, 256x64 and 128x64 macro, 47 mW a
   copy) and so the drop and the power above are estimates.
-* The DRC deck of ``signoff-01`` ran on 45 of the die's 221 windows. The
-  rest was reached by no draw and is unchecked, and one marker
-  (V0.M1.AUX.3) stays open.
+* The V0.M1.AUX.3 marker that ``signoff-01`` found is fixed. The DRC deck
+  runs only on the windows that the sign-off's draws reach, so the rest of
+  the die is unchecked. The run record ``drc-01`` covers the fix and lists
+  the windows that no draw reached.
 * The SRAM cells are empty in the GDS, because the kit ships no layout for
   them. Your GDS merge must accept these three empty cells, and no DRC or LVS
   sees inside them.
