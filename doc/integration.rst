@@ -13,8 +13,8 @@ block*).
 Figures in this guide come from the view build of commit 69b9c0a (``make
 views`` and the checks ``make check-views``, ``make check-scan`` and ``make
 check-grid-tracks`` on the final routed layout of that commit) unless they
-name another run. Figures marked *final sign-off* are left open until that
-run.
+name another run. The release run ``release-1.0`` signed off that same
+layout.
 
 Views
 -----
@@ -236,18 +236,11 @@ outside the copies on the same 10.8 um pitch so that one bump pattern serves
 the whole die.
 
 The static drop is at most 3% of the supply on each rail, from the package
-to every cell. The last sign-off (``signoff-01``) measured 2.37% (16.6 mV of
-0.7 V at TT) inside the block, fed at its M7 straps. That leaves you 0.63%
-(4.4 mV) from the package to each copy's straps. Each copy drew 76.9 mW in
-the workload (``signoff-01``), about 110 mA or 6.9 mA a strap on each rail.
-Both figures rest on the stated SRAM powers and are estimates.
-
-=================================== ===================================
-Figure                              Final sign-off
-=================================== ===================================
-static drop inside the block        *final sign-off: to be filled in*
-power in the workload               *final sign-off: to be filled in*
-=================================== ===================================
+to every cell. The release sign-off (``release-1.0``) measured 2.37%
+(16.6 mV of 0.7 V at TT) inside the block, fed at its M7 straps. That leaves
+you 0.63% (4.4 mV) from the package to each copy's straps. Each copy drew
+77.0 mW in the workload (``release-1.0``), about 110 mA or 6.9 mA a strap on
+each rail. Both figures rest on the stated SRAM powers and are estimates.
 
 Clocks
 ------
@@ -405,7 +398,7 @@ What rests on estimates or went unchecked
 * The SRAMs have typical views only. Their timing in every model, their
   power (3, 6 and 5 mW for each 64x28, 256x64 and 128x64 macro, 47 mW a
   copy) and so the drop and the power above are estimates.
-* The V0.M1.AUX.3 marker that ``signoff-01`` found is fixed. The DRC deck
+* The V0.M1.AUX.3 marker that the first sign-off found is fixed. The DRC deck
   runs only on the windows that the sign-off's draws reach, so the rest of
   the die is unchecked. The run record ``drc-01`` covers the fix and lists
   the windows that no draw reached.

@@ -74,7 +74,8 @@ Figure                                          Default rule          Trunk rule
 *Global route*
 Overflow of the last pass's first routes        1,402 tracks, 691     1,573 tracks, 753
                                                 edges                 edges
-Overflow at the end                             2 tracks, 2 edges     2 tracks, 2 edges
+Overflow before the extra iterations            2 tracks, 2 edges     2 tracks, 2 edges
+Overflow in the final congestion report         0                     0
 Fullest gcell area                              78%                   84%
 Wire length                                     284,491 um            284,889 um
 Setup at SS, hold at FF after repair            +29.9 ps, +11.6 ps    +27.3 ps, +11.4 ps
@@ -117,6 +118,31 @@ routing,layout,slack,clocks`` passed placement, slack, grid, routing,
 macros, clocks, power and IR (antenna not applicable), with 202,781 um of
 wire, zero router violations, 76.9 mW and 2.37% static drop. The GDS merge
 and the layout picture read the same DEF.
+
+The five worst setup paths at SS and hold paths at FF of that run
+(``scripts/worst_paths.py`` on its timing reports) show no path through the
+trees that the rule moved. Setup is held by the basis unit's fourth-power
+reduction and the lanes' and actuator's products, hold by scan paths from QN
+straight to SI.
+
+=============================================== ==================================================== ========== ============================================================
+Start point                                     End point                                            Slack (ps) Dominated by
+=============================================== ==================================================== ========== ============================================================
+u_basis.mag2_pipe[2][12]                        u_basis.fourth_sum_q[31]                             +39.8      15 cells (732 ps), largest FAx1 126 ps, clock skew -7 ps
+u_basis.mag2_pipe[2][12]                        u_basis.fourth_carry_q[32]                           +40.2      14 cells (731 ps), largest FAx1 126 ps, clock skew -8 ps
+u_corr.g_lane[0].u_lane.b_difference[7]         u_corr.g_lane[0].u_lane.product_sum_q[1][15]         +43.5      15 cells (703 ps), largest FAx1 88 ps, clock skew -8 ps
+u_act.stage5_digits[74]                         u_act.stage6_rows_i[77]                              +44.6      17 cells (689 ps), largest XNOR2x2 83 ps, clock skew -1 ps
+u_act.stage5_digits[93]                         u_act.stage6_rows_i[100]                             +45.7      18 cells (692 ps), largest XNOR2x2 68 ps, clock skew -14 ps
+u_solve.u_multiply.s2_product[16]               u_solve.u_multiply.s1_sum[23]                        +10.3      scan path, QN straight to SI, clock skew +11 ps
+u_regs.update_command                           u_regs.coefficients[421]                             +10.6      scan path, QN straight to SI, clock skew +13 ps
+u_solve.pivot_value[30]                         u_solve.u_recip.exponent[7]                          +12.0      scan path, QN straight to SI, clock skew +9 ps
+u_solve.pivot_value[28]                         u_solve.half_value[1]                                +12.4      scan path, QN straight to SI, clock skew +6 ps
+u_act.stage2_bypass                             u_basis.product_carry_q[3][11]                       +12.4      scan path, QN straight to SI, clock skew +11 ps
+=============================================== ==================================================== ========== ============================================================
+
+The first five rows are setup at SS and the last five hold at FF. Register
+names drop their ``$_DFF_P_`` suffixes, and the clock skew is the capture
+clock's arrival less the launch clock's, after pessimism removal.
 
 Unchecked
 ---------

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow or of synthesis alone. Slacks are at SS
 with 5% OCV and 27 ps setup uncertainty. A dash means the stage did not
 reach that measure. Area is the placed standard-cell and macro area, or the
-synthesized area for a synthesis run.
+synthesized area for a synthesis run. Overflow is that of the final
+global-route congestion report.
 
 ========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
 Run        Commit  Stage        WNS (ps)  TNS (ps) Hold     Overflow DRC   Area (um²) Record
@@ -15,6 +16,8 @@ place-01   5be92c4 placement    +35.7     0        --       --       --    10,23
 route-01   9d874e0 route, ECO   +46.9     0        +10.8    0        0     10,510     ``route-01.rst``
 signoff-01 8316a24 sign-off     +43.0     0        +13.4    0        1     10,534     ``signoff-01.rst``
 eco-01     9bc5742 ECO          +36.9     0        +13.4    0        1     10,516     ``eco-01.rst``
-ndr-01     1b70e13 route, ECO   +33.5     0        +10.4    2        0     10,495     ``ndr-01.rst``
+ndr-01     1b70e13 route, ECO   +33.5     0        +10.4    0        0     10,495     ``ndr-01.rst``
 views-01   8bbb69a views        +36.9     0        +13.4    --       --    10,516     ``views-01.rst``
+drc-01     74d7229 route, ECO   +43.3     0        +10.5    0        0     --         ``drc-01.rst``
+release-1  69b9c0a sign-off     +43.8     0        +10.2    0        0     10,520     ``release-1.0.rst``
 ========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
