@@ -153,3 +153,9 @@ this run's build folder, reran the flow stages into it. The rerun wrote the
 same ``final.def`` and ``final.odb`` (sha256 2d64cbda... and b635ad95...), and
 a GDS that differs only in its header's date, so the checks that read these
 files after it saw the same layout. The sign-off itself had ended before.
+
+CI (``.ci/run``, from a clean clone with an empty HOME) failed at 89f602b in
+its floorplan and scan targets, whose chain trace stopped at the gate that
+now holds each ``scan_out``. The check reads the placed layout and feeds no
+stage, so the fix (611ffba) leaves the release layout as it was, and CI then
+passed in 953 s at 404c8ed.
