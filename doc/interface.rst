@@ -142,6 +142,14 @@ the core is reset during an update                    the update ends; the table
 the core is reset during a ring access                answered with status 1; a write may or may not have been made
 the ring is reset during a ring access                the access is lost with no response; the core completes it
                                                       or not, and is ready for the next one once the ring leaves reset
+a read of ``CLIPPED`` as a clipped sample leaves      the value returned leaves that sample out; the count restarts
+                                                      at 1 (1.1)
+the core is reset during a read of ``CLIPPED``        answered with status 1; the reset clears the count, whether or
+                                                      not the core had performed the read (1.1)
+the ring is reset during a read of ``CLIPPED``        no response; if the core had performed the read, the count it
+                                                      took is cleared and lost, otherwise it is kept (1.1)
+a clipped sample while ``CONTROL.bypass`` changes     each sample counts by the bypass value that it took when it
+                                                      entered the block, nine cycles before it leaves (1.1)
 ===================================================== ==============================================================
 
 Register ring
@@ -213,6 +221,9 @@ Address      Name                  Access Reset       Fields
 0x08         ``SATURATED``         R      0           bits 7:0: table entries saturated by the last build
 0x09         ``UPDATE_CYCLES``     R      0           bits 16:0: cycles from ``COMMAND.update`` to the
                                                       swap being armed
+0x0A         ``CLIPPED``           R      0           bits 15:0: output samples clipped since the last read
+                                                      of ``CLIPPED`` (see below); cleared by a read.
+                                                      Added in 1.1
 0x10 to 0x21 ``COEFFICIENT``       RW     0           18 registers, FP32. Register 0x10 + 2j holds the real part
                                                       and 0x11 + 2j the imaginary part of coefficient
                                                       j = 3m + (k−1)/2 for order k = 1, 3, 5 and tap m = 0, 1, 2
@@ -220,6 +231,24 @@ Address      Name                  Access Reset       Fields
 
 The reset value of ``LOAD_RATIO`` is given in the specification, Solver
 section.
+
+``CLIPPED`` (added in release 1.1) counts the output samples that left with
+``tx_out_valid`` high and ``CONTROL.bypass`` 0 and whose ``tx_out_i`` or
+``tx_out_q`` was saturated, that is, whose rounded sum lay outside
+−8192..8191 and was clamped. ``CONTROL.bypass`` is the value that the sample
+took when it entered the block, as for the output itself, so a sample taken
+in bypass never counts. A sample counts once, however many of its parts were
+clamped, in the cycle in which it is on ``tx_out_*``. The count stops at
+0xFFFF and reads there until it is cleared; bits 31:16 read 0.
+
+A read of ``CLIPPED`` returns the count and clears it in the core cycle in
+which the core performs the access, which is before the response leaves the
+ring. A sample on ``tx_out_*`` in that same cycle is not in the value
+returned and counts toward the next read, so no sample is lost or counted
+twice. A read answered with status 1 was not performed by the core and
+clears nothing. A write to ``CLIPPED`` is answered with status 0 and changes
+nothing, as for the other read-only registers. A core reset clears the count;
+a ring reset alone does not.
 
 Resets
 ------

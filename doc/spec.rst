@@ -44,8 +44,9 @@ Stage Register at the end of the stage
 6     Booth partial products of the twelve 14x14 products and the first three
       4-2 levels of their joint reduction, to 7 rows a component
 7     the last two 4-2 levels, to one carry-save pair a component
-8     carry-propagate add, rounding to 14 bits, saturation, bypass select
-9     output registers at the west pins
+8     carry-propagate add, rounding to 14 bits, saturation, bypass select, and
+      since 1.1 the clip flag (``stage8_clip``)
+9     output registers at the west pins, and since 1.1 ``tx_out_clip``
 ===== ==========================================================================
 
 A sample on ``tx_in_*`` in cycle t is on ``tx_out_*`` in cycle t+9, which
@@ -75,6 +76,31 @@ sum, so the latency does not change. All three taps read the bank that the
 sample latched at stage 1, so one output never mixes old and new
 coefficients. The swap rules are given under ``dpd_actuator`` and
 ``dpd_table_builder`` in `Units and their connections`_.
+
+Clipped output count (added in 1.1)
+-----------------------------------
+
+Release 1.1 adds the read-only register ``CLIPPED`` (interface description,
+Registers). Stage 8 sets ``stage8_clip`` for a sample taken with bypass 0
+whose sum ``acc_i`` or ``acc_q`` does not fit, that is, whose bits 29:25 are
+neither all zeros nor all ones, which is exactly when the saturation clamps
+the output. ``tx_out_clip`` carries the flag beside ``tx_out_i`` and
+``tx_out_q`` in stage 9. Neither has a reset: they count only together with
+``tx_out_valid``, which has one. The actuator's output ``clip_sample`` is
+``tx_out_valid`` and ``tx_out_clip``.
+
+The register file holds the count ``clipped_count[15:0]`` on ``clk``. At each
+edge, in order of priority: the synchronized core reset clears it; a read of
+``CLIPPED`` (``access_valid`` high, ``access_write`` low, address 0x0A) loads
+it with ``clip_sample``; otherwise ``clip_sample`` adds 1 unless the count is
+0xFFFF. The read data register takes the count at the same edge, so the
+sample in the read's cycle goes to the next read. Address 0x0A is mapped, so
+a write there is answered with status 0 and ignored.
+
+The change was made as a functional ECO on the routed database of release
+1.0, which stays as it was. The layout's new cells sit in free sites near
+their loads, and the new flip-flops are on existing clock leaves and in the
+scan chains (the project's run record ``eco1``).
 
 Adaptation
 ----------
@@ -165,7 +191,7 @@ Memories
      - Macro
      - Size (um)
      - Use
-   * - ``u_act.u_tab_t{0,1,2}_b{0,1}``
+   * - ``u_act.g_tap[t].g_bank[b].u_table`` (t = 0, 1, 2; b = 0, 1)
      - ``fakeram7_64x28``
      - 14.63 x 6.0
      - gain table of tap t, bank b
@@ -273,7 +299,8 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     ``table_write_addr[5:0]``, ``table_write_data[27:0]`` (registered stage W3 of the
     write path is inside the actuator), ``swap_disarm`` (pulse, from the update control
     when a build starts), ``swap_command`` (pulse, from the register file).
-    Outputs: ``tx_out_*``, ``act_wake``, ``active_bank``, ``swap_armed``.
+    Outputs: ``tx_out_*``, ``act_wake``, ``active_bank``, ``swap_armed``, and since
+    1.1 ``clip_sample`` (an output sample that was clamped, with bypass 0).
 
     The swap state (``active_bank``, ``swap_armed``) is on ``clk``. A swap is taken
     in the cycle where ``tx_in_valid`` and ``tx_in_frame`` are high at the pin and
@@ -361,7 +388,8 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     Register file of the interface description. Inputs: ``rst``, the access
     port of the crossing (``access_valid`` pulse, ``access_write``,
     ``access_addr[7:0]``, ``access_wdata[31:0]``), status inputs, the
-    solver's coefficient write port. Outputs: ``access_done`` (pulse, one
+    solver's coefficient write port, and since 1.1 ``clip_sample`` of the
+    actuator. Outputs: ``access_done`` (pulse, one
     cycle after ``access_valid``), ``access_rdata[31:0]``,
     ``access_unmapped``, the configuration fields, ``coefficients[18][31:0]``,
     and command pulses ``update_command``, ``build_command``, ``swap_command``.
