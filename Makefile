@@ -5,6 +5,9 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 CONFIG := signoff/dpd.toml
+ECO1_CONFIG := signoff/dpd_eco1.toml
+ECO1_DIR ?= build/eco1
+export ECO1_DIR
 
 include tools/tools.mk
 include flow/flow.mk
@@ -21,9 +24,10 @@ help:
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, scan and placement"
 	@echo "make finish    clock trees, routing, ECO, final database and GDS"
-	@echo "make views     hand-off views of the final layout in build/views"
-	@echo "make checks    the project's own checks on the final layout and its views"
-	@echo "make signoff   the layout from a clean checkout to GDS and views, then the sign-off and the own checks"
+	@echo "make eco1      release 1.1: the patched sources, their synthesis and the ECO on the 1.0 layout"
+	@echo "make views     hand-off views of the 1.1 layout in build/views"
+	@echo "make checks    the project's own checks on both layouts, and on the 1.1 views"
+	@echo "make signoff   both layouts from a clean checkout, then both sign-offs and the own checks"
 
 # Run the checks of every landing
 test:
@@ -33,10 +37,38 @@ test:
 unit:
 	tools/unit.sh $(UNIT)
 
-# Build to GDS and the views, then run the sign-off and the own checks
-# The sign-off holds the committed views to the ones just built.
+# Release 1.1: the 1.0 sources with the ECO patch, in a copy under build
+ECO1_PATCH := eco/clipped.patch
+ECO1_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py sim/*.sv tests/netlist/*.sv tests/cases/*)
+.PHONY: eco1-sources eco1-synth
+eco1-sources: $(ECO1_DIR)/design.json
+eco1-synth: $(ECO1_DIR)/synth/dpd.v
+
+$(ECO1_DIR)/sources.sum: $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py content-check
+	$(record_inputs)
+$(ECO1_DIR)/design.json: $(ECO1_DIR)/sources.sum
+	rm -rf $(ECO1_DIR)/src
+	mkdir -p $(ECO1_DIR)/src
+	cp -r --parents $(ECO1_SOURCES) $(ECO1_DIR)/src/
+	patch -s -p1 -d $(ECO1_DIR)/src < $(ECO1_PATCH)
+	python3 scripts/eco_design.py move $(ECO1_DIR)/src/design.json $(ECO1_DIR)/src > $@
+
+# Reference netlist of the patched RTL, for equivalence
+$(ECO1_DIR)/synth/synth.sum: $(ECO1_DIR)/sources.sum $(ECO1_DIR)/design.json tools/synth.tcl $(FUNC_SDC) \
+		$(KIT_DIR)/tech.lef content-check
+	$(record_inputs)
+$(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
+	$(call run_stage,synthesis of 1.1,$(SYNTH) $(ECO1_DIR)/synth $(KIT_DIR) $(FUNC_SDC) \
+		$$(python3 scripts/eco_design.py files $(ECO1_DIR)/design.json),$(ECO1_DIR)/synth/synth.log)
+	@grep -h "^cells\|^registers\|^area" $(ECO1_DIR)/synth/synth.log | sort -u
+
+# Build both releases to GDS and the views, then run both sign-offs and the own checks
+# The views are those of 1.1, which its sign-off holds to the committed ones.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff: finish views
+signoff: finish
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) checks
+	$(MAKE) layout-checks
+	$(MAKE) eco1 views
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	$(MAKE) eco1-checks

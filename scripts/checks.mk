@@ -8,12 +8,27 @@ CHECK_OPENROAD ?= openroad -no_splash -exit
 PYTHON_EXE ?= python3
 BAD_DIR := $(CHECKS_DIR)/bad
 
+# Design description and netlist benches of the release under check
+CHECK_DESIGN ?= design.json
+CHECK_TESTS ?= tests/netlist
+export DESIGN_JSON := $(CHECK_DESIGN)
+export NETLIST_TESTS := $(CHECK_TESTS)
+
 .PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
 	check-m1-access check-views
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
 	check-gds-layers-fails check-m1-access-fails check-views-fails
 
-checks: check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access check-views
+LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
+	check-layout-floorplan
+
+# Checks of the 1.0 layout, and of the 1.1 layout with the views
+.PHONY: layout-checks eco1-checks check-layout-floorplan
+checks: layout-checks eco1-checks
+layout-checks: $(LAYOUT_CHECKS)
+eco1-checks:
+	$(MAKE) layout-checks check-views CHECK_DEF=$(ECO1_DIR)/flow/final.def CHECK_GDS=$(ECO1_DIR)/flow/final.gds \
+		CHECKS_DIR=$(ECO1_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
 	check-gds-layers-fails check-m1-access-fails check-views-fails
 
@@ -30,6 +45,10 @@ define expect_failure
 		grep -E 'FAIL' $(2) | tail -3; echo "check: the bad case failed, as it must"; \
 	fi
 endef
+
+# Macros, pins and scan chains of the final layout
+check-layout-floorplan:
+	CHECK_DEF=$(CHECK_DEF) CHECK_STAGE=placed $(CHECK_OPENROAD) flow/check_floorplan.tcl
 
 # Scan shift through every chain
 check-scan:

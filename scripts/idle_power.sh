@@ -18,10 +18,12 @@ fail() {
 
 [[ -f $def_file ]] || fail "$def_file is missing"
 
-# Take the bench, its runs and the clock from design.json
-read -r period_ns idle_args workload_args bench_files < <(python3 - <<'PYTHON'
+# Take the bench, its runs and the clock from the design description
+design_json=${DESIGN_JSON:-design.json}
+read -r period_ns idle_args workload_args bench_files < <(DESIGN_JSON=$design_json python3 - <<'PYTHON'
 import json
-design = json.load(open("design.json"))
+import os
+design = json.load(open(os.environ["DESIGN_JSON"]))
 bench = design["bench"]
 runs = {}
 for entry in bench["plusargs"]:
@@ -33,9 +35,9 @@ print(design["clocks"][0]["period_ns"], runs.get("idle", "-"), runs.get("workloa
       ",".join(packages + bench["files"]))
 PYTHON
 )
-[[ -n ${period_ns:-} ]] || fail "design.json could not be read"
-[[ $idle_args != - ]] || fail "design.json's bench has no +test=idle run"
-[[ $workload_args != - ]] || fail "design.json's bench has no +test=workload run"
+[[ -n ${period_ns:-} ]] || fail "$design_json could not be read"
+[[ $idle_args != - ]] || fail "$design_json's bench has no +test=idle run"
+[[ $workload_args != - ]] || fail "$design_json's bench has no +test=workload run"
 bench_files=${BENCH_FILES:-$bench_files}
 echo "idle_power: bench files ${bench_files//,/ }, core_clk at $period_ns ns"
 
@@ -48,7 +50,7 @@ scripts/prepare_netlist.sh "$def_file" "$output_dir" || exit 1
 bench_list=$output_dir/bench.f
 dump_list=$output_dir/dump.f
 { cat "$output_dir/netlist.f"; tr ',' '\n' <<< "$bench_files"; } > "$bench_list"
-{ cat "$bench_list"; echo tests/netlist/power_dump.sv; } > "$dump_list"
+{ cat "$bench_list"; echo "${NETLIST_TESTS:-tests/netlist}/power_dump.sv"; } > "$dump_list"
 
 # Run one bench test twice: once for its window, once to dump that window
 # A failed bench run still gives its figure, but the check then fails.

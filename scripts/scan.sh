@@ -53,7 +53,7 @@ fi
 # Simulate the shift
 scripts/prepare_netlist.sh "$def_file" "$output_dir" || exit 1
 file_list=$output_dir/scan.f
-{ cat "$output_dir/netlist.f"; echo tests/netlist/scan_shift_tb.sv; } > "$file_list"
+{ cat "$output_dir/netlist.f"; echo "${NETLIST_TESTS:-tests/netlist}/scan_shift_tb.sv"; } > "$file_list"
 echo "scan: shifting through $chains chains in the simulator, log in $output_dir/sim.log"
 $simulator scan_shift_tb "$file_list" "${plusargs[@]}" +seed=1 > "$output_dir/sim.log" 2>&1
 status=$?

@@ -17,7 +17,7 @@ fi
 # Simulate from X through the minimum reset
 scripts/prepare_netlist.sh "$def_file" "$output_dir" || exit 1
 file_list=$output_dir/xprop.f
-{ cat "$output_dir/netlist.f"; echo tests/netlist/xprop_tb.sv; } > "$file_list"
+{ cat "$output_dir/netlist.f"; echo "${NETLIST_TESTS:-tests/netlist}/xprop_tb.sv"; } > "$file_list"
 echo "xprop: simulating the netlist in four states, log in $output_dir/sim.log"
 $simulator xprop_tb "$file_list" +seed=1 > "$output_dir/sim.log" 2>&1
 status=$?

@@ -101,12 +101,3 @@ max = 169.51
 figure = "die_height_um"
 min = 122.30
 max = 122.32
-
-# Hand-off views, rebuilt by make views
-[[rebuilt]]
-committed = "views/dpd.lef"
-built = "build/views/dpd.lef"
-
-[[rebuilt]]
-committed = "views/dpd_*.lib"
-built = "build/views/dpd_*.lib"
