@@ -85,7 +85,7 @@ module actuator_tb;
     for (int index = 0; index < DEPTH; index++) begin
       vectors[index] = '1;
     end
-    $readmemh("tests/unit/actuator/vectors.hex", vectors);
+    $readmemh("tests/cases/unit/actuator/vectors.hex", vectors);
     errors = 0;
     checked_cycles = 0;
     samples_out = 0;

@@ -301,7 +301,8 @@ def run_model(plan):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--output", default=os.path.join(HERE, "vectors.hex"))
+    output = os.path.normpath(os.path.join(HERE, "..", "..", "cases", "unit", "actuator", "vectors.hex"))
+    parser.add_argument("--output", default=output)
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
