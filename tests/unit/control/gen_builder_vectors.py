@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "..", "..", "model"))
 
 import builder  # noqa: E402
 
-OUTPUT = os.path.join(HERE, "builder_vectors.hex")
+OUTPUT = os.path.normpath(os.path.join(HERE, "..", "..", "cases", "unit", "control", "builder_vectors.hex"))
 
 
 def word(value):

@@ -134,7 +134,7 @@ module tb_table_builder;
     int cycles;
     int first_errors;
 
-    if (!$value$plusargs("vectors=%s", path)) path = "tests/unit/control/builder_vectors.hex";
+    if (!$value$plusargs("vectors=%s", path)) path = "tests/cases/unit/control/builder_vectors.hex";
     $readmemh(path, vectors);
     cases = vectors[0];
     if (cases < 1 || cases > MAX_CASES) begin
