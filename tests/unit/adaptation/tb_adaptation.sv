@@ -155,9 +155,9 @@ module tb_adaptation #(
   end
 
   initial begin
-    $readmemh("tests/unit/adaptation/vectors/capture_params.hex", params);
-    $readmemh("tests/unit/adaptation/vectors/capture_offset255_cycles.hex", cycles);
-    $readmemh("tests/unit/adaptation/vectors/corr_offset255.hex", expected);
+    $readmemh("tests/cases/unit/adaptation/capture_params.hex", params);
+    $readmemh("tests/cases/unit/adaptation/capture_offset255_cycles.hex", cycles);
+    $readmemh("tests/cases/unit/adaptation/corr_offset255.hex", expected);
     for (int word = 0; word < 128; word++) begin
       writes[word] = 0;
     end

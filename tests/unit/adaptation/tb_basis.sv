@@ -120,10 +120,10 @@ module tb_basis;
   endtask
 
   initial begin
-    $readmemh("tests/unit/adaptation/vectors/stream_tone.hex", stream_tone);
-    $readmemh("tests/unit/adaptation/vectors/stream_full.hex", stream_full);
-    $readmemh("tests/unit/adaptation/vectors/basis_tone.hex", basis_tone);
-    $readmemh("tests/unit/adaptation/vectors/basis_full.hex", basis_full);
+    $readmemh("tests/cases/unit/adaptation/stream_tone.hex", stream_tone);
+    $readmemh("tests/cases/unit/adaptation/stream_full.hex", stream_full);
+    $readmemh("tests/cases/unit/adaptation/basis_tone.hex", basis_tone);
+    $readmemh("tests/cases/unit/adaptation/basis_full.hex", basis_full);
     for (int n = 0; n < SAMPLES; n++) begin
       expected[n] = basis_tone[n];
       expected[SAMPLES + n] = basis_full[n];

@@ -147,9 +147,9 @@ module tb_capture;
 
   task automatic load(input int scenario);
     string path;
-    path = {"tests/unit/adaptation/vectors/capture_", names[scenario], "_cycles.hex"};
+    path = {"tests/cases/unit/adaptation/capture_", names[scenario], "_cycles.hex"};
     $readmemh(path, cycles);
-    path = {"tests/unit/adaptation/vectors/capture_", names[scenario], "_samples.hex"};
+    path = {"tests/cases/unit/adaptation/capture_", names[scenario], "_samples.hex"};
     if (params[6*scenario+3] == 0) begin
       $readmemh(path, samples);
     end
@@ -213,7 +213,7 @@ module tb_capture;
   endtask
 
   initial begin
-    $readmemh("tests/unit/adaptation/vectors/capture_params.hex", params);
+    $readmemh("tests/cases/unit/adaptation/capture_params.hex", params);
 
     repeat (4) @(posedge clk);
     rst <= 1'b0;

@@ -143,10 +143,10 @@ module tb_corr #(
   endtask
 
   initial begin
-    $readmemh("tests/unit/adaptation/vectors/basis_tone.hex", rows_tone);
-    $readmemh("tests/unit/adaptation/vectors/basis_full.hex", rows_full);
-    $readmemh("tests/unit/adaptation/vectors/corr_tone.hex", words_tone);
-    $readmemh("tests/unit/adaptation/vectors/corr_full.hex", words_full);
+    $readmemh("tests/cases/unit/adaptation/basis_tone.hex", rows_tone);
+    $readmemh("tests/cases/unit/adaptation/basis_full.hex", rows_full);
+    $readmemh("tests/cases/unit/adaptation/corr_tone.hex", words_tone);
+    $readmemh("tests/cases/unit/adaptation/corr_full.hex", words_full);
     clear_record();
 
     repeat (4) @(posedge clk);
