@@ -37,11 +37,11 @@ module fp_units_tb;
   int errors = 0;
 
   initial begin
-    $readmemh("tests/unit/solver/vectors/fp_add.hex", add_vectors);
-    $readmemh("tests/unit/solver/vectors/fp_mul.hex", mul_vectors);
-    $readmemh("tests/unit/solver/vectors/fp_recip.hex", recip_vectors);
-    $readmemh("tests/unit/solver/vectors/fp_compare.hex", compare_vectors);
-    $readmemh("tests/unit/solver/vectors/fp_convert.hex", convert_vectors);
+    $readmemh("tests/cases/unit/solver/fp_add.hex", add_vectors);
+    $readmemh("tests/cases/unit/solver/fp_mul.hex", mul_vectors);
+    $readmemh("tests/cases/unit/solver/fp_recip.hex", recip_vectors);
+    $readmemh("tests/cases/unit/solver/fp_compare.hex", compare_vectors);
+    $readmemh("tests/cases/unit/solver/fp_convert.hex", convert_vectors);
     recip_start = 1'b0;
     repeat (2) @(posedge clk);
     rst = 1'b0;

@@ -85,8 +85,8 @@ module solver_tb;
     for (int index = 0; index < MAX_CASES * CASE_WORDS; index++) begin
       cases[index] = 64'hFFFF_FFFF_FFFF_FFFF;
     end
-    $readmemh("tests/unit/solver/vectors/solver_cases.hex", cases);
-    $readmemh("tests/unit/solver/vectors/solver_schedule.hex", schedules);
+    $readmemh("tests/cases/unit/solver/solver_cases.hex", cases);
+    $readmemh("tests/cases/unit/solver/solver_schedule.hex", schedules);
     case_count = 0;
     while (case_count < MAX_CASES && cases[case_count * CASE_WORDS + 130] != 64'hFFFF_FFFF_FFFF_FFFF) begin
       case_count++;
