@@ -90,7 +90,7 @@ integrator how to place, power, clock, reset and scan the two copies.
 | `sim/` | behavioural models of the three SRAM macros |
 | `model/` | the bit-exact reference model |
 | `tb/` | the top-level testbench, and its probes for the second bench |
-| `tests/` | unit benches (`tests/unit/`), netlist benches (`tests/netlist/`), test inputs written by the project (`tests/cases/`) |
+| `tests/` | unit benches (`tests/unit/`), netlist benches (`tests/netlist/`), test inputs written by the project (`tests/cases/`, with the unit benches' vectors in `tests/cases/unit/`) |
 | `constraints/` | one SDC for each mode |
 | `flow/` | the layout flow, from the seven-layer technology to the GDS and the views, and its floorplan check |
 | `scripts/` | the project's own checks of the targets that the sign-off does not measure |
