@@ -98,6 +98,18 @@ module tb_corr #(
     corr_start <= 1'b0;
   endtask
 
+  // Stop on a missing vector file
+  // All-zero rows give all-zero sums, so a two-state run would pass without its vectors.
+  task automatic require(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      $display("FAIL: cannot read %s", path);
+      $fatal(1, "missing vector file");
+    end
+    $fclose(handle);
+  endtask
+
   // Feed rows as the basis generator does, passes back to back
   task automatic feed(input logic [360:0] rows [SAMPLES], input int passes);
     for (int pass = 0; pass < passes; pass++) begin
@@ -143,10 +155,18 @@ module tb_corr #(
   endtask
 
   initial begin
-    $readmemh("tests/cases/unit/adaptation/basis_tone.hex", rows_tone);
-    $readmemh("tests/cases/unit/adaptation/basis_full.hex", rows_full);
-    $readmemh("tests/cases/unit/adaptation/corr_tone.hex", words_tone);
-    $readmemh("tests/cases/unit/adaptation/corr_full.hex", words_full);
+    string files [4] = '{
+      "tests/cases/unit/adaptation/basis_tone.hex",
+      "tests/cases/unit/adaptation/basis_full.hex",
+      "tests/cases/unit/adaptation/corr_tone.hex",
+      "tests/cases/unit/adaptation/corr_full.hex"
+    };
+
+    foreach (files[index]) require(files[index]);
+    $readmemh(files[0], rows_tone);
+    $readmemh(files[1], rows_full);
+    $readmemh(files[2], words_tone);
+    $readmemh(files[3], words_full);
     clear_record();
 
     repeat (4) @(posedge clk);
