@@ -39,7 +39,7 @@ unit:
 
 # Release 1.1: the 1.0 sources with the ECO patch, in a copy under build
 ECO1_PATCH := eco/clipped.patch
-ECO1_SOURCES := design.json $(wildcard rtl/*.sv tb/*.sv model/*.py sim/*.sv tests/netlist/*.sv tests/cases/*)
+ECO1_SOURCES := design.json $(sort $(shell find rtl tb model sim tests/netlist tests/cases -type f -not -name '*.pyc'))
 .PHONY: eco1-sources eco1-synth
 eco1-sources: $(ECO1_DIR)/design.json
 eco1-synth: $(ECO1_DIR)/synth/dpd.v
@@ -49,7 +49,8 @@ $(ECO1_DIR)/sources.sum: $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py con
 $(ECO1_DIR)/design.json: $(ECO1_DIR)/sources.sum
 	rm -rf $(ECO1_DIR)/src
 	mkdir -p $(ECO1_DIR)/src
-	cp -r --parents $(ECO1_SOURCES) $(ECO1_DIR)/src/
+	@echo "eco1: copying $(words $(ECO1_SOURCES)) source files to $(ECO1_DIR)/src"
+	@cp --parents $(ECO1_SOURCES) $(ECO1_DIR)/src/
 	patch -s -p1 -d $(ECO1_DIR)/src < $(ECO1_PATCH)
 	python3 scripts/eco_design.py move $(ECO1_DIR)/src/design.json $(ECO1_DIR)/src > $@
 
@@ -64,11 +65,17 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 
 # Build both releases to GDS and the views, then run both sign-offs and the own checks
 # The views are those of 1.1, which its sign-off holds to the committed ones.
+# The two sign-offs never overlap; with make -j 3 the own checks and the ECO
+# run beside them.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff: finish
+.PHONY: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
+signoff: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
+signoff-1.0: finish
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-	$(MAKE) layout-checks
-	$(MAKE) eco1 views
+signoff-1.1: eco1 views | signoff-1.0
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+checks-1.0: finish
+	$(MAKE) layout-checks
+checks-1.1: eco1 views
 	$(MAKE) eco1-checks
