@@ -9,3 +9,6 @@ SYNTH ?= gatesyn tools/synth.tcl
 
 # Place and route: one Tcl script a stage, in OpenROAD's commands
 PNR ?= laypnr -no_splash -exit -threads $(PNR_THREADS)
+
+# Synthesis of the 1.1 netlist patch: output folder, kit folder, SDC, top and sources
+ECO1_SYNTH ?= gatesyn tools/eco1_synth.tcl
