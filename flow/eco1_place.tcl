@@ -134,8 +134,10 @@ proc legalize {movable} {
 legalize $patch_cells
 
 # Time the untouched nets on the release's parasitics and the rest on estimates
+set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
+set_extraction_rules_file $platform/rcx_patterns.rules
 set is_patch [dict create]
 foreach inst $patch_cells { dict set is_patch $inst 1 }
 proc touched_nets {} {

@@ -115,11 +115,20 @@ proc tree_nets_feeding {root pin_name} {
     return $nets
 }
 
-# Leaf nets of a clock: nets named clknet_leaf_* that drive register clock pins
+# Leaf nets of a clock: nets of its tree that drive only register clock pins
+# Some nets named clknet_leaf_* feed clock gates and buffers, and a register
+# there would delay a whole gated tree.
 proc clock_leaves {suffix} {
     set leaves {}
     foreach net [[ord::get_db_block] getNets] {
-        if {[string match "clknet_leaf_*_$suffix" [$net getName]]} { lappend leaves $net }
+        if {![string match "clknet_leaf_*_$suffix" [$net getName]]} continue
+        set registers 0
+        set others 0
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            if {[regexp {^(SDFH|DFF)} [[[$term getInst] getMaster] getName]]} { incr registers } else { incr others }
+        }
+        if {$registers && !$others} { lappend leaves $net }
     }
     if {![llength $leaves]} { error "eco1: no leaf nets of $suffix" }
     return $leaves
