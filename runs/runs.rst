@@ -20,4 +20,5 @@ ndr-01     1b70e13 route, ECO   +33.5     0        +10.4    0        0     10,49
 views-01   8bbb69a views        +36.9     0        +13.4    --       --    10,516     ``views-01.rst``
 drc-01     74d7229 route, ECO   +43.3     0        +10.5    0        0     --         ``drc-01.rst``
 release-1  69b9c0a sign-off     +43.8     0        +10.2    0        0     10,520     ``release-1.0.rst``
+eco1       b8e92ab 1.1 ECO      +43.8     0        +11.6    0        0     10,551     ``eco1.rst``
 ========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
