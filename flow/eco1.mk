@@ -1,47 +1,51 @@
 # Release 1.1 ECO on the released layout
 #
-# The released database and the release's parasitics are read-only inputs:
-# their checksums go into the .sum files, but make never rebuilds them.
+# The ECO starts from the released database, which the 1.0 flow rebuilds, and
+# reads the sign-off's parasitics of that layout, from a run of that check alone.
 
 ECO1_DIR ?= build/eco1
 ECO1_START ?= $(FLOW_DIR)/final.odb
-ECO1_PARASITICS ?= build/release-parasitics
+ECO1_PARASITICS ?= $(ECO1_DIR)/release-parasitics/parasitics
 ECO1_LOGIC_DIR := $(ECO1_DIR)/logic
 ECO1_FLOW_DIR := $(ECO1_DIR)/flow
-ECO1_PATCH := $(ECO1_LOGIC_DIR)/dpd_clipped_logic.v
+ECO1_NETLIST := $(ECO1_LOGIC_DIR)/dpd_clipped_logic.v
 ECO1_REFERENCE := $(ECO1_DIR)/synth/dpd.v
 ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_procs.tcl flow/setup.tcl flow/layout_checks.tcl $(FUNC_SDC) $(KIT_DIR)/setRC.tcl
-ECO1_ENV = FLOW_DIR=$(ECO1_FLOW_DIR) ECO1_START=$(ECO1_START) ECO1_LOGIC=$(ECO1_PATCH) \
+ECO1_ENV = FLOW_DIR=$(ECO1_FLOW_DIR) ECO1_START=$(ECO1_START) ECO1_LOGIC=$(ECO1_NETLIST) \
 	ECO1_REFERENCE=$(ECO1_REFERENCE) ECO1_PARASITICS=$(ECO1_PARASITICS)
 
 .PHONY: eco1-logic eco1
-eco1-logic: $(ECO1_PATCH)
+eco1-logic: $(ECO1_NETLIST)
 eco1: $(addprefix $(ECO1_FLOW_DIR)/,final.def final.gds final.odb final.v final.png)
 
-# Record checksums of a step's inputs and of the read-only files named
-define eco1_record_inputs
-	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out content-check,$^) $(1) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of $(notdir $(basename $@)) changed"; fi
-endef
+# Sign-off parasitics of the released layout
+$(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef &: $(FLOW_DIR)/final.def $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(dir $(ECO1_PARASITICS)) -j $(SIGNOFF_JOBS) \
+		> $(ECO1_DIR)/release-parasitics.log 2>&1 || { tail -5 $(ECO1_DIR)/release-parasitics.log; exit 1; }
+	@tail -2 $(ECO1_DIR)/release-parasitics.log
 
 # Patch synthesis
 $(ECO1_LOGIC_DIR)/logic.sum: eco/clipped_logic.sv eco/clipped_logic.sdc tools/eco1_synth.tcl $(KIT_DIR)/tech.lef content-check
 	$(record_inputs)
-$(ECO1_PATCH): $(ECO1_LOGIC_DIR)/logic.sum
+$(ECO1_NETLIST): $(ECO1_LOGIC_DIR)/logic.sum
 	$(call run_stage,patch synthesis,$(ECO1_SYNTH) $(ECO1_LOGIC_DIR) $(KIT_DIR) eco/clipped_logic.sdc dpd_clipped_logic eco/clipped_logic.sv,$(ECO1_LOGIC_DIR)/synth.log)
 	@grep -h "^cells\|^registers\|^worst slack" $(ECO1_LOGIC_DIR)/synth.log
 
 # Netlist edit
-$(ECO1_FLOW_DIR)/edit.sum: $(ECO1_PATCH) $(ECO1_REFERENCE) $(ECO1_SCRIPTS) flow/eco1_edit.tcl content-check
-	$(call eco1_record_inputs,$(ECO1_START))
+$(ECO1_FLOW_DIR)/edit.sum: $(ECO1_START) $(ECO1_NETLIST) $(ECO1_REFERENCE) $(ECO1_SCRIPTS) flow/eco1_edit.tcl content-check
+	$(record_inputs)
 $(ECO1_FLOW_DIR)/eco1_1_edit.odb: $(ECO1_FLOW_DIR)/edit.sum
 	$(call run_stage,ECO netlist edit,$(ECO1_ENV) ECO1_STEP=edit $(PNR) flow/eco1.tcl,$(ECO1_FLOW_DIR)/eco1_1_edit.log)
 	@grep -h "^eco1: " $(ECO1_FLOW_DIR)/eco1_1_edit.log
 
 # Placement, clocks, scan and repair
-$(ECO1_FLOW_DIR)/place.sum: $(ECO1_FLOW_DIR)/eco1_1_edit.odb $(ECO1_SCRIPTS) flow/eco1_place.tcl content-check
-	$(call eco1_record_inputs,$(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef)
+# The parasitics' date line is left out of their checksum.
+$(ECO1_FLOW_DIR)/place.sum: $(ECO1_FLOW_DIR)/eco1_1_edit.odb $(ECO1_PARASITICS)/SS.spef $(ECO1_PARASITICS)/FF.spef \
+		$(ECO1_SCRIPTS) flow/eco1_place.tcl content-check
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out %.spef content-check,$^); \
+		for spef in $(filter %.spef,$^); do echo "$$(grep -v '^\*DATE' $$spef | sha256sum | cut -d' ' -f1)  $$spef"; done; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: inputs of place changed"; fi
 $(ECO1_FLOW_DIR)/eco1_2_place.odb: $(ECO1_FLOW_DIR)/place.sum
 	$(call run_stage,ECO placement and repair,$(ECO1_ENV) ECO1_STEP=place $(PNR) flow/eco1.tcl,$(ECO1_FLOW_DIR)/eco1_2_place.log)
 	@grep -h "^eco1: \|^scan: chain\|^worst slack\|^tns" $(ECO1_FLOW_DIR)/eco1_2_place.log

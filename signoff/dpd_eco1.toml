@@ -110,13 +110,32 @@ max = 122.32
 [frozen]
 start = "build/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "ECO_EXCEPT_REASON"
+except = ["u_act.stage8_clip$_SDFF_PP0_", "u_act.tx_out_clip$_DFF_P_", "u_regs.clipped_count*"]
+reason = "the ECO adds the clip flags of stages 8 and 9 and the 16-bit CLIPPED count, 18 new registers, each hooked on an existing clock leaf"
 
-# ECO size: nothing released moves, and the rest within 1.5 times the estimate of runs/eco1.rst
+# ECO size: no released cell moves, and the rest within 1.5 times the estimate in runs/eco1.rst
+# The sign-off counts no fill cell, so the bounds take the estimate without
+# fill: 284 cells added (244 of the patch, 40 of repair), none removed, none
+# resized, and 620 nets rerouted.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 426
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 930
 
 # Hand-off views of 1.1, rebuilt by make views
 [[rebuilt]]
