@@ -40,7 +40,7 @@ unit:
 
 # Release 1.1: the 1.0 sources with the ECO patch, in a copy under build
 ECO1_PATCH := eco/clipped.patch
-ECO1_SOURCES := design.json $(sort $(shell find rtl tb model sim tests/netlist tests/cases -type f -not -name '*.pyc'))
+ECO1_SOURCES := design.json $(sort $(shell find rtl tb model sim tests/netlist tests/cases tests/unit -type f -not -name '*.pyc'))
 .PHONY: eco1-sources eco1-synth
 eco1-sources: $(ECO1_DIR)/design.json
 eco1-synth: $(ECO1_DIR)/synth/dpd.v
