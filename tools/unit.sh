@@ -2,6 +2,12 @@
 # Unit testbenches in Verilator and Poppy
 set -u
 cd "$(dirname "$0")/.."
+
+# Run from another copy of the sources, such as the 1.1 copy, if asked
+if [ -n "${UNIT_ROOT:-}" ]; then
+  cd "$UNIT_ROOT" || exit 1
+  echo "unit: sources of $PWD"
+fi
 out=build/unit
 kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 only=${1:-}
