@@ -21,7 +21,7 @@ include scripts/checks.mk
 
 help:
 	@echo "make test      checks of every landing (specification, bench, flow to placement, equivalence)"
-	@echo "make unit      unit testbenches"
+	@echo "make unit      unit testbenches (make unit-eco1: those that 1.1 touches, on its sources)"
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, scan and placement"
 	@echo "make finish    clock trees, routing, ECO, final database and GDS"
@@ -37,6 +37,12 @@ test:
 # Run the unit testbenches
 unit:
 	tools/unit.sh $(UNIT)
+
+# Run the unit benches that the 1.1 patch touches, on the 1.1 sources
+ECO1_UNITS ?= regs actuator
+.PHONY: unit-eco1
+unit-eco1: $(ECO1_DIR)/design.json
+	$(foreach name,$(ECO1_UNITS),UNIT_ROOT=$(ECO1_DIR)/src tools/unit.sh $(name) &&) true
 
 # Release 1.1: the 1.0 sources with the ECO patch, in a copy under build
 ECO1_PATCH := eco/clipped.patch
