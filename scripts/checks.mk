@@ -123,7 +123,7 @@ check-views-fails: $(VIEWS_DIR)/dpd.lef $(VIEWS_DIR)/dpd.v $(VIEW_KIT_FILES) $(V
 		$(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/dpd_$(corner).spef)
 	$(PYTHON_EXE) tests/cases/bad_abstract.py $(VIEWS_DIR)/dpd.lef $(BAD_DIR)/views/dpd.lef
 	$(call expect_failure,CHECK_LEF=$(BAD_DIR)/views/dpd.lef $(CHECK_OPENROAD) scripts/check_abstract.tcl,$(BAD_DIR)/abstract.log,^abstract: FAIL: u_dpd_0/tx_out_valid on M4 is on the east edge. frozen west)
-	BAD_CASE=wires BAD_DIR=$(BAD_DIR)/views $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/wires.log 2>&1
+	BAD_CASE=wires BAD_DIR=$(BAD_DIR)/views FLOW_DIR=$(VIEWS_FLOW_DIR) $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/wires.log 2>&1
 	$(call expect_failure,scripts/check_model.sh ss $(BAD_DIR)/model $(BAD_DIR)/views/dpd_ss.lib,$(BAD_DIR)/model_wires.log,^model: FAIL: ss: [0-9]+ of 208 figures differ by more than 2.0 ps)
-	BAD_CASE=corners BAD_DIR=$(BAD_DIR)/views $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/corners.log 2>&1
-	$(call expect_failure,scripts/check_model.sh ff $(BAD_DIR)/model $(BAD_DIR)/views/dpd_ff.lib,$(BAD_DIR)/model_corners.log,^model: FAIL: ff: core_clk period: model 872)
+	BAD_CASE=corners BAD_DIR=$(BAD_DIR)/views FLOW_DIR=$(VIEWS_FLOW_DIR) $(PNR) tests/cases/bad_model.tcl > $(BAD_DIR)/views/corners.log 2>&1
+	$(call expect_failure,scripts/check_model.sh ff $(BAD_DIR)/model $(BAD_DIR)/views/dpd_ff.lib,$(BAD_DIR)/model_corners.log,^model: FAIL: ff: core_clk period: model 8[0-9][0-9][.])

@@ -40,7 +40,9 @@ if {$case eq "corners"} {
     }
     set corner ss
 }
-read_db build/flow/final.odb
+set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} { set flow_dir $::env(FLOW_DIR) }
+read_db $flow_dir/final.odb
 
 # Extract, and read the result back only where the case keeps the wires
 source $kit/setRC.tcl
