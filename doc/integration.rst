@@ -10,16 +10,30 @@ them over the register ring and the scan chains. The ports and registers
 themselves are defined in the interface description (*Interface of the dpd
 block*).
 
-Figures in this guide come from the view build of commit 69b9c0a (``make
-views`` and the checks ``make check-views``, ``make check-scan`` and ``make
-check-grid-tracks`` on the final routed layout of that commit) unless they
-name another run. The release run ``release-1.0`` signed off that same
-layout.
+Release 1.1 adds one register to 1.0, the read-only ``CLIPPED`` at address
+0x0A. It counts the output samples whose I or Q part was clamped since the
+last read, and a read or a core reset clears it (interface description,
+Registers). The logic was added as a functional ECO on the routed 1.0
+layout, and nothing changed at the ports. The abstract ``views/dpd.lef`` is
+byte-identical to that of 1.0, and the ports, pins, pin order, outline and
+the released part of the clock tree are frozen. In the timing models, the
+clock to output of ``tx_out_valid`` is about 41 ps longer at SS (19 ps at
+FF), because the new logic also loads the register that drives it. The minimum period of
+``core_clk`` grew by 2.0 ps at SS, 7.3 ps at TT and 6.6 ps at FF, and every
+other arc moved by less than 1.5 ps. The 18 new flops lengthen three scan
+chains, so a full load now takes 947 shift cycles.
+
+Figures in this guide come from the view build of the 1.1 layout (``make
+views``, and the checks ``make check-views``, ``make check-scan`` and ``make
+check-grid-tracks`` that ``make eco1-checks`` runs on the final routed
+layout of 1.1) unless they name another run. The drop and the power come
+from the record run of ``dpd_eco1``, the sign-off of that same layout.
 
 Views
 -----
 
-``make views`` builds every view from the final routed database into
+``make views`` builds every view from the final routed database of 1.1
+(``build/eco1/flow/final.odb``, written by ``make eco1``) into
 ``build/views/``. A step reruns only when the content of its inputs changes.
 The abstract and the three timing models are also committed under ``views/``,
 and the sign-off holds each committed file equal to the one just built, so a
@@ -108,8 +122,8 @@ Pins                                            Arcs
 
 Every pin carries its capacitance and transition limit. At SS the inputs
 load 0.68 to 1.91 fF, except the clock pins (``core_clk`` 2.55 fF,
-``ring_clk`` 3.57 fF). The minimum period of ``core_clk`` is 872.1 ps at SS,
-604.4 ps at TT and 464.7 ps at FF.
+``ring_clk`` 3.57 fF). The minimum period of ``core_clk`` is 874.2 ps at SS,
+611.7 ps at TT and 471.3 ps at FF.
 
 Time the parent with propagated clocks. The setup and hold arcs then count
 from the edge at the block's clock pin. With ideal clocks OpenSTA also
@@ -157,14 +171,14 @@ difference grows with the path, and 1% is what the sign-off allows a
 rebuilt Liberty figure. It has two bad cases. One writes the SS model with
 the extraction left unread, so that the model times the block without its
 wires. The other writes the FF model in a session with both corners
-loaded, which gives it the slow corner's minimum period (872.1 ps for
-464.7 ps).
+loaded, which gives it the slow corner's minimum period in place of its
+own.
 
 ======== ======= ==================================== ================================= =================
 Corner   Ports   Worst port difference (ps)           Worst minimum period difference   Result
 ======== ======= ==================================== ================================= =================
-SS       103     +0.85 (``ring_in_data[6]`` setup)    +0.74 ps, 0.11% (``ring_clk``)    pass
-FF       103     +0.41 (``tx_in_valid`` setup)        +0.43 ps, 0.12% (``ring_clk``)    pass
+SS       103     +0.85 (``ring_in_data[6]`` setup)    +2.35 ps, 0.27% (``core_clk``)    pass
+FF       103     +0.40 (``tx_in_valid`` setup)        +3.52 ps, 0.75% (``core_clk``)    pass
 ======== ======= ==================================== ================================= =================
 
 Where the model is optimistic, it is by 0.06 ps at most (the hold of
@@ -218,7 +232,7 @@ The block's grid has M1 and M2 follow-pin rails, M5 straps of 0.12 um at a
 and M7 straps of 0.544 um at 10.8 um, with 0.64 um between a VDD and a VSS
 strap. The M7 straps are the block's supply pins, 16 for each rail, running
 from y 2.151 to 120.159 um. The grid takes 10.7% of the M6 and 10.4% of the M7
-tracks (the view build of commit 69b9c0a).
+tracks (the view build of the 1.1 layout).
 
 ========== ============================= =============================
 Copy       VDD straps (left edge, um)    VSS straps (left edge, um)
@@ -236,11 +250,11 @@ outside the copies on the same 10.8 um pitch so that one bump pattern serves
 the whole die.
 
 The static drop is at most 3% of the supply on each rail, from the package
-to every cell. The release sign-off (``release-1.0``) measured 2.37%
-(16.6 mV of 0.7 V at TT) inside the block, fed at its M7 straps. That leaves
-you 0.63% (4.4 mV) from the package to each copy's straps. Each copy drew
-77.0 mW in the workload (``release-1.0``), about 110 mA or 6.9 mA a strap on
-each rail. Both figures rest on the stated SRAM powers and are estimates.
+to every cell. The record run of ``dpd_eco1`` measured 2.37% (16.6 mV of
+0.7 V at TT) inside the block, fed at its M7 straps. That leaves you 0.63%
+(4.4 mV) from the package to each copy's straps. Each copy drew 77.1 mW in
+the workload of the same run, about 110 mA or 6.9 mA a strap on each rail.
+Both figures rest on the stated SRAM powers and are estimates.
 
 Clocks
 ------
@@ -255,8 +269,8 @@ block's registers, which the view build prints for each corner.
 ========= ======= ======================== ======================== ==============
 Clock     Corner  Clock tree path (ps)     With 5% OCV (ps)         Mean arrival
 ========= ======= ======================== ======================== ==============
-core_clk  SS      200.0 to 256.6           190.0 to 269.4           212.7 ps
-core_clk  TT      149.3 to 189.3           141.8 to 198.8           158.7 ps
+core_clk  SS      200.0 to 256.6           190.0 to 269.5           212.8 ps
+core_clk  TT      149.3 to 189.3           141.8 to 198.8           158.8 ps
 core_clk  FF      119.4 to 151.8           113.4 to 159.4           128.4 ps
 ring_clk  SS      71.8 to 79.7             68.2 to 83.6             76.3 ps
 ring_clk  TT      53.4 to 59.3             50.7 to 62.2             56.8 ps
@@ -267,7 +281,7 @@ The clock tree paths are the rising edges at a 0 ps input transition. The
 latest ``core_clk`` arrival is at an actuator table SRAM's clock pin, 269.5 ps
 at SS in flat timing. Build your tree so that the edge reaches each copy's
 ``core_clk`` pin one mean arrival ahead of your registers that exchange data
-with it, 212.7 ps at SS. Your registers then see the edge when the block's
+with it, 212.8 ps at SS. Your registers then see the edge when the block's
 registers do, on average, and the budgets below are what you have. Drive both
 copies from the same point of your tree with equal delay, so that their mean
 arrivals match.
@@ -285,9 +299,9 @@ register. The uncertainty of 27 ps (setup) and 8 ps (hold) comes on top.
 ============================== ======== ================= ======================================================
 Ports                          Clock    Budget (ps)       At the pin, from the edge at the clock pin
 ============================== ======== ================= ======================================================
-``tx_in_*``                    core_clk input 0 to 410    block accepts up to 814.8 ps at SS, budget 622.7
-``fb_in_*``                    core_clk input 0 to 455    block accepts up to 928.7 ps at SS, budget 667.7
-``tx_out_*``                   core_clk output 0 to 365   block delivers by 469.2 ps at SS, you capture by 729.7
+``tx_in_*``                    core_clk input 0 to 410    block accepts up to 814.7 ps at SS, budget 622.8
+``fb_in_*``                    core_clk input 0 to 455    block accepts up to 928.7 ps at SS, budget 667.8
+``tx_out_*``                   core_clk output 0 to 365   block delivers by 499.4 ps at SS, you capture by 729.8
 ``ring_in_*``                  ring_clk input 0 to 4,000  block accepts up to 9,436.8 ps at SS
 ``ring_out_*``                 ring_clk output 0 to 4,000 block delivers by 262.1 ps at SS
 ``scan_in``                    either   1 period (909)    bound only, in the functional mode
@@ -380,17 +394,20 @@ shift. The table gives each chain's net polarity from ``scan_in[k]`` to
 Chain   Clock     Flops   From in to out
 ======= ========= ======= ===============
 0       core_clk  930     not inverting
-1 to 6  core_clk  931     inverting
+1, 2    core_clk  931     inverting
+3, 4    core_clk  932     not inverting
+5       core_clk  947     inverting
+6       core_clk  931     inverting
 7       ring_clk  178     not inverting
 ======= ========= ======= ===============
 
 For shift, hold ``scan_en`` and ``scan_mode`` at 1 and run both clocks at
 100 MHz. ``scan_en`` selects every flop's scan input and opens every clock
 gate, and ``scan_mode`` bypasses the reset synchronizers, so the reset pins
-reach the registers directly. A full load takes 931 shift cycles (9.31 us).
-You can give each copy its own eight scan inputs and outputs, or join
-chain k of one copy to chain k of the other for eight chains of up to
-1,862 flops.
+reach the registers directly. A full load takes 947 shift cycles (9.47 us),
+set by chain 5. You can give each copy its own eight scan inputs and
+outputs, or join chain k of one copy to chain k of the other for eight
+chains of up to 1,894 flops.
 
 What rests on estimates or went unchecked
 ------------------------------------------
