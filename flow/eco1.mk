@@ -67,3 +67,8 @@ $(ECO1_FLOW_DIR)/final.odb: $(ECO1_FLOW_DIR)/finish.sum
 	@grep -h "^gds: " $(ECO1_FLOW_DIR)/gds.log
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_FLOW_DIR)/final.def PICTURE_PNG=$(ECO1_FLOW_DIR)/final.png $(OPENROAD) -exit flow/picture.tcl > $(ECO1_FLOW_DIR)/final_picture.log 2>&1
 $(addprefix $(ECO1_FLOW_DIR)/,final.def final.gds final.v final.png): $(ECO1_FLOW_DIR)/final.odb
+
+# Picture of the 1.1 layout for the README
+.PHONY: doc-picture-eco1
+doc-picture-eco1: $(ECO1_FLOW_DIR)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_WIDTH=560 $(OPENROAD) -exit flow/picture.tcl > $(ECO1_FLOW_DIR)/doc_picture.log 2>&1

@@ -161,10 +161,36 @@ Routing and fill      14 s
 Final files and GDS   37 s
 ===================== ==========
 
+Sign-off and reproduction
+-------------------------
+
+The ECO starts from ``build/flow/final.odb`` of the 1.0 flow, which a clean
+clone rebuilds with the same checksums as ``release-1.0`` (``final.odb``
+sha256 b635ad95..., ``final.def`` 2d64cbda...). The sign-off's database
+reader refuses the router's ``.odb`` (schema 0.139 against 0.129), so the
+``[frozen]`` start of ``signoff/dpd_eco1.toml`` is that ``final.def``, which
+the finish stage writes from the same database. The ECO is deterministic:
+runs at 6 and at 8 threads and the release run gave the same ``final.def``
+(sha256 8e49bb82...).
+
+The whole sign-off of ``dpd_eco1`` with ``--record``, on the layout and
+sources of commit dddf1e2 (the bench notes of the patch aside), ended
+SIGNOFF PASS with 30 checks passed: frozen (7 of 7, with the 18 new
+registers as the only clock-tree change), equiv, rtl, slack, drc, lvs, power,
+ir, mutants (30 of 30 and 20 of 20, 28 and 18 by the bench of the design
+alone), goals (cells moved 0, added 256 against a bound of 426, removed 0,
+resized 0, nets rerouted 442 against 930) and the rest. ``release-1.1``
+repeated it from a clean clone with ``--release``.
+
+The clock trunks keep their double-spacing rule: 113 nets carry it in the
+released database and in the 1.1 database (the release record of 1.0 did not
+give this count, and ``ndr-01`` gave 90 for an earlier layout).
+
 Open items
 ----------
 
-The sign-off's other checks (equiv, rtl, drc, lvs, power and the rest) were
-not run on this layout. The placement pulls ``stage8_clip`` 25 um from the
-stage 8 registers, toward ``tx_out_clip``, since its nets pull it there;
-its slack is 72.7 ps.
+The placement pulls ``stage8_clip`` 25 um from the stage 8 registers, toward
+``tx_out_clip``, since its nets pull it there; its slack is 72.7 ps. Chain 5
+is 16 flops longer than the other core chains, which lengthens a full scan
+load by 16 cycles. The sign-off's DRC draw of the record run reached 3 of the
+16 windows that hold new cells; further draws are in ``release-1.1``.
