@@ -27,7 +27,8 @@ Figures in this guide come from the view build of the 1.1 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make
 check-grid-tracks`` that ``make eco1-checks`` runs on the final routed
 layout of 1.1) unless they name another run. The drop and the power come
-from the record run of ``dpd_eco1``, the sign-off of that same layout.
+from the sign-off of ``dpd_eco1`` in the release run ``release-1.1``, which
+built the same layout and views.
 
 Views
 -----
@@ -250,7 +251,7 @@ outside the copies on the same 10.8 um pitch so that one bump pattern serves
 the whole die.
 
 The static drop is at most 3% of the supply on each rail, from the package
-to every cell. The record run of ``dpd_eco1`` measured 2.37% (16.6 mV of
+to every cell. The sign-off of ``dpd_eco1`` in ``release-1.1`` measured 2.37% (16.6 mV of
 0.7 V at TT) inside the block, fed at its M7 straps. That leaves you 0.63%
 (4.4 mV) from the package to each copy's straps. Each copy drew 77.1 mW in
 the workload of the same run, about 110 mA or 6.9 mA a strap on each rail.

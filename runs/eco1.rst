@@ -182,6 +182,23 @@ alone), goals (cells moved 0, added 256 against a bound of 426, removed 0,
 resized 0, nets rerouted 442 against 930) and the rest. ``release-1.1``
 repeated it from a clean clone with ``--release``.
 
+The sign-off figures of the two levels, from ``release-1.1``:
+
+========================================= ======================== ========================
+Figure                                    1.0                      1.1
+========================================= ======================== ========================
+setup slack, func, SS                     +43.8 ps                 +43.8 ps
+hold slack, both modes, FF                +10.2 ps                 +11.6 ps
+setup slack, scan_shift, SS               +2,370 ps                +2,370 ps
+clock skew, pin slew                      14.2 ps, 26.5 ps         14.9 ps, 32.7 ps
+placed cells, cell area                   44,383, 6,687 um²        44,639, 6,718 um²
+wire, vias, router violations             202,109 um, 397,305, 0   203,480 um, 400,225, 0
+power in the workload (estimate)          77.01 mW                 77.06 mW
+static drop (estimate)                    2.37%                    2.37%
+idle power (own check)                    3.67%                    3.88%
+registers, scan flops                     6,702, 6,694             6,720, 6,712
+========================================= ======================== ========================
+
 The clock trunks keep their double-spacing rule: 113 nets carry it in the
 released database and in the 1.1 database (the release record of 1.0 did not
 give this count, and ``ndr-01`` gave 90 for an earlier layout).

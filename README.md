@@ -10,72 +10,104 @@ block is hardened flat in ASAP7 with M1 to M7 only, at 1.1 GHz, with 11 SRAM
 macros. The transceiver holds two identical copies on one register ring,
 addressed by position.
 
-![Routed layout](doc/layout.png)
+![Routed layout of release 1.1](doc/layout.png)
 
 ## Status
 
-Release 1.0 is **signed off**. The release run (`release-1.0`) built the
-block from a clean clone of commit 69b9c0a with an empty `build/`, ran
-`make signoff` and then `make views check-views`, and the sign-off ended
-SIGNOFF PASS with 29 checks passed and 4 not applicable. The project's own
-checks and the checks of the views passed in the same run, and
-`signoff/pending` is empty. The RTL is frozen at commit cb03b63. The outline
-is frozen with it: die 169.506 x 122.310 um (20,732.3 um²), core 165.186 x
-117.990 um at 52.00% starting utilization. The commits after 69b9c0a add
-records and documents only.
+Release 1.1 is the 1.0 layout with the `CLIPPED` ECO: a read-only register
+at address 0x0A that counts the output samples that the actuator clamped
+since the last read (`doc/interface.rst`, Registers). The change was made as
+a functional ECO on the released routed database. The 1.0 RTL, bench, model
+and flow are unchanged and `make signoff` still rebuilds the 1.0 layout
+exactly. The RTL, bench, model and test changes of 1.1 are one patch,
+`eco/clipped.patch`, which make applies to a copy of the sources in
+`build/eco1/src`. The ECO (`flow/eco1.tcl`, record `runs/eco1.rst`) adds 256
+cells in free sites, moves no released cell, hooks the 18 new flip-flops on
+existing clock leaves and stitches them into the scan chains.
 
-| Target | Limit | Measured | Run |
+Release 1.1 is **signed off**. The release run (`release-1.1`) built both
+layouts from a clean clone of commit dddf1e2 (tag `v1.1`) with an empty
+`build/`, ran `make -j3 signoff SIGNOFF_ARGS=--release` and then `make views
+check-views`. Both sign-offs ended SIGNOFF PASS with the release bars
+(`dpd`: 29 checks passed, `dpd_eco1`: 31), so only each design's own bench
+counted and nothing was open. The own checks on both layouts and the checks
+of the views passed, and `signoff/pending` is empty. The 1.0 layout was
+rebuilt with the checksums of `release-1.0`. The commits after dddf1e2 add
+records, documents, the picture target and the bad cases of the views'
+check only. Release 1.0 (commit 69b9c0a, tag `v1.0`, record
+`runs/release-1.0.rst`) stays buildable from this tree.
+
+| Target | Limit | 1.0 (`dpd`) | 1.1 (`dpd_eco1`) |
 |---|---|---|---|
-| setup, func, SS, 5% OCV | met | +43.8 ps | release-1.0 |
-| hold, both modes, FF | met | +10.2 ps | release-1.0 |
-| setup, scan_shift, SS | met | +2,370 ps | release-1.0 |
-| SLVT share of cells | at most 25% | 0.00% of 44,383 | release-1.0, `make check-slvt` |
-| idle standard-cell power | at most 15% of full load | 3.67% (0.440 of 11.99 mW, TT) | release-1.0, `make check-idle-power` |
-| static IR drop per rail | at most 3% | 2.37%, 16.6 mV (estimate) | release-1.0 |
-| grid share of M6 and M7 tracks | at most 30% | 10.7% and 10.4% | release-1.0, `make check-grid-tracks` |
-| GDS shapes on M8, M9, V7, V8 | none | none | release-1.0, `make check-gds-layers` |
-| top routing and supply layer | M7 | M7 | release-1.0 |
-| DRC | no class beyond a stock block's | none, in every draw (`runs/drc-01.rst`) | release-1.0 |
-| LVS, equivalence, crossings | pass | pass | release-1.0 |
-| transmit latency | at most 9 cycles | 9 | release-1.0 (bench) |
-| update time, 1 lane | at most 65,000 cycles | 60,206 | release-1.0 (bench) |
-| sample rate | at least 983.04 Msps | 983.138 | release-1.0 (bench) |
-| die area, frozen | 20,712 to 20,753 um² | 20,732.3 | release-1.0 |
-| synthesized cells | at most 100,000 | 40,802 | release-1.0 |
-| starting utilization | 52% | 52.00% | `make check-floorplan` |
-| coverage, lines and branches | 90% | 98.8%, 97.6% | release-1.0 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 (28 and 18 by the bench of `design.json` alone) | release-1.0 |
+| setup, func, SS, 5% OCV | met | +43.8 ps | +43.8 ps |
+| hold, both modes, FF | met | +10.2 ps | +11.6 ps |
+| setup, scan_shift, SS | met | +2,370 ps | +2,370 ps |
+| SLVT share of cells | at most 25% | 0.00% of 44,383 | 0.00% of 44,639 |
+| idle standard-cell power | at most 15% of full load | 3.67% | 3.88% (0.467 of 12.04 mW, TT) |
+| static IR drop per rail | at most 3% | 2.37% (estimate) | 2.37%, 16.6 mV (estimate) |
+| grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 10.4% |
+| GDS shapes on M8, M9, V7, V8 | none | none | none |
+| top routing and supply layer | M7 | M7 | M7 |
+| DRC | no class beyond a stock block's | none (`runs/drc-01.rst`) | none, in five draws (`runs/release-1.1.rst`) |
+| LVS, equivalence, crossings | pass | pass | pass |
+| transmit latency | at most 9 cycles | 9 | 9 |
+| update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 |
+| sample rate | at least 983.04 Msps | 983.138 | 983.138 |
+| die area, frozen | 20,712 to 20,753 um² | 20,732.3 | 20,732.3 |
+| synthesized cells | at most 100,000 | 40,802 | 41,014 |
+| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% |
+| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| ECO: released cells moved | 0 | -- | 0 |
+| ECO: cells added, removed, resized | 426, 0, 0 (1.5 times the estimate) | -- | 256, 0, 0 (fill left out) |
+| ECO: nets rerouted | 930 (1.5 times the estimate) | -- | 442 |
+
+All figures are from `release-1.1` (commit dddf1e2); the 1.0 column equals
+`release-1.0`. With the probe bench as well, the default mutant draw is
+caught 30 of 30 and 20 of 20 at both levels.
 
 Figures that rest on the SRAMs' typical-only models, such as the drop, the
 power and every path through a macro, are estimates. The block is flat, so
 flat timing across a hierarchy is the sign-off's own timing of the whole
-block. `runs/` has the run table and the record of each run, and
-`runs/release-1.0.rst` gives the release run's report lines, the five worst
-setup and hold paths and what was not run.
+block. `runs/` has the run table and the record of each run:
+`runs/release-1.1.rst` gives the release run's report lines, the worst paths
+and what was not run, and `runs/eco1.rst` the ECO's estimate, cells, nets,
+chains and timing.
 
 What stays open or unchecked:
 
-- Each DRC run checks 45 of the die's 221 windows. The release run's draw
-  and sixteen further draws reached 165 of them together, with no marker
-  beyond a stock block's; the windows that no draw reached are listed in
-  `runs/drc-01.rst`. The cause of the one class found before
-  (V0.M1.AUX.3) is also checked on the whole die by `make check-m1-access`.
+- Each DRC run checks 45 of the die's 221 windows. For 1.0 the release
+  draws reached 165 windows (`runs/drc-01.rst`). For 1.1, five draws reached
+  14 of the 16 windows that hold new cells DRC_OPEN, with no marker beyond a
+  stock block's. The cause of the one class found in 1.0 (V0.M1.AUX.3) is
+  checked on the whole die of both layouts by `make check-m1-access`.
 - The SRAM cells are empty in the GDS, since the kit ships no layout for
   them, so DRC and LVS see only their pins.
-- The clock trunks are routed at double spacing, but the DEF given to the
-  sign-off leaves the rule out (the sign-off's reader of the nine-layer kit
-  LEF refuses a rule that names only the seven layers), so the spacing is
-  held by the router, not judged at sign-off (`runs/ndr-01.rst`).
+- The clock trunks (113 nets in both layouts) are routed at double spacing,
+  but the DEF given to the sign-off leaves the rule out (the sign-off's
+  reader of the nine-layer kit LEF refuses a rule that names only the seven
+  layers), so the spacing is held by the router, not judged at sign-off.
+- The sign-off cannot read the router's database (schema 0.139 against
+  0.129), so the `[frozen]` start of 1.1 is the released `final.def`, which
+  the finish stage writes from `final.odb`.
+- `--release` and `--record` cannot be given together, so the 1.1 figures
+  were recorded in a run of their own before the release run.
+- The probe bench counts for mutants and coverage only outside a release.
+  Further mutant draws (seeds 2 and 3) leave survivors that `tb/README.rst`
+  lists, the same on 1.0 and 1.1, none in the new logic.
+- The ECO's new count registers made stage 8's adder the second setup path
+  (+45.4 ps, from above +54.7 ps), and lengthened scan chain 5 to 947
+  flops (the others 930 to 932).
 
 ## Hand-off views
 
-`make views` builds every view from the final routed database into
-`build/views/`: the database and DEF, the GDS with its filler cells, the
+`make views` builds every view from the final routed database of release
+1.1 into `build/views/`: the database and DEF, the GDS with its filler cells, the
 LEF abstract, Liberty models of the functional mode at SS, TT and FF, the
 netlist with and without the physical-only cells, SPEF at each corner, the
 SDC of each mode and the seven-layer technology. The abstract and the
 models are also committed under `views/`, and the sign-off holds them equal
-to the ones just built (`make update-views` copies a rebuild over them).
+to the ones just built in the 1.1 configuration (`make update-views` copies a
+rebuild over them). The ECO moved no pin, so the abstract is that of 1.0.
 `make check-views` places two copies of the abstract in a parent and
 compares each port's setup, hold and clock-to-output in the models with flat
 timing of the routed block at SS and FF; `make check-views-fails` shows
@@ -92,9 +124,10 @@ integrator how to place, power, clock, reset and scan the two copies.
 | `tb/` | the top-level testbench, and its probes for the second bench |
 | `tests/` | unit benches (`tests/unit/`), netlist benches (`tests/netlist/`), test inputs written by the project (`tests/cases/`, with the unit benches' vectors in `tests/cases/unit/`) |
 | `constraints/` | one SDC for each mode |
-| `flow/` | the layout flow, from the seven-layer technology to the GDS and the views, and its floorplan check |
+| `flow/` | the layout flow, from the seven-layer technology to the GDS and the views, the 1.1 ECO (`eco1*.tcl`) and the floorplan check |
 | `scripts/` | the project's own checks of the targets that the sign-off does not measure |
-| `signoff/` | the sign-off configuration, the specification's limits and the pending list |
+| `eco/` | release 1.1: the patch of the RTL, bench, model and tests (`clipped.patch`), and the netlist edit of the ECO (`clipped_logic.sv`) |
+| `signoff/` | the sign-off configurations of 1.0 (`dpd.toml`) and 1.1 (`dpd_eco1.toml`), the specification's limits and the pending list |
 | `views/` | the committed LEF abstract and Liberty models, generated by `make views` |
 | `doc/` | the specification, the interface, the design review and the integration notes |
 | `runs/` | the run table, the records and the recorded sign-off figures |
@@ -111,13 +144,22 @@ Every result goes to `build/`.
     make test       # the checks of every landing (the test command)
     make unit       # unit benches in both simulators
     make place      # synthesis, floorplan, scan and placement
-    make finish     # clock trees, routing, ECO, final database and GDS
-    make views      # the hand-off views in build/views
-    make checks     # the project's own checks on the final layout and its views
-    make signoff    # the layout and views from a clean checkout, the whole sign-off, then make checks
+    make finish     # clock trees, routing, repair, final database and GDS of 1.0
+    make eco1       # the 1.1 sources, their synthesis, and the ECO on the 1.0 layout
+    make unit-eco1  # the unit benches that 1.1 touches, on the 1.1 sources
+    make views      # the hand-off views of 1.1 in build/views
+    make checks     # the project's own checks on both layouts, and on the views
+    make -j3 signoff  # both layouts and the views from a clean checkout, both sign-offs and the own checks
 
-`make signoff SIGNOFF_ARGS=--record` also writes the run's figures to
-`runs/signoff.csv`. The flow is deterministic at its pinned thread counts:
+`make signoff` runs the sign-off of 1.0 (`signoff/dpd.toml`) and then that of
+1.1 (`signoff/dpd_eco1.toml`), never both at once; with `-j3` the ECO and
+the own checks run beside them. The ECO reads the sign-off's parasitics of
+the 1.0 layout from a run of that check alone. `SIGNOFF_ARGS=--record`
+writes the figures to `runs/signoff.csv` and `SIGNOFF_ARGS=--release`
+applies the release bars. The sign-off refuses both in one run (a release
+compares with the record), so the record is written first in a run of its
+own. The flow is deterministic at its pinned thread counts:
 a clean clone rebuilds the same routed DEF and the same committed views.
 The test command is `make test`, which `.ci/run` calls. From a clean clone
-with an empty HOME, `.ci/run` passed in 953 s at commit 404c8ed.
+with an empty HOME, `.ci/run` passed in 1,155 s at commit 676559a, with
+the 1.1 design, bench and unit benches among its steps.
