@@ -210,5 +210,5 @@ The placement pulls ``stage8_clip`` 25 um from the stage 8 registers, toward
 ``tx_out_clip``, since its nets pull it there; its slack is 72.7 ps. Chain 5
 is 16 flops longer than the other core chains, which lengthens a full scan
 load by 16 cycles. The new cells lie in 16 of the die's 221 DRC windows;
-nine draws reached 15 of them with no marker beyond a stock block's, and one
+fifteen draws reached 15 of them with no marker beyond a stock block's, and one
 was reached by none (``release-1.1``).

@@ -155,10 +155,11 @@ DRC of the ECO's windows
 ------------------------
 
 Each DRC run checks 45 of the die's 221 windows. The new cells lie in 16
-windows. The record run's draw and eight further draws (``--only drc`` with
-seeds 21 to 28, on the same layout, counted by ``scripts/drc_windows.py``)
-reached 15 of them and 149 windows in all, each run with no marker beyond a
-stock block's (12 to 14 stock rules, 18,955 to 20,269 markers a draw). The
+windows. The record run's draw and fourteen further draws (``--only drc``
+with seeds 21 to 34, on the same layout, counted by
+``scripts/drc_windows.py``) reached 15 of them and 157 windows in all, each
+run with no marker beyond a stock block's (12 to 15 stock rules, 18,950 to
+20,269 markers a draw). The
 window at x 39.9 to 49.9 um, y 37.6 to 47.0 um, which holds one new gate of
 the clip flag's logic (``eco1_461_``, AO332x1), was reached by no draw.
 

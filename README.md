@@ -48,7 +48,7 @@ check only. Release 1.0 (commit 69b9c0a, tag `v1.0`, record
 | grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 10.4% |
 | GDS shapes on M8, M9, V7, V8 | none | none | none |
 | top routing and supply layer | M7 | M7 | M7 |
-| DRC | no class beyond a stock block's | none (`runs/drc-01.rst`) | none, in nine draws (`runs/release-1.1.rst`) |
+| DRC | no class beyond a stock block's | none (`runs/drc-01.rst`) | none, in fifteen draws (`runs/release-1.1.rst`) |
 | LVS, equivalence, crossings | pass | pass | pass |
 | transmit latency | at most 9 cycles | 9 | 9 |
 | update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 |
@@ -76,8 +76,8 @@ chains and timing.
 What stays open or unchecked:
 
 - Each DRC run checks 45 of the die's 221 windows. For 1.0 the release
-  draws reached 165 windows (`runs/drc-01.rst`). For 1.1, nine draws reached
-  149 windows, among them 15 of the 16 that hold new cells, with no marker
+  draws reached 165 windows (`runs/drc-01.rst`). For 1.1, fifteen draws reached
+  157 windows, among them 15 of the 16 that hold new cells, with no marker
   beyond a stock block's; the window at x 39.9 to 49.9 um, y 37.6 to 47.0 um
   was reached by none. The cause of the one class found in 1.0 (V0.M1.AUX.3) is
   checked on the whole die of both layouts by `make check-m1-access`.
