@@ -93,11 +93,13 @@ What stays open or unchecked:
 - `--release` and `--record` cannot be given together, so the 1.1 figures
   were recorded in a run of their own before the release run.
 - The probe bench counts for mutants and coverage only outside a release.
-  Further mutant draws (seeds 2 and 3) leave survivors that `tb/README.rst`
-  lists, the same on 1.0 and 1.1, none in the new logic.
-- The ECO's new count registers made stage 8's adder the second setup path
-  (+45.4 ps, from above +54.7 ps), and lengthened scan chain 5 to 947
-  flops (the others 930 to 932).
+  Further mutant draws (seeds 2 and 3) leave survivors, the same on 1.0 and
+  1.1 and none in the new logic, which the 1.1 bench notes list (`tb/README.rst`
+  as `eco/clipped.patch` leaves it); seed 3 is below the bar (22 of 30).
+- The ECO's clip logic loads each `stage7_pair` register once more, which
+  made stage 8's adder the second setup path (+45.4 ps, from above
+  +54.7 ps). The count's 16 registers lengthened scan chain 5 to 947 flops
+  (the others 930 to 932).
 
 ## Hand-off views
 
