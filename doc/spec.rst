@@ -626,6 +626,94 @@ east  ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 The 25 feedback pins need 2.4 um of the 12 um channel at two M5 tracks
 (0.096 um) apiece.
 
+Spare cells (added in 1.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 places spare cells in free sites of the 1.1 layout, so that a
+change found after the base masks are made can be wired in the metal and via
+masks alone. The spares change no function, no port and no released cell.
+
+The mix follows the changes that a block like this takes after tape-out. A
+register bit whose reset value or polarity flips needs an inverter or a
+two-input gate in front of the flop. A term added to a decode or to one bit of
+the read mux needs NAND, NOR and AND-OR gates. A gate on an enable or a valid
+needs a NAND or NOR with an inverter. A flag taken from an existing counter or
+comparator needs XOR or XNOR and a few gates to combine bits. A control bit
+held or delayed by one cycle needs a flip-flop. The library has no two-input
+mux, so a mux is an AO22 with one spare inverter on its select. Each cluster
+therefore holds these 18 cells:
+
+=========================== ======= ===================== =================================
+Kind (name part)            Count   Cell                  Use
+=========================== ======= ===================== =================================
+inverter (``inv``)          2       INVx1_ASAP7_75t_R     polarity, mux select, NAND to AND
+buffer (``buf``)            1       BUFx2_ASAP7_75t_R     delay or fanout split
+NAND (``nand2``)            2       NAND2x1_ASAP7_75t_R   decode terms, enables
+NOR (``nor2``)              2       NOR2x1_ASAP7_75t_R    decode terms, enables
+AOI (``aoi21``)             1       AOI21x1_ASAP7_75t_R   a term added to an existing bit
+OAI (``oai21``)             1       OAI21x1_ASAP7_75t_R   a term added to an existing bit
+AOI (``aoi22``)             1       AOI22x1_ASAP7_75t_R   two decoded terms
+OAI (``oai22``)             1       OAI22x1_ASAP7_75t_R   two decoded terms
+XOR (``xor2``)              1       XOR2x2_ASAP7_75t_R    compare, polarity by a control bit
+XNOR (``xnor2``)            1       XNOR2x2_ASAP7_75t_R   compare, equality
+mux (``ao22``)              1       AO22x1_ASAP7_75t_R    two-input mux with an ``inv``
+flip-flop (``sdf``)         2       SDFHx1_ASAP7_75t_R    a bit held or delayed one cycle
+tie-high (``tiehi``)        1       TIEHIx1_ASAP7_75t_R   a constant 1 for a fix
+tie-low (``tielo``)         1       TIELOx1_ASAP7_75t_R   the cluster's tie-off
+=========================== ======= ===================== =================================
+
+All are RVT. The control logic that the fixes land in is mostly RVT, its
+paths are far from critical, and RVT leaks least among the flavours that the
+flow uses, which matters because the spares are idle in every mode. The drive
+strengths are the smallest that the flow's repair may use (it bars the xp
+cells), x2 where the library or the synthesis has no usable x1. The flip-flop
+is the block's own scan flop (``SDFHx1``), so a spare flop can also join a
+scan chain in metal.
+
+Clusters stand on a regular grid over the core, and five more stand where
+control logic sits. The reach is the largest Manhattan distance from the
+centre of any standard cell to the nearest spare of each kind, and its bound
+is 25 um. A fix at that distance needs about 50 um of wire (to the spare and
+back), which adds near 80 ps at SS with the flow's wire RC (32 ohm and
+0.173 fF per um) and an x1 driver, within the slack of every control path.
+On a grid of pitch p the reach is p (p/2 in each direction), so the core of
+165.186 x 117.990 um needs ceil(165.186 / 25) = 7 columns and
+ceil(117.990 / 25) = 5 rows. Points that fall inside a macro or its halo
+(1.08 um) move to the nearest free sites outside it, and on the 1.1 placement
+that leaves a reach of 23.9 um from the planned points, too close to the bound
+for clusters that spread over a few um. The grid therefore has 8 columns and
+5 rows, a pitch of 20.65 um in x and 23.6 um in y, 40 points at
+(10.32 + 20.65 i, 11.8 + 23.6 j) from the core's lower left corner, and a reach
+of 22.1 um from the planned points. Five dense clusters stand at the centroids
+of the registers of the register file and ring node (two clusters, one for
+each half east and west of their median x), the update sequencer (``u_seq``),
+the capture control (``u_cap``'s counters, offsets, gaps and error code) and
+the actuator's bank, swap and bypass control (``u_act``'s ``write3_*``,
+``swap_armed``, valid and bypass registers).
+
+That gives 45 clusters and 810 cells (765 spares and 45 tie-off cells), 1.8%
+of the 44,639 placed standard cells of 1.1, 384 um of row and 104 um² of cell
+area. A cluster's cells are placed in the free sites nearest its point with
+every released cell locked, and no spare stands in a macro halo or moves a
+released cell.
+
+Every input of a cluster's spares is on that cluster's ``tielo`` cell, and
+every output is open. The flip-flops' clock pins are on the same tie-off, so
+they take no clock leaf, and the released clock tree, its skew and its sinks
+stay as they are. A flop with its clock held low holds no state and shifts
+nothing, so the spare flops stay out of the scan chains, which also keeps the
+released scan nets unchanged. A fix that uses a spare flop moves its clock pin
+to the nearest leaf of its clock, its ``SE`` to the nearest ``scan_en`` net,
+and stitches it into the nearest chain as release 1.1 did, all in metal.
+
+Spare cells are named ``spare_c<cluster>_<kind>_<index>`` and the tie-off
+``spare_c<cluster>_tielo``, with the cluster numbered from 00, so that a
+query such as ``spare_c07_*`` or ``spare_*_nand2_*`` finds them. Their tie
+nets are named ``spare_c<cluster>_low``. The database marks every spare, tie
+cell and tie net dont_touch, so that a later repair stage leaves them alone.
+A clock tree built again from scratch would have to free the spare flops
+first, which no ECO stage does.
+
 Power grid
 ~~~~~~~~~~
 
