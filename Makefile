@@ -12,6 +12,7 @@ export ECO1_DIR
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
+include flow/eco2.mk
 include flow/views.mk
 include tools/equivalence.mk
 include tools/checks.mk

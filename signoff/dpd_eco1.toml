@@ -136,12 +136,3 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 930
-
-# Hand-off views of 1.1, rebuilt by make views
-[[rebuilt]]
-committed = "views/dpd.lef"
-built = "build/views/dpd.lef"
-
-[[rebuilt]]
-committed = "views/dpd_*.lib"
-built = "build/views/dpd_*.lib"

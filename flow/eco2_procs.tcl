@@ -1,0 +1,129 @@
+# Procedures of the release 1.2 spare cells
+
+# Spare mix of one cluster: kind, master and count
+# The kinds and counts are the specification's (Floorplan, Spare cells).
+set spare_mix {
+    inv   INVx1_ASAP7_75t_R   2
+    buf   BUFx2_ASAP7_75t_R   1
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2  NOR2x1_ASAP7_75t_R  2
+    aoi21 AOI21x1_ASAP7_75t_R 1
+    oai21 OAI21x1_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    xor2  XOR2x2_ASAP7_75t_R  1
+    xnor2 XNOR2x2_ASAP7_75t_R 1
+    ao22  AO22x1_ASAP7_75t_R  1
+    sdf   SDFHx1_ASAP7_75t_R  2
+    tiehi TIEHIx1_ASAP7_75t_R 1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_R
+set fill_masters {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+proc is_fill {inst} {
+    expr {[[$inst getMaster] getName] in $::fill_masters}
+}
+
+# Free sites of every row, with fill counted as free
+# Returns a dict from a row's y to a list of {left right orient site} spans in
+# database units, sorted by left edge.
+proc free_spans {} {
+    set block [ord::get_db_block]
+    set taken [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_fill $inst] || [[$inst getMaster] getType] eq "BLOCK"} continue
+        set box [$inst getBBox]
+        for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
+            dict lappend taken $y [list [$box xMin] [$box xMax]]
+        }
+    }
+    set spans [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [$box yMin]
+        set site [[$row getSite] getWidth]
+        set cursor [$box xMin]
+        set blocked {}
+        if {[dict exists $taken $y]} { set blocked [lsort -integer -index 0 [dict get $taken $y]] }
+        foreach span $blocked {
+            lassign $span left right
+            if {$right <= $cursor || $left >= [$box xMax]} continue
+            if {$left > $cursor} { dict lappend spans $y [list $cursor $left [$row getOrient] $site] }
+            set cursor [expr {max($cursor, $right)}]
+        }
+        if {$cursor < [$box xMax]} { dict lappend spans $y [list $cursor [$box xMax] [$row getOrient] $site] }
+    }
+    dict for {y list} $spans { dict set spans $y [lsort -integer -index 0 $list] }
+    return $spans
+}
+
+# Take the free place nearest a point for a cell of a given width
+# The search widens row by row until no nearer row can beat the best place.
+# Returns {x y orient} and removes the place from the spans.
+proc take_place {spans_name point width} {
+    upvar $spans_name spans
+    lassign $point px py
+    set best ""
+    set best_distance ""
+    set rows {}
+    foreach y [dict keys $spans] { lappend rows [list $y [expr {abs($y + $::row_height / 2 - $py)}]] }
+    foreach item [lsort -integer -index 1 $rows] {
+        lassign $item y dy
+        if {$best ne "" && $dy >= $best_distance} break
+        set index 0
+        foreach span [dict get $spans $y] {
+            lassign $span left right orient site
+            if {$right - $left >= $width} {
+                set x [expr {$px - $width / 2}]
+                set x [expr {max($left, min($x, $right - $width))}]
+                set x [expr {$left + (($x - $left) / $site) * $site}]
+                set span_distance [expr {abs($x + $width / 2 - $px) + $dy}]
+                if {$best eq "" || $span_distance < $best_distance} {
+                    set best [list $x $y $orient $index]
+                    set best_distance $span_distance
+                }
+            }
+            incr index
+        }
+    }
+    if {$best eq ""} { error "eco2: no free place of [expr {$width / 1000.0}] um near [microns $point]" }
+    lassign $best x y orient index
+    set list [dict get $spans $y]
+    lassign [lindex $list $index] left right orient site
+    set pieces {}
+    if {$x > $left} { lappend pieces [list $left $x $orient $site] }
+    if {$x + $width < $right} { lappend pieces [list [expr {$x + $width}] $right $orient $site] }
+    dict set spans $y [lreplace $list $index $index {*}$pieces]
+    list $x $y $orient
+}
+
+# Centroid of the registers whose names match any of the patterns
+proc register_centroid {registers patterns} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst $registers {
+        set name [$inst getName]
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lassign [inst_centre $inst] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+                break
+            }
+        }
+    }
+    if {!$count} { error "eco2: no register matches $patterns" }
+    list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
+}
+
+# Signal input pins of an instance, clock pins included
+proc input_terms {inst} {
+    set terms {}
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} { lappend terms $term }
+    }
+    return $terms
+}
