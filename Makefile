@@ -6,8 +6,10 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/dpd.toml
 ECO1_CONFIG := signoff/dpd_eco1.toml
+ECO2_CONFIG := signoff/dpd_eco2.toml
 ECO1_DIR ?= build/eco1
-export ECO1_DIR
+ECO2_DIR ?= build/eco2
+export ECO1_DIR ECO2_DIR
 
 include tools/tools.mk
 include flow/flow.mk
@@ -27,9 +29,10 @@ help:
 	@echo "make place     floorplan, scan and placement"
 	@echo "make finish    clock trees, routing, ECO, final database and GDS"
 	@echo "make eco1      release 1.1: the patched sources, their synthesis and the ECO on the 1.0 layout"
-	@echo "make views     hand-off views of the 1.1 layout in build/views"
-	@echo "make checks    the project's own checks on both layouts, and on the 1.1 views"
-	@echo "make signoff   both layouts from a clean checkout, then both sign-offs and the own checks"
+	@echo "make eco2      release 1.2: spare cells on the 1.1 layout"
+	@echo "make views     hand-off views of the 1.2 layout in build/views"
+	@echo "make checks    the project's own checks on the three layouts, and on the 1.2 views"
+	@echo "make signoff   the three layouts from a clean checkout, then their sign-offs and the own checks"
 
 # Run the checks of every landing
 test:
@@ -71,19 +74,23 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 		$$(python3 scripts/eco_design.py files $(ECO1_DIR)/design.json),$(ECO1_DIR)/synth/synth.log)
 	@grep -h "^cells\|^registers\|^area" $(ECO1_DIR)/synth/synth.log | sort -u
 
-# Build both releases to GDS and the views, then run both sign-offs and the own checks
-# The views are those of 1.1, which its sign-off holds to the committed ones.
-# The two sign-offs never overlap; with make -j 3 the own checks and the ECO
-# run beside them.
+# Build the three releases to GDS and the views, then run the sign-offs and the own checks
+# The views are those of 1.2, which its sign-off holds to the committed ones.
+# The sign-offs run one after the other, each needing most of the memory; with
+# make -j 4 the own checks and the ECOs run beside them.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-.PHONY: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
-signoff: signoff-1.0 signoff-1.1 checks-1.0 checks-1.1
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
 signoff-1.0: finish
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-1.1: eco1 views | signoff-1.0
+signoff-1.1: eco1 | signoff-1.0
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-1.2: eco2 views | signoff-1.1
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 checks-1.0: finish
 	$(MAKE) layout-checks
-checks-1.1: eco1 views
+checks-1.1: eco1
 	$(MAKE) eco1-checks
+checks-1.2: eco2 views
+	$(MAKE) eco2-checks

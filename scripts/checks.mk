@@ -22,13 +22,16 @@ export NETLIST_TESTS := $(CHECK_TESTS)
 LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
 	check-layout-floorplan
 
-# Checks of the 1.0 layout, and of the 1.1 layout with the views
-.PHONY: layout-checks eco1-checks check-layout-floorplan
-checks: layout-checks eco1-checks
+# Checks of the 1.0 and 1.1 layouts, and of the 1.2 layout with its spares and the views
+.PHONY: layout-checks eco1-checks eco2-checks check-layout-floorplan
+checks: layout-checks eco1-checks eco2-checks
 layout-checks: $(LAYOUT_CHECKS)
 eco1-checks:
-	$(MAKE) layout-checks check-views CHECK_DEF=$(ECO1_DIR)/flow/final.def CHECK_GDS=$(ECO1_DIR)/flow/final.gds \
+	$(MAKE) layout-checks CHECK_DEF=$(ECO1_DIR)/flow/final.def CHECK_GDS=$(ECO1_DIR)/flow/final.gds \
 		CHECKS_DIR=$(ECO1_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
+eco2-checks:
+	$(MAKE) layout-checks check-views check-spares CHECK_DEF=$(ECO2_DIR)/flow/final.def CHECK_GDS=$(ECO2_DIR)/flow/final.gds \
+		CHECKS_DIR=$(ECO2_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
 	check-gds-layers-fails check-m1-access-fails check-views-fails
 
