@@ -1,9 +1,9 @@
 # Release 1.1 ECO on the released layout
 #
-# Usage: ECO1_STEP=edit|place|route|finish laypnr -exit flow/eco1.tcl
-# with FLOW_DIR at the ECO's own folder, ECO1_START the released database,
-# ECO1_LOGIC the synthesized patch, ECO1_REFERENCE the 1.1 netlist and
-# ECO1_PARASITICS the release's SPEF folder.
+# Run in the layout tool by make eco1, with ECO1_STEP set to edit, place,
+# route or finish, FLOW_DIR at the ECO's own folder, ECO1_START the released
+# database, ECO1_LOGIC the synthesized patch, ECO1_REFERENCE the 1.1 netlist
+# and ECO1_PARASITICS the release's SPEF folder.
 
 source flow/setup.tcl
 source flow/layout_checks.tcl
