@@ -14,20 +14,23 @@ only=${1:-}
 failed=()
 mkdir -p "$out"
 
-# Judge a log: exit status 0, a PASS line and no failure
+# Judge a log: exit status 0, a PASS line, no failure and no unread memory file
+# Both simulators only warn on a missing $readmem file and run on with the
+# memory unset, so their warnings are failures here.
+missing_memory='\$readmem file not found|\$readmem[hb]?\(.*\): Unable to open'
 judge() {
   local status=$1 log=$2
-  [ "$status" -eq 0 ] && grep -q '^PASS' "$log" && ! grep -qE '^FAIL|%Error|%Fatal' "$log"
+  [ "$status" -eq 0 ] && grep -q '^PASS' "$log" && ! grep -qE "^FAIL|%Error|%Fatal|$missing_memory" "$log"
 }
 
 while read -r name top files; do
   case "$name" in ''|'#'*) continue ;; esac
   [ -n "$only" ] && [ "$only" != "$name" ] && continue
 
-  # Build and run in Verilator
+  # Build and run in Verilator, on one model thread so that runs repeat
   echo "unit: $name in verilator"
   vdir=$out/$name.verilator
-  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --threads 1 \
     --top-module "$top" -Mdir "$vdir" -f "$files" -v "$kit_cells" > "$out/$name.verilator.build.log" 2>&1
   status=$?
   if [ "$status" -eq 0 ]; then
@@ -43,9 +46,10 @@ while read -r name top files; do
     failed+=("$name.verilator")
   fi
 
-  # Run in Poppy, four-state
+  # Run in Poppy, four-state, on one thread and one path so that runs repeat
   echo "unit: $name in poppy"
-  timeout 600 poppy sim -f "$files" -v "$kit_cells" --top "$top" --seed 1 > "$out/$name.poppy.log" 2>&1
+  timeout 600 poppy sim -f "$files" -v "$kit_cells" --top "$top" --seed 1 \
+    --threads 1 --repeat --build-threads 2 > "$out/$name.poppy.log" 2>&1
   status=$?
   if judge "$status" "$out/$name.poppy.log"; then
     echo "unit: $name in poppy passed"
