@@ -20,7 +20,7 @@ include scripts/checks.mk
 .PHONY: help test unit signoff signoff-early
 
 help:
-	@echo "make test      checks of every landing (specification, bench, flow to placement, equivalence)"
+	@echo "make test      checks of every landing (specification, bench, flow to placement, equivalence, each level's constraints)"
 	@echo "make unit      unit testbenches (make unit-eco1: those that 1.1 touches, on its sources)"
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, scan and placement"
