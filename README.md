@@ -26,7 +26,7 @@ cells in free sites, moves no released cell, hooks the 18 new flip-flops on
 existing clock leaves and stitches them into the scan chains.
 
 Release 1.1 is **signed off**. The release run (`release-1.1`) built both
-layouts from a clean clone of commit dddf1e2 (tag `v1.1`) with an empty
+layouts from a clean clone of commit dddf1e2 with an empty
 `build/`, ran `make -j3 signoff SIGNOFF_ARGS=--release` and then `make views
 check-views`. Both sign-offs ended SIGNOFF PASS with the release bars
 (`dpd`: 29 checks passed, `dpd_eco1`: 31), so only each design's own bench
@@ -34,8 +34,14 @@ counted and nothing was open. The own checks on both layouts and the checks
 of the views passed, and `signoff/pending` is empty. The 1.0 layout was
 rebuilt with the checksums of `release-1.0`. The commits after dddf1e2 add
 records, documents, the picture target and the bad cases of the views'
-check only. Release 1.0 (commit 69b9c0a, tag `v1.0`, record
-`runs/release-1.0.rst`) stays buildable from this tree.
+check only. Release 1.0 stays buildable from this tree.
+
+Each release is named by the commit that its release run cloned:
+
+| Release | Commit | Content | Record |
+|---|---|---|---|
+| 1.0 | 69b9c0a | the flow's layout | `runs/release-1.0.rst` |
+| 1.1 | dddf1e2 | the 1.0 layout with the `CLIPPED` ECO | `runs/release-1.1.rst` |
 
 | Target | Limit | 1.0 (`dpd`) | 1.1 (`dpd_eco1`) |
 |---|---|---|---|
