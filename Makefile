@@ -20,7 +20,7 @@ include tools/equivalence.mk
 include tools/checks.mk
 include scripts/checks.mk
 
-.PHONY: help test unit signoff signoff-early
+.PHONY: help test unit signoff
 
 help:
 	@echo "make test      checks of every landing (specification, bench, flow to placement, equivalence, each level's constraints)"
