@@ -4,8 +4,17 @@ Design review
 Before design work began, the plan was given, with the requirements alone, to
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Rows R1 to R10 are those faults,
-R11 and R12 come from a second reading of the plan, and R13 from the
-closure review of the frozen layout. Each fix below is now
+R11 and R12 come from a second reading of the plan, R13 from the
+closure review of the frozen layout, and R14 to R18 from a review of the
+spare-cell plan of release 1.2 (specification, Floorplan, Spare cells) before
+its first placement run. That review worked three fixes through the plan on
+the 1.1 netlist and placement: the reset value of ``u_regs.gap_limit[4]``
+flipped (one NOR2, 32 um of wire), a new address 0x0B read into
+``access_rdata[0]`` (8 spares of one cluster, about 140 um of wire) and an
+AND term on the enable of the ``u_solve.load_value`` clock gates (a NAND2 and
+an inverter, about 49 um). All three fit, with the spares of each kind within
+the reach and with 48 to 92 ps of added delay on paths of 240 ps or more
+slack. Each fix below is now
 in the specification or the interface description. The last column names the
 test or run that covers the case, and says plainly where one is still
 planned.
@@ -175,6 +184,56 @@ planned.
        reset, counted as a control output. ``make check-scan``: each chain
        traces through its gate to ``scan_mode``, and shifts with
        ``scan_mode`` at 1.
+
+   * - R14
+     - The plan said that a fix at the reach of 25 um (near 80 ps) fits within
+       the slack of every control path. ``u_act.stage8_clip`` has 72.7 ps at
+       the 1.1 sign-off, and ``u_solve.floor_fail`` and ``pivot_fail`` near
+       76 and 79 ps on estimated wires.
+     - medium
+     - The plan names these endpoints and requires a fix on an endpoint under
+       about 100 ps to take the nearest cluster (9.0, 2.5 and 11.7 um away)
+       and be timed before release.
+     - None until a fix uses a spare. The spare check holds the reach
+       (``make check-spares``).
+   * - R15
+     - A fix that uses a spare flop was to take the nearest leaf of its
+       clock, which in 1.1 clocks only a clock gate, and to join the nearest
+       chain in metal with no hold delay, where 1.1 needed 12 hold buffers for
+       18 new scan links.
+     - medium
+     - The flop takes the nearest leaf that drives only register clock pins
+       of the same clock, and either stays out of the chains with ``SE`` low
+       or joins one through the cluster's buffer or two inverters, with hold
+       checked in ``scan_shift`` at FF.
+     - None until a fix uses a spare flop. The 1.1 ECO used the same leaf rule
+       (``runs/eco1.rst``).
+   * - R16
+     - The 1.1 rows hold no empty site (24,880 um of cells and 30,520 um of
+       fill and taps), so every spare replaces fill, which the plan's "free
+       sites" and "no released cell moves" left unclear.
+     - low
+     - The plan says that spares take fill sites, that the fill under them is
+       removed and the rows are refilled, and that the frozen check counts no
+       fill.
+     - Spare run ``eco2``: fill removed and added, 0 released cells moved
+       (``runs/eco2.rst``); sign-off ``dpd_eco2`` goals ``cells_moved`` and
+       ``cells_removed``.
+   * - R17
+     - The clusters were numbered from 00 with no order, so a query such as
+       ``spare_c07_*`` could not be tied to a place.
+     - low
+     - Grid points are numbered row by row from the lower left (c00 to c39),
+       then the dense clusters (c40 to c44) in the plan's order, and the run
+       record lists each cluster's place.
+     - Spare run ``eco2``, cluster table in ``runs/eco2.rst``.
+   * - R18
+     - The plan gave "no usable x1" as the reason for XOR2x2 and XNOR2x2, but
+       1.1 uses XOR2x1 863 times and XNOR2x1 561 times.
+     - low
+     - The reason given is the real one: the x1 cells are wider (0.648
+       against 0.594 um).
+     - None needed (a text fix).
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

@@ -666,16 +666,23 @@ All are RVT. The control logic that the fixes land in is mostly RVT, its
 paths are far from critical, and RVT leaks least among the flavours that the
 flow uses, which matters because the spares are idle in every mode. The drive
 strengths are the smallest that the flow's repair may use (it bars the xp
-cells), x2 where the library or the synthesis has no usable x1. The flip-flop
-is the block's own scan flop (``SDFHx1``), so a spare flop can also join a
-scan chain in metal.
+cells). The buffer is x2 because the library has no x1, and XOR and XNOR are
+x2 because their x1 cells are wider (0.648 against 0.594 um). The flip-flop is
+the block's own scan flop (``SDFHx1``), so a spare flop can also join a scan
+chain in metal.
 
 Clusters stand on a regular grid over the core, and five more stand where
 control logic sits. The reach is the largest Manhattan distance from the
 centre of any standard cell to the nearest spare of each kind, and its bound
 is 25 um. A fix at that distance needs about 50 um of wire (to the spare and
 back), which adds near 80 ps at SS with the flow's wire RC (32 ohm and
-0.173 fF per um) and an x1 driver, within the slack of every control path.
+0.173 fF per um) and an x1 driver. Most control paths have far more slack
+than that, but not all. A fix on an endpoint with less than about 100 ps of
+setup slack must take the nearest cluster and be timed before it is
+released. On the 1.1 layout these include ``u_act.stage8_clip`` (72.7 ps at
+sign-off), ``u_solve.floor_fail`` and ``u_solve.pivot_fail`` (near 76 and
+79 ps on estimated wires), whose nearest clusters are 9.0, 2.5 and 11.7 um
+away.
 On a grid of pitch p the reach is p (p/2 in each direction), so the core of
 165.186 x 117.990 um needs ceil(165.186 / 25) = 7 columns and
 ceil(117.990 / 25) = 5 rows. Points that fall inside a macro or its halo
@@ -691,20 +698,32 @@ the capture control (``u_cap``'s counters, offsets, gaps and error code) and
 the actuator's bank, swap and bypass control (``u_act``'s ``write3_*``,
 ``swap_armed``, valid and bypass registers).
 
+Clusters are numbered row by row from the lower left, the grid points as
+c00 to c39 and the dense clusters as c40 to c44 in the order above. The
+record of the spare run lists each cluster's place.
+
 That gives 45 clusters and 810 cells (765 spares and 45 tie-off cells), 1.8%
 of the 44,639 placed standard cells of 1.1, 384 um of row and 104 um² of cell
-area. A cluster's cells are placed in the free sites nearest its point with
-every released cell locked, and no spare stands in a macro halo or moves a
-released cell.
+area. The 1.1 rows hold no empty site, since fill takes every site that no
+cell uses. A cluster's cells therefore take the sites of fill cells nearest its
+point, widest cell first, and the fill under them is removed and the rows are
+filled again around them. No logic cell, tap or macro moves, and no spare
+stands in a macro halo. The sign-off's frozen check counts no fill cell.
 
 Every input of a cluster's spares is on that cluster's ``tielo`` cell, and
 every output is open. The flip-flops' clock pins are on the same tie-off, so
 they take no clock leaf, and the released clock tree, its skew and its sinks
 stay as they are. A flop with its clock held low holds no state and shifts
 nothing, so the spare flops stay out of the scan chains, which also keeps the
-released scan nets unchanged. A fix that uses a spare flop moves its clock pin
-to the nearest leaf of its clock, its ``SE`` to the nearest ``scan_en`` net,
-and stitches it into the nearest chain as release 1.1 did, all in metal.
+released scan nets unchanged. A fix that uses a spare flop connects its clock
+pin to the nearest leaf net that drives only register clock pins of the same
+clock, gated or not, because some leaves feed clock gates and a flop there
+would shift a whole gated tree. The flop may then stay out of the chains (one
+flop of 6,720 unscanned), with ``SE`` tied low. If it joins a chain, its
+``SE`` goes to the nearest ``scan_en`` net and the new link takes the
+cluster's buffer, or its two inverters, as a hold delay, and hold is checked in
+``scan_shift`` at FF, since release 1.1 needed 12 hold buffers for 18 new
+scan links.
 
 Spare cells are named ``spare_c<cluster>_<kind>_<index>`` and the tie-off
 ``spare_c<cluster>_tielo``, with the cluster numbered from 00, so that a
