@@ -145,7 +145,7 @@ foreach name [recalled_names eco2_cells] {
 }
 puts "eco2: spare inputs off their tie net $untied, spare outputs on a net $loaded, cells without dont_touch $untouched"
 if {$untied || $loaded || $untouched} { error "eco2: the spares are not tied and marked as planned" }
-check_chains 8
+check_chains_with_spares 8
 
 # Time the routed layout on extracted wires
 set ::clock_tree_built 1

@@ -156,7 +156,7 @@ check_placement
 set ::clock_tree_built 1
 read_flow_constraints
 set_propagated_clock [all_clocks]
-check_design
+check_design_with_spares
 
 remember_names eco2_cells [lmap inst $cells { $inst getName }]
 remember_names eco2_nets [lmap net $nets { $net getName }]

@@ -127,3 +127,62 @@ proc input_terms {inst} {
     }
     return $terms
 }
+
+# Check constraints and supplies with the spare flops as the only unclocked registers
+# A spare flop's clock pin sits on its cluster's tie-low cell, so the timer
+# reports it as unclocked. Any other unclocked pin, and every other finding of
+# the flow's own design check, still stops the step.
+proc check_design_with_spares {} {
+    with_output_to_variable report { check_setup -verbose -no_clock }
+    set spare_pins 0
+    foreach line [split $report "\n"] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match {\[*\] *} $pin]
+                || [string match "Warning: There are * unclocked register/latch pins." $pin]} continue
+        if {![regexp {^spare_c\d+_sdf_\d+/CLK$} $pin]} {
+            puts $report
+            error "flow: $pin is unclocked"
+        }
+        incr spare_pins
+    }
+    puts "flow: $spare_pins unclocked register pins, every one a spare flop's clock pin"
+    with_output_to_variable report {
+        check_setup -verbose -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
+    }
+    if {[string match "*Warning*" $report]} {
+        puts $report
+        error "flow: the constraints leave paths unchecked"
+    }
+    with_output_to_variable report { check_setup -verbose -no_input_delay }
+    foreach line [lrange [split $report "\n"] 1 end] {
+        set name [string trim $line]
+        if {$name ne "" && ![asynchronous_input $name]} { error "flow: input $name has no delay" }
+    }
+    set open 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { incr open }
+        }
+    }
+    if {$open} { error "flow: $open supply pins are not connected" }
+    foreach net {VDD VSS} { check_power_grid -net $net }
+    puts "flow: constraints and supplies checked"
+}
+
+# Trace the chains with the spare flops left out of them
+# The flow's chain check counts every scan flop, so with spares it must stop
+# on exactly the spare flops' count, and no spare may stand in a chain.
+proc check_chains_with_spares {chains} {
+    set spare_flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_c* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { incr spare_flops }
+    }
+    if {![catch {check_chains $chains} message]} { error "scan: the chains hold the $spare_flops spare flops" }
+    if {![regexp {^scan: chains hold (\d+) of (\d+) scan flops$} $message -> held total] || $total - $held != $spare_flops} {
+        error $message
+    }
+    dict for {name place} [chain_members $chains] {
+        if {[string match spare_c* $name]} { error "scan: spare $name stands in chain [lindex $place 0]" }
+    }
+    puts "scan: $chains chains intact, $held flops, and the $spare_flops spare flops outside them"
+}

@@ -33,6 +33,6 @@ check_placement
 
 detailed_route -check_only -output_drc $flow_dir/eco2_2_route_drc.rpt
 puts "flow: [drc_markers $flow_dir/eco2_2_route_drc.rpt] routing violations"
-check_design
-check_chains 8
+check_design_with_spares
+check_chains_with_spares 8
 save_stage eco2_2_route
