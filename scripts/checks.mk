@@ -15,12 +15,17 @@ export DESIGN_JSON := $(CHECK_DESIGN)
 export NETLIST_TESTS := $(CHECK_TESTS)
 
 .PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
-	check-m1-access check-views
+	check-m1-access check-views check-spares
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails check-views-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
 
 LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
 	check-layout-floorplan
+
+# Checks that only the 1.2 layout passes, and its DEF for their bad cases
+ECO2_DIR ?= build/eco2
+ECO2_CHECKS := check-spares
+SPARES_DEF ?= $(ECO2_DIR)/flow/final.def
 
 # Checks of the 1.0 layout, and of the 1.1 layout with the views
 .PHONY: layout-checks eco1-checks check-layout-floorplan
@@ -30,7 +35,7 @@ eco1-checks:
 	$(MAKE) layout-checks check-views CHECK_DEF=$(ECO1_DIR)/flow/final.def CHECK_GDS=$(ECO1_DIR)/flow/final.gds \
 		CHECKS_DIR=$(ECO1_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails check-views-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
 
 # Expect a check to fail on its bad case
 # $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
@@ -111,6 +116,16 @@ check-m1-access-fails:
 	@mkdir -p $(BAD_DIR)
 	$(PYTHON_EXE) tests/cases/bad_m1_access.py $(CHECK_GDS) $(BAD_DIR)/m1_access.gds
 	$(call expect_failure,$(PYTHON_EXE) scripts/m1_access.py $(BAD_DIR)/m1_access.gds,$(BAD_DIR)/m1_access.log,^m1: FAIL: 1 router M1 shapes widen)
+
+# Spare cells: mix, tie-offs, reach and placement
+check-spares:
+	CHECK_DEF=$(CHECK_DEF) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+check-spares-fails:
+	BAD_SOURCE_DEF=$(SPARES_DEF) BAD_CASE=tie BAD_DEF=$(BAD_DIR)/spares_tie.def $(CHECK_OPENROAD) tests/cases/bad_spares.tcl
+	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_tie.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_tie.log,^spares: FAIL: spare_c07_nand2_1/B is on net spare_c08_low. not on spare_c07_low$$)
+	BAD_SOURCE_DEF=$(SPARES_DEF) BAD_CASE=halo BAD_DEF=$(BAD_DIR)/spares_halo.def $(CHECK_OPENROAD) tests/cases/bad_spares.tcl
+	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_halo.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_halo.log,^spares: FAIL: spare_c31_nor2_1 lies within 1.08 um of macro u_corr_mem.u_macro$$)
 
 # Abstract in a parent, and timing models against flat timing at SS and FF
 MODEL_CORNERS := ss ff
