@@ -256,10 +256,13 @@ proc scan_loads {net} {
     list $found $ports
 }
 
+# Count the scan flops, leaving out the spare flops, which stay off the chains
 set on_chain [dict create]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[string match spare_c* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
 for {set index 0} {$index < 8} {incr index} {
     set expected_clock [expr {$index < 7 ? "core_clk" : "ring_clk"}]
@@ -296,7 +299,9 @@ for {set index 0} {$index < 8} {incr index} {
         check [expr {!$first_stage}] "chain $index does not end on a synchronizer's first stage ([$last getName])"
     }
 }
-check [expr {[dict size $on_chain] == $scan_flops}] "every scan flop is on a chain ([dict size $on_chain] of $scan_flops)"
+set chained_spares [llength [lsearch -all [dict keys $on_chain] spare_c*]]
+check [expr {[dict size $on_chain] - $chained_spares == $scan_flops}] "every scan flop is on a chain ([expr {[dict size $on_chain] - $chained_spares}] of $scan_flops)"
+check [expr {!$chained_spares}] "no spare flop is on a chain ($chained_spares of $spare_flops)"
 
 if {$failures} {
     puts "check: $failures checks failed"
