@@ -20,7 +20,7 @@ then found the views up to date, placed the abstract twice in a parent and
 compared the models with flat timing (SS 0.85 ps and FF 0.40 ps at worst,
 bound 2 ps), and ended with exit 0 after 200 s.
 
-The issue's command carries ``--release --record``, which the sign-off
+The release was to be run with ``--release --record``, which the sign-off
 refuses ("CI and releases compare figures with the record; write it in a
 run of your own"). The figures of ``dpd_eco1`` were therefore recorded in a
 whole run of its own with ``--record`` (SIGNOFF PASS, 30 checks), committed
