@@ -41,6 +41,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds", help="the routed GDS, for the outline")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with the drc check")
+    parser.add_argument("--cells", nargs=2, metavar=("DEF", "PREFIX"),
+                        help="also count the windows that hold cells of the DEF whose names start with PREFIX")
     options = parser.parse_args()
 
     layout = db.Layout()
@@ -74,6 +76,42 @@ def main():
         left = outline.left + column * width
         bottom = outline.bottom + line * height
         print(f"windows:   not drawn: x {left:.1f} to {left + width:.1f}, y {bottom:.1f} to {bottom + height:.1f} um")
+
+    if options.cells:
+        def_file, prefix = options.cells
+        holding = cell_windows(def_file, prefix, outline, columns, lines, width, height)
+        reached = [square for square in holding if square in drawn]
+        print(f"windows: {len(holding)} windows hold cells named {prefix}*, {len(reached)} of them drawn")
+        for square in sorted(set(holding) - set(reached), key=lambda item: (item[1], item[0])):
+            column, line = square
+            left = outline.left + column * width
+            bottom = outline.bottom + line * height
+            print(f"windows:   not drawn, with {', '.join(sorted(holding[square])[:3])}: "
+                  f"x {left:.1f} to {left + width:.1f}, y {bottom:.1f} to {bottom + height:.1f} um")
+
+
+# Windows of the cells whose names start with a prefix, by their placed origin
+def cell_windows(def_file, prefix, outline, columns, lines, width, height):
+    holding = {}
+    units = None
+    with open(def_file) as stream:
+        for text in stream:
+            fields = text.split()
+            if fields[:2] == ["UNITS", "DISTANCE"]:
+                units = float(fields[3])
+            if len(fields) < 3 or fields[0] != "-" or not fields[1].startswith(prefix):
+                continue
+            if "(" not in fields:
+                fail(f"{fields[1]} in {def_file} has no placement")
+            if units is None:
+                fail(f"{def_file} gives no distance units before its components")
+            at = fields.index("(")
+            x, y = float(fields[at + 1]) / units, float(fields[at + 2]) / units
+            square = (min(columns - 1, int((x - outline.left) / width)), min(lines - 1, int((y - outline.bottom) / height)))
+            holding.setdefault(square, []).append(fields[1])
+    if not holding:
+        fail(f"{def_file} holds no cell named {prefix}*")
+    return holding
 
 
 if __name__ == "__main__":

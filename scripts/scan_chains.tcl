@@ -97,17 +97,21 @@ proc mode_port {net} {
 }
 
 # Every scan flop of the design
+# Spare flops (spare_c*) have their clock on a tie-low cell and stay off the chains.
 set scan_flops {}
+set spare_flops {}
 set other_registers {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[regexp {^SDF[HL]} $master]} {
+    if {[regexp {^SDF[HL]} $master] && [string match spare_c* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } elseif {[regexp {^SDF[HL]} $master]} {
         lappend scan_flops [$inst getName]
     } elseif {[regexp {^(DFF|DHL|DLL|ASYNC)} $master]} {
         lappend other_registers "[$inst getName] ($master)"
     }
 }
-puts "scan: [llength $scan_flops] scan flops, [llength $other_registers] other registers"
+puts "scan: [llength $scan_flops] scan flops, [llength $spare_flops] spare flops, [llength $other_registers] other registers"
 foreach register $other_registers {
     puts "scan: not on a chain by design: $register"
 }
@@ -188,4 +192,7 @@ foreach name $scan_flops {
     }
 }
 if {$loose} { fail "$loose scan flops are on no chain" }
+foreach name $spare_flops {
+    if {[dict exists $on_chain $name]} { fail "spare flop $name is on chain [dict get $on_chain $name]" }
+}
 puts "scan: [dict size $on_chain] flops on [llength $scan_out_bits] chains, written to $chain_file"
