@@ -39,3 +39,23 @@ dpd_eco1,setup_slack_ns,0.04378
 dpd_eco1,synth_cells,41014
 dpd_eco1,timed_endpoints,27956
 dpd_eco1,wire_length_um,203480
+dpd_eco2,bench_idle_end_ns,5294
+dpd_eco2,bench_idle_start_ns,294
+dpd_eco2,bench_tx_latency_cycles,9
+dpd_eco2,bench_tx_msps,983.138
+dpd_eco2,bench_update_cycles,60206
+dpd_eco2,bench_workload_end_ns,80749
+dpd_eco2,bench_workload_start_ns,14729
+dpd_eco2,cell_area_um2,6821.3
+dpd_eco2,core_area_um2,19490.3
+dpd_eco2,die_area_um2,20732.3
+dpd_eco2,excepted_endpoints,5231
+dpd_eco2,exceptions,19
+dpd_eco2,hold_slack_ns,0.011606
+dpd_eco2,max_delays_ns,13.909
+dpd_eco2,period_ns,0.909
+dpd_eco2,power_mw,77.0588
+dpd_eco2,setup_slack_ns,0.04378
+dpd_eco2,synth_cells,41014
+dpd_eco2,timed_endpoints,27956
+dpd_eco2,wire_length_um,204015
