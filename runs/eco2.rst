@@ -41,3 +41,113 @@ Idle power share, SLVT share    no change The spares are RVT, idle and tied, and
                                           0.467 mW of idle power in 1.1. The SLVT share stays 0%
                                           of a count that grows by 810 cells.
 =============================== ========= ==========================================================
+
+Placement
+---------
+
+The first run placed every cluster (``eco2_1_place.log``). The dense points
+came out at the register centroids of the plan, and each cluster's 18 cells
+took the fill sites nearest its point, widest first. Points in a macro or its
+halo ended up on the nearest rows outside it, which spreads those clusters
+over up to 12.5 um (c05, inside ``u_cap.u_mem_fb0``); the others lie within
+1.0 to 3.0 um of their point.
+
+===== ========== =================== ======== ===== ========== =================== ========
+Name  Kind       Point (um)          Spread   Name  Kind       Point (um)          Spread
+===== ========== =================== ======== ===== ========== =================== ========
+c00   grid       (12.48, 13.96)      2.29     c23   grid       (157.02, 61.16)     6.23
+c01   grid       (33.13, 13.96)      1.76     c24   grid       (12.48, 84.75)      1.76
+c02   grid       (53.78, 13.96)      1.05     c25   grid       (33.13, 84.75)      2.87
+c03   grid       (74.43, 13.96)      4.87     c26   grid       (53.78, 84.75)      1.70
+c04   grid       (95.08, 13.96)      9.57     c27   grid       (74.43, 84.75)      1.56
+c05   grid       (115.72, 13.96)     12.50    c28   grid       (95.08, 84.75)      1.77
+c06   grid       (136.37, 13.96)     4.75     c29   grid       (115.72, 84.75)     1.00
+c07   grid       (157.02, 13.96)     1.04     c30   grid       (136.37, 84.75)     1.75
+c08   grid       (12.48, 37.56)      1.85     c31   grid       (157.02, 84.75)     1.53
+c09   grid       (33.13, 37.56)      3.00     c32   grid       (12.48, 108.35)     1.06
+c10   grid       (53.78, 37.56)      1.00     c33   grid       (33.13, 108.35)     1.03
+c11   grid       (74.43, 37.56)      8.54     c34   grid       (53.78, 108.35)     1.16
+c12   grid       (95.08, 37.56)      9.89     c35   grid       (74.43, 108.35)     1.58
+c13   grid       (115.72, 37.56)     9.91     c36   grid       (95.08, 108.35)     1.79
+c14   grid       (136.37, 37.56)     3.72     c37   grid       (115.72, 108.35)    1.16
+c15   grid       (157.02, 37.56)     1.01     c38   grid       (136.37, 108.35)    1.97
+c16   grid       (12.48, 61.16)      1.42     c39   grid       (157.02, 108.35)    2.17
+c17   grid       (33.13, 61.16)      8.48     c40   register   (88.72, 104.20)     1.49
+                                                    file, west
+c18   grid       (53.78, 61.16)      1.73     c41   register   (106.75, 101.65)    1.75
+                                                    file, east
+c19   grid       (74.43, 61.16)      1.72     c42   ``u_seq``  (94.32, 85.22)      2.21
+c20   grid       (95.08, 61.16)      1.71     c43   ``u_cap``  (83.54, 72.77)      1.61
+c21   grid       (115.72, 61.16)     1.78     c44   ``u_act``  (39.28, 86.40)      1.79
+c22   grid       (136.37, 61.16)     1.08
+===== ========== =================== ======== ===== ========== =================== ========
+
+Points are from the die's lower left corner, and the spread is the largest
+distance from the point to a cell centre of the cluster. Every cluster holds
+the 18 cells of the plan (2 ``inv``, ``buf``, 2 ``nand2``, 2 ``nor2``,
+``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``, ``ao22``,
+2 ``sdf``, ``tiehi`` and the ``tielo`` tie-off). The step took out 3,771 fill
+cells under the spares, and the routing step put 282 new fill cells
+(``ECO2_FILL_*``) into the gaps that they left, against estimates of 3,870
+and 330.
+
+The first placement run stopped in the flow's own design check, which
+reported the 90 spare flops' clock pins as unclocked, and the first routing
+run in the flow's chain check, which counted the spare flops as scan flops
+off the chains. Both are as planned, so the ECO's own versions of the two
+checks (``flow/eco2_procs.tcl``) now pass those pins and flops only, and stop
+on any other unclocked pin or chain fault. The floorplan check and the scan
+shift check count the spare flops apart in the same way.
+
+Reach, measured by ``make check-spares`` on the final layout over the 44,639
+released standard cells:
+
+====== ========= =============================================================
+Kind   Reach     Worst cell and its nearest spare
+====== ========= =============================================================
+inv    21.92 um  ``u_solve.slot_value[5][28]`` (146.47, 97.06), c30
+buf    22.90 um  ``u_act.stage6_rows_i[237]`` (43.01, 25.52), c01
+nand2  21.79 um  ``_60775_`` (63.96, 95.72), c34
+nor2   22.55 um  ``u_act.stage7_pair_q[55]`` (41.98, 26.05), c10
+aoi21  22.92 um  ``output1975`` (2.51, 49.27), c16
+oai21  22.00 um  ``_76733_`` (146.15, 95.44), c39
+aoi22  22.82 um  ``u_solve.u_multiply.s1_carry[20]`` (126.60, 119.75), c38
+oai22  23.00 um  ``scan_hold_5`` (166.81, 96.80), c31
+xor2   22.25 um  ``u_solve.u_data[53]`` (126.06, 96.80), c38
+xnor2  22.84 um  ``hold3676`` (148.63, 71.14), c22
+ao22   22.90 um  ``hold3673`` (147.61, 72.50), c22
+sdf    22.79 um  ``_63102_`` (2.62, 24.98), c08
+tiehi  23.38 um  ``hold3713`` (148.42, 71.42), c22
+====== ========= =============================================================
+
+Every kind stays under the plan's 25 um, and the worst lies east of the
+correlation memory, whose grid point moved to its south-west corner.
+
+Ties and routing
+----------------
+
+Each ``spare_cNN_low`` net joins the cluster's tie-low output to the 41
+inputs of its 17 spares (the flip-flops' ``CLK``, ``D``, ``SI`` and ``SE``
+included), 1,845 inputs in all, and every spare output is open. The router
+wired the 45 tie nets from M2 up and moved 40 released neighbours
+(``eco2_2_route.log``), with 0 violations afterwards::
+
+    eco2: the router wired 85 nets, 45 tie nets and 40 neighbours
+    flow: 0 routing violations
+    eco2: cells added 810, and 282 new fill cells
+    eco2: cells removed 3771
+    eco2: cells resized 0
+    eco2: released cells moved 0
+    eco2: nets rerouted 85, 45 of them new and 40 released
+    eco2: spare inputs off their tie net 0, spare outputs on a net 0, cells without dont_touch 0
+    scan: 8 chains intact, 6712 flops, and the 90 spare flops outside them
+
+Timing
+------
+
+No released net changed its pins, so the slack did not move beyond the 40
+rerouted neighbours' extraction. On the flow's own extraction the worst setup
+slack went from 34.84 to 34.85 ps and the worst hold slack from 11.44 to
+11.43 ps (1.1's ``final.log`` against 1.2's). The sign-off's slack of
+``dpd_eco2`` equals that of ``dpd_eco1``: +43.8 ps setup at SS and +11.6 ps
+hold at FF.

@@ -22,4 +22,5 @@ drc-01      74d7229 route, ECO   +43.3     0        +10.5    0        0     --  
 release-1.0 69b9c0a sign-off     +43.8     0        +10.2    0        0     10,520     ``release-1.0.rst``
 eco1        b8e92ab 1.1 ECO      +43.8     0        +11.6    0        0     10,551     ``eco1.rst``
 release-1.1 dddf1e2 sign-off     +43.8     0        +11.6    0        0     10,551     ``release-1.1.rst``
+eco2        51c33cd 1.2 ECO      +43.8     0        +11.6    0        0     10,655     ``eco2.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
