@@ -76,8 +76,9 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 
 # Build the three releases to GDS and the views, then run the sign-offs and the own checks
 # The views are those of 1.2, which its sign-off holds to the committed ones.
-# The sign-offs run one after the other, each needing most of the memory; with
-# make -j 4 the own checks and the ECOs run beside them.
+# The 1.0 sign-off runs first, while the ECOs build, and those of 1.1 and 1.2
+# then run side by side, at 6 cores each. With make -j 4 the own checks run
+# beside them.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 .PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
@@ -86,7 +87,7 @@ signoff-1.0: finish
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 signoff-1.1: eco1 | signoff-1.0
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-1.2: eco2 views | signoff-1.1
+signoff-1.2: eco2 views | signoff-1.0
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 checks-1.0: finish
 	$(MAKE) layout-checks
