@@ -23,18 +23,29 @@ FF), because the new logic also loads the register that drives it. The minimum p
 other arc moved by less than 1.5 ps. The 18 new flops lengthen three scan
 chains, so a full load now takes 947 shift cycles.
 
-Figures in this guide come from the view build of the 1.1 layout (``make
+Release 1.2 is the 1.1 layout with 765 spare cells and 45 tie-low cells in
+45 clusters, placed in free sites so that a later fix can be made in the
+metal and via masks alone (specification, Floorplan, Spare cells). Nothing
+changed at the ports: ``views/dpd.lef`` is byte-identical to that of 1.1,
+and no released cell, connection or clock sink moved. In the timing models
+the area grows by 103.7 um² and every arc moves by 0.02 ps at most. The
+spares are idle RVT cells with their inputs tied low, so they add only
+leakage, about 0.1 uW at TT by the Liberty's figures (LEAKAGE_DELTA). Their
+flops are on no scan chain and take no clock, so scan and clocking are
+those of 1.1.
+
+Figures in this guide come from the view build of the 1.2 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make
-check-grid-tracks`` that ``make eco1-checks`` runs on the final routed
-layout of 1.1) unless they name another run. The drop and the power come
-from the sign-off of ``dpd_eco1`` in the release run ``release-1.1``, which
+check-grid-tracks`` that ``make eco2-checks`` runs on the final routed
+layout of 1.2) unless they name another run. The drop and the power come
+from the sign-off of ``dpd_eco2`` in the release run ``release-1.2``, which
 built the same layout and views.
 
 Views
 -----
 
-``make views`` builds every view from the final routed database of 1.1
-(``build/eco1/flow/final.odb``, written by ``make eco1``) into
+``make views`` builds every view from the final routed database of 1.2
+(``build/eco2/flow/final.odb``, written by ``make eco2``) into
 ``build/views/``. A step reruns only when the content of its inputs changes.
 The abstract and the three timing models are also committed under ``views/``,
 and the sign-off holds each committed file equal to the one just built, so a
@@ -233,7 +244,7 @@ The block's grid has M1 and M2 follow-pin rails, M5 straps of 0.12 um at a
 and M7 straps of 0.544 um at 10.8 um, with 0.64 um between a VDD and a VSS
 strap. The M7 straps are the block's supply pins, 16 for each rail, running
 from y 2.151 to 120.159 um. The grid takes 10.7% of the M6 and 10.4% of the M7
-tracks (the view build of the 1.1 layout).
+tracks (the view build of the 1.2 layout).
 
 ========== ============================= =============================
 Copy       VDD straps (left edge, um)    VSS straps (left edge, um)

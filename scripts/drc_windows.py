@@ -5,7 +5,6 @@ import argparse
 import glob
 import math
 import os
-import statistics
 import sys
 
 import klayout.db as db
@@ -18,23 +17,46 @@ def fail(message):
     sys.exit(1)
 
 
-# Centre of a window file: the median of its shapes' centres
+# Small shapes of a window file, by their centres
 # Shapes that touch the window are written whole, so rails and straps reach far
-# beyond it; the median of the many small shapes stays inside.
-def window_centre(file_name):
+# beyond it, and the many small shapes (vias and short wires) mark the window.
+def small_shape_centres(file_name):
     layout = db.Layout()
     layout.read(file_name)
-    xs, ys = [], []
+    points = []
     for cell in layout.each_cell():
         for index in layout.layer_indexes():
             for shape in cell.shapes(index).each():
                 box = shape.dbbox()
                 if box.width() < 1.0 and box.height() < 1.0:
-                    xs.append(box.center().x)
-                    ys.append(box.center().y)
-    if not xs:
+                    points.append((box.center().x, box.center().y))
+    if not points:
         fail(f"{file_name} holds no small shape")
-    return statistics.median(xs), statistics.median(ys)
+    return points
+
+
+# Windows of one run's files, each file on the square that holds most of its small shapes
+# A window beside a macro holds few shapes of its own, so the shapes of cells on
+# its edge can outnumber them; a file whose best square another file of the same
+# run holds better takes its next best square.
+def run_squares(files, outline, columns, lines, width, height):
+    ranked = []
+    for file_name in files:
+        counts = {}
+        for x, y in small_shape_centres(file_name):
+            square = (min(columns - 1, max(0, int((x - outline.left) / width))),
+                      min(lines - 1, max(0, int((y - outline.bottom) / height))))
+            counts[square] = counts.get(square, 0) + 1
+        ranked.append(sorted(counts.items(), key=lambda item: -item[1]))
+    taken = {}
+    for order in sorted(range(len(files)), key=lambda index: -ranked[index][0][1]):
+        for square, count in ranked[order]:
+            if square not in taken:
+                taken[square] = files[order]
+                break
+        else:
+            fail(f"{files[order]} falls on no window that another file of its run leaves free")
+    return set(taken)
 
 
 def main():
@@ -59,13 +81,7 @@ def main():
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             fail(f"{run} holds no window files")
-        squares = set()
-        for file_name in files:
-            x, y = window_centre(file_name)
-            square = (min(columns - 1, int((x - outline.left) / width)), min(lines - 1, int((y - outline.bottom) / height)))
-            squares.add(square)
-        if len(squares) != len(files):
-            fail(f"{run}: {len(files)} window files fall on {len(squares)} windows")
+        squares = run_squares(files, outline, columns, lines, width, height)
         print(f"windows: {run}: {len(files)} windows")
         for square in squares:
             drawn.setdefault(square, []).append(run)
@@ -94,12 +110,15 @@ def main():
 def cell_windows(def_file, prefix, outline, columns, lines, width, height):
     holding = {}
     units = None
+    in_components = False
     with open(def_file) as stream:
         for text in stream:
             fields = text.split()
             if fields[:2] == ["UNITS", "DISTANCE"]:
                 units = float(fields[3])
-            if len(fields) < 3 or fields[0] != "-" or not fields[1].startswith(prefix):
+            if fields[:1] == ["COMPONENTS"] or fields[:2] == ["END", "COMPONENTS"]:
+                in_components = fields[0] == "COMPONENTS"
+            if not in_components or len(fields) < 3 or fields[0] != "-" or not fields[1].startswith(prefix):
                 continue
             if "(" not in fields:
                 fail(f"{fields[1]} in {def_file} has no placement")
