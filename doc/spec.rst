@@ -805,6 +805,9 @@ load                                             run on the final netlist
 grid at most 30% of M6 and M7 tracks             own script on the routed database
 52% starting utilization, pin sides, macro       own floorplan check in CI
 orientation, chains, routing layers
+spare cells of 1.2: the planned mix in each of    own spare check on the 1.2 layout
+45 clusters, every input tied, every output
+open, reach at most 25 um, none in a halo
 ================================================ ========================================================
 
 Full load is the actuator streaming while an update runs. The bench prints

@@ -30,13 +30,39 @@ proc is_fill {inst} {
 proc free_spans {} {
     set block [ord::get_db_block]
     set taken [dict create]
+    set keep_outs {}
     foreach inst [$block getInsts] {
-        if {[is_fill $inst] || [[$inst getMaster] getType] eq "BLOCK"} continue
+        if {[is_fill $inst]} continue
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set halo [$inst getHalo]
+            if {$halo ne "NULL"} {
+                set box [$inst getBBox]
+                lappend keep_outs [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+            }
+            continue
+        }
         set box [$inst getBBox]
         for {set y [$box yMin]} {$y < [$box yMax]} {incr y $::row_height} {
             dict lappend taken $y [list [$box xMin] [$box xMax]]
         }
     }
+
+    # Keep out of placement blockages and macro halos
+    # The rows already stop at the floorplan's halos; these cover any that the
+    # database holds besides.
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        lappend keep_outs [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach keep_out $keep_outs {
+        lassign $keep_out left bottom right top
+        foreach row [$block getRows] {
+            set y [[$row getBBox] yMin]
+            if {$y < $top && $y + $::row_height > $bottom} { dict lappend taken $y [list $left $right] }
+        }
+    }
+    puts "eco2: [llength $keep_outs] blockages and macro halos besides the rows"
     set spans [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
