@@ -30,7 +30,9 @@ changed at the ports: ``views/dpd.lef`` is byte-identical to that of 1.1,
 and no released cell, connection or clock sink moved. In the timing models
 the area grows by 103.7 um² and every arc moves by 0.02 ps at most. The
 spares are idle RVT cells with their inputs tied low, so they add only
-leakage, about 0.1 uW at TT by the Liberty's figures (LEAKAGE_DELTA). Their
+leakage, 0.09 uW at TT in the sign-off's power report of ``release-1.2``
+(1.43224 mW against 1.43214 mW for 1.1), near the 0.1 uW that the Liberty's
+leakage of the cells gives. Their
 flops are on no scan chain and take no clock, so scan and clocking are
 those of 1.1.
 
@@ -262,7 +264,7 @@ outside the copies on the same 10.8 um pitch so that one bump pattern serves
 the whole die.
 
 The static drop is at most 3% of the supply on each rail, from the package
-to every cell. The sign-off of ``dpd_eco1`` in ``release-1.1`` measured 2.37% (16.6 mV of
+to every cell. The sign-off of ``dpd_eco2`` in ``release-1.2`` measured 2.37% (16.6 mV of
 0.7 V at TT) inside the block, fed at its M7 straps. That leaves you 0.63%
 (4.4 mV) from the package to each copy's straps. Each copy drew 77.1 mW in
 the workload of the same run, about 110 mA or 6.9 mA a strap on each rail.

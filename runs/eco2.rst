@@ -151,3 +151,38 @@ slack went from 34.84 to 34.85 ps and the worst hold slack from 11.44 to
 11.43 ps (1.1's ``final.log`` against 1.2's). The sign-off's slack of
 ``dpd_eco2`` equals that of ``dpd_eco1``: +43.8 ps setup at SS and +11.6 ps
 hold at FF.
+
+Sign-off
+--------
+
+The first whole sign-off of ``dpd_eco2`` (``--record``) ended SIGNOFF PASS
+with 30 checks passed and wrote the level's figures to
+``runs/signoff.csv``. The sign-off's ``constrained`` check took the spare
+flops' clock pins on their tie-low cells without an entry, and ``frozen``
+allowed only the 90 spare clock pins and the 765 spares through
+``spare_c*``. ``release-1.2`` repeated it from a clean clone with
+``--release`` (31 checks, the record compared).
+
+======================================== ========================== ==========================
+Figure                                   1.1 (``dpd_eco1``)         1.2 (``dpd_eco2``)
+======================================== ========================== ==========================
+setup slack, func, SS                    +43.8 ps                   +43.8 ps
+hold slack, both modes, FF               +11.6 ps                   +11.6 ps
+clock skew, pin slew                     14.9 ps, 32.7 ps           14.9 ps, 32.7 ps
+placed cells, cell area                  44,639, 6,718 um²          45,449, 6,821 um²
+utilization                              54.1%                      54.7%
+wire, vias, router violations            203,480 um, 400,225, 0     204,015 um, 403,454, 0
+leakage in the workload, TT (estimate)   1.43214 mW                 1.43224 mW
+power in the workload (estimate)         77.058 mW                  77.059 mW
+static drop (estimate)                   2.37%                      2.37%
+idle power (own check)                   3.88% (0.4667 of 12.0429)  3.88% (0.4668 of 12.0430)
+SLVT share (own check)                   0.00% of 44,639 cells      0.00% of 45,449 cells
+cells added, removed, resized, moved     256, 0, 0, 0               765, 0, 0, 0
+nets rerouted                            442                        87
+======================================== ========================== ==========================
+
+The estimate held: 765 spares counted against a bound of 1,215 (the sign-off
+counts neither the tie-low cells nor fill), and 87 nets rerouted against
+112, the 45 tie nets and 42 released neighbours by the sign-off's count (40
+by the router's wire signatures). The spares add 0.09 uW of leakage at TT,
+near the 0.1 uW of the estimate, and the idle share stays at 3.88%.

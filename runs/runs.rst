@@ -23,4 +23,5 @@ release-1.0 69b9c0a sign-off     +43.8     0        +10.2    0        0     10,5
 eco1        b8e92ab 1.1 ECO      +43.8     0        +11.6    0        0     10,551     ``eco1.rst``
 release-1.1 dddf1e2 sign-off     +43.8     0        +11.6    0        0     10,551     ``release-1.1.rst``
 eco2        51c33cd 1.2 ECO      +43.8     0        +11.6    0        0     10,655     ``eco2.rst``
+release-1.2 4e87f92 sign-off     +43.8     0        +11.6    0        0     10,655     ``release-1.2.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

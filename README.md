@@ -31,7 +31,16 @@ signoff` rebuilds both earlier layouts exactly. The spare ECO
 8 x 5 points over the core and at five groups of control registers, with
 every released cell locked, and routes the 45 tie nets from M2 up.
 
-RELEASE_STATUS
+Release 1.2 is **signed off**. The release run (`release-1.2`) built the three
+layouts from a clean clone of commit 4e87f92 with an empty `build/`, ran
+`make -j4 signoff SIGNOFF_ARGS=--release` and then `make views check-views`.
+The three sign-offs ended SIGNOFF PASS with the release bars (`dpd`: 29 checks
+passed, `dpd_eco1`: 30, `dpd_eco2`: 31), so only each design's own bench
+counted and nothing was open. The own checks on the three layouts, the spare
+check of 1.2 and the checks of the views passed, and `signoff/pending` is
+empty. The 1.0 and 1.1 layouts were rebuilt with the checksums of
+`release-1.0` and `release-1.1`. The commits after 4e87f92 add records and
+documents only. Releases 1.0 and 1.1 stay buildable from this tree.
 
 Each release is named by the commit that its release run cloned:
 
@@ -39,7 +48,7 @@ Each release is named by the commit that its release run cloned:
 |---|---|---|---|
 | 1.0 | 69b9c0a | the flow's layout | `runs/release-1.0.rst` |
 | 1.1 | dddf1e2 | the 1.0 layout with the `CLIPPED` ECO | `runs/release-1.1.rst` |
-| 1.2 | e6f65e4 | the 1.1 layout with spare cells | `runs/release-1.2.rst` |
+| 1.2 | 4e87f92 | the 1.1 layout with spare cells | `runs/release-1.2.rst` |
 
 | Target | Limit | 1.0 (`dpd`) | 1.1 (`dpd_eco1`) | 1.2 (`dpd_eco2`) |
 |---|---|---|---|---|
@@ -66,7 +75,9 @@ Each release is named by the commit that its release run cloned:
 | ECO: cells added, removed, resized | 1.1: 426, 0, 0; 1.2: 1,215, 0, 0 (1.5 times the estimates) | -- | 256, 0, 0 (fill left out) | 765, 0, 0 (fill and tie-low cells left out) |
 | ECO: nets rerouted | 1.1: 930; 1.2: 112 (1.5 times the estimates) | -- | 442 | 87 |
 
-FIGURES_SOURCE With the probe bench as well, the default mutant draw is
+All figures are from `release-1.2` (commit 4e87f92); the 1.0 and 1.1
+columns equal `release-1.0` and `release-1.1`, and the spare check's reach
+is from `make eco2-checks` in that run. With the probe bench as well, the default mutant draw is
 caught 30 of 30 and 20 of 20 at every level.
 
 Figures that rest on the SRAMs' typical-only models, such as the drop, the
