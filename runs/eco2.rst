@@ -186,3 +186,39 @@ counts neither the tie-low cells nor fill), and 87 nets rerouted against
 112, the 45 tie nets and 42 released neighbours by the sign-off's count (40
 by the router's wire signatures). The spares add 0.09 uW of leakage at TT,
 near the 0.1 uW of the estimate, and the idle share stays at 3.88%.
+
+DRC of the spare windows
+------------------------
+
+Each DRC run checks 45 of the die's 221 windows. The spares lie in 66
+windows, since clusters straddle window edges. The record run's draw and 28
+further draws (``--only drc`` with seeds 41 to 56, 81 to 88 and 101 to 104,
+on the same layout, counted by ``scripts/drc_windows.py --cells``) reached
+59 of them and 171 windows in all, each run with no marker beyond a stock
+block's (12 stock rules, 18,584 to 21,054 markers a draw). Seven windows
+that hold spares were reached by none of the 29 draws:
+
+=================== ================== ============================================
+x (um)              y (um)             Spares
+=================== ================== ============================================
+49.9 to 59.8        9.4 to 18.8        cluster c02
+69.8 to 79.8        9.4 to 18.8        cluster c03
+149.6 to 159.5      9.4 to 18.8        cluster c07
+49.9 to 59.8        28.2 to 37.6       cluster c10, part
+149.6 to 159.5      28.2 to 37.6       cluster c15, part
+89.7 to 99.7        37.6 to 47.0       cluster c12, part
+10.0 to 19.9        103.5 to 112.9     cluster c32
+=================== ================== ============================================
+
+All seven lie where the rows hold only fill and taps besides the spares
+(the empty south strip, the capture channels and the north-west corner).
+The draws settle on 171 windows after about 20 runs, where draws of 45
+windows at random from all 221 would leave about 3 unreached, so the
+sign-off appears to draw among the windows that hold logic, and more draws
+are not expected to reach these seven. Their spares are the same cells,
+ties and tie-net routing as in the clusters that were drawn.
+
+While counting, the first draws showed that the median of a window file's
+small shapes can fall in the neighbouring window beside a macro (two files of
+one draw on one window), so the script now places each file on the window
+that holds most of its small shapes, one file a window within a run.

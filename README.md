@@ -61,7 +61,7 @@ Each release is named by the commit that its release run cloned:
 | grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 10.4% | 10.7%, 10.4% |
 | GDS shapes on M8, M9, V7, V8 | none | none | none | none |
 | top routing and supply layer | M7 | M7 | M7 | M7 |
-| DRC | no class beyond a stock block's | none (`runs/drc-01.rst`) | none, in fifteen draws (`runs/release-1.1.rst`) | DRC_DRAWS |
+| DRC | no class beyond a stock block's | none (`runs/drc-01.rst`) | none, in fifteen draws (`runs/release-1.1.rst`) | none, in 29 draws (`runs/eco2.rst`) |
 | LVS, equivalence, crossings | pass | pass | pass | pass |
 | transmit latency | at most 9 cycles | 9 | 9 | 9 |
 | update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 | 60,206 |
@@ -94,7 +94,11 @@ What stays open or unchecked:
   draws reached 165 windows (`runs/drc-01.rst`). For 1.1, fifteen draws reached
   157 windows, among them 15 of the 16 that hold new cells, with no marker
   beyond a stock block's; the window at x 39.9 to 49.9 um, y 37.6 to 47.0 um
-  was reached by none. DRC_SPARES The cause of the one class found in 1.0
+  was reached by none. For 1.2, 29
+  draws reached 171 windows, among them 59 of the 66 that hold spares, with
+  no marker beyond a stock block's; the seven windows of clusters in rows of
+  fill alone (c02, c03, c07, c32 and parts of c10, c12, c15, listed in
+  `runs/eco2.rst`) were reached by none. The cause of the one class found in 1.0
   (V0.M1.AUX.3) is checked on the whole die of every layout by `make
   check-m1-access`.
 - The SRAM cells are empty in the GDS, since the kit ships no layout for
@@ -195,5 +199,5 @@ The test command is `make test`, which `.ci/run` calls. Besides the 1.0
 flow to placement, it builds the 1.1 and 1.2 layouts in the background and
 runs the early sign-off check of every level on its own layout, and the
 spare check with its bad case. From a clean clone with an empty HOME,
-`.ci/run` passed in 910 s at commit 3870cda, on a machine that was also
-running four DRC draws.
+`.ci/run` passed in 1,174 s at commit 3735a89, on a machine that was also
+running DRC draws.
