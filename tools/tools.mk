@@ -12,3 +12,6 @@ PNR ?= laypnr -no_splash -exit -threads $(PNR_THREADS)
 
 # Synthesis of the 1.1 netlist patch: output folder, kit folder, SDC, top and sources
 ECO1_SYNTH ?= gatesyn tools/eco1_synth.tcl
+
+# Synthesis of the 1.3 netlist patch onto the spare kinds: output folder, kit folder, SDC, top and sources
+ECO3_SYNTH ?= gatesyn tools/eco3_synth.tcl
