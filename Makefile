@@ -7,14 +7,17 @@ SIGNOFF ?= signoff
 CONFIG := signoff/dpd.toml
 ECO1_CONFIG := signoff/dpd_eco1.toml
 ECO2_CONFIG := signoff/dpd_eco2.toml
+ECO3_CONFIG := signoff/dpd_eco3.toml
 ECO1_DIR ?= build/eco1
 ECO2_DIR ?= build/eco2
-export ECO1_DIR ECO2_DIR
+ECO3_DIR ?= build/eco3
+export ECO1_DIR ECO2_DIR ECO3_DIR
 
 include tools/tools.mk
 include flow/flow.mk
 include flow/eco1.mk
 include flow/eco2.mk
+include flow/eco3.mk
 include flow/views.mk
 include tools/equivalence.mk
 include tools/checks.mk
@@ -24,15 +27,16 @@ include scripts/checks.mk
 
 help:
 	@echo "make test      checks of every landing (specification, bench, flow to placement, equivalence, each level's constraints)"
-	@echo "make unit      unit testbenches (make unit-eco1: those that 1.1 touches, on its sources)"
+	@echo "make unit      unit testbenches (make unit-eco1, unit-eco3: those that 1.1 and 1.3 touch, on their sources)"
 	@echo "make synth     synthesis"
 	@echo "make place     floorplan, scan and placement"
 	@echo "make finish    clock trees, routing, ECO, final database and GDS"
 	@echo "make eco1      release 1.1: the patched sources, their synthesis and the ECO on the 1.0 layout"
 	@echo "make eco2      release 1.2: spare cells on the 1.1 layout"
-	@echo "make views     hand-off views of the 1.2 layout in build/views"
-	@echo "make checks    the project's own checks on the three layouts, and on the 1.2 views"
-	@echo "make signoff   the three layouts from a clean checkout, then their sign-offs and the own checks"
+	@echo "make eco3      release 1.3: the clip flag in metal on the spares of the 1.2 layout"
+	@echo "make views     hand-off views of the 1.3 layout in build/views"
+	@echo "make checks    the project's own checks on the four layouts, and on the 1.3 views"
+	@echo "make signoff   the four layouts from a clean checkout, then their sign-offs and the own checks"
 
 # Run the checks of every landing
 test:
@@ -47,6 +51,12 @@ ECO1_UNITS ?= regs actuator
 .PHONY: unit-eco1
 unit-eco1: $(ECO1_DIR)/design.json
 	$(foreach name,$(ECO1_UNITS),UNIT_ROOT=$(ECO1_DIR)/src tools/unit.sh $(name) &&) true
+
+# Run the unit benches that the 1.3 patch touches, on the 1.3 sources
+ECO3_UNITS ?= regs
+.PHONY: unit-eco3
+unit-eco3: $(ECO3_DIR)/design.json
+	$(foreach name,$(ECO3_UNITS),UNIT_ROOT=$(ECO3_DIR)/src tools/unit.sh $(name) &&) true
 
 # Release 1.1: the 1.0 sources with the ECO patch, in a copy under build
 ECO1_PATCH := eco/clipped.patch
@@ -74,24 +84,28 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 		$$(python3 scripts/eco_design.py files $(ECO1_DIR)/design.json),$(ECO1_DIR)/synth/synth.log)
 	@grep -h "^cells\|^registers\|^area" $(ECO1_DIR)/synth/synth.log | sort -u
 
-# Build the three releases to GDS and the views, then run the sign-offs and the own checks
-# The views are those of 1.2, which its sign-off holds to the committed ones.
-# The 1.0 sign-off runs first, while the ECOs build, and those of 1.1 and 1.2
-# then run side by side, at 6 cores each. With make -j 4 the own checks run
-# beside them.
+# Build the four releases to GDS and the views, then run the sign-offs and the own checks
+# The views are those of 1.3, which its sign-off holds to the committed ones.
+# Two sign-offs run at a time, at 6 cores each: 1.0 while the ECOs build, and
+# 1.3 once its layout is built, then 1.1 after 1.0 and 1.2 after 1.3. With
+# make -j 4 the own checks run beside them.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 checks-1.0 checks-1.1 checks-1.2
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 checks-1.0 checks-1.1 checks-1.2 checks-1.3
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 checks-1.0 checks-1.1 checks-1.2 checks-1.3
 signoff-1.0: finish
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 signoff-1.1: eco1 | signoff-1.0
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-1.2: eco2 views | signoff-1.0
+signoff-1.2: eco2 | signoff-1.3
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+signoff-1.3: eco3 eco3-synth views
+	$(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 checks-1.0: finish
 	$(MAKE) layout-checks
 checks-1.1: eco1
 	$(MAKE) eco1-checks
-checks-1.2: eco2 views
+checks-1.2: eco2
 	$(MAKE) eco2-checks
+checks-1.3: eco3 views
+	$(MAKE) eco3-checks

@@ -1,11 +1,11 @@
 # Hand-off views of the routed block
 #
-# Every view is built from the final routed database, that of release 1.2.
+# Every view is built from the final routed database, that of release 1.3.
 # Like the flow stages, a step reruns only when the content of its inputs
 # changes.
 
 VIEWS_DIR ?= build/views
-VIEWS_FLOW_DIR ?= $(ECO2_DIR)/flow
+VIEWS_FLOW_DIR ?= $(ECO3_DIR)/flow
 VIEW_CORNERS := ss tt ff
 VIEWS_SDC := $(VIEWS_DIR)/dpd_func_views.sdc
 VIEW_MODES := dpd_func dpd_scan_shift

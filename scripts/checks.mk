@@ -7,6 +7,7 @@ CHECK_GDS ?= $(FLOW_DIR)/final.gds
 CHECK_OPENROAD ?= openroad -no_splash -exit
 PYTHON_EXE ?= python3
 BAD_DIR := $(CHECKS_DIR)/bad
+comma := ,
 
 # Design description and netlist benches of the release under check
 CHECK_DESIGN ?= design.json
@@ -17,25 +18,39 @@ export NETLIST_TESTS := $(CHECK_TESTS)
 .PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
 	check-m1-access check-views check-spares
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails check-metal-only-fails
 
 LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
 	check-layout-floorplan
 
-# Checks that only the 1.2 layout passes, and its DEF for their bad cases
+# Checks that only the 1.2 and 1.3 layouts pass, and the DEF for their bad cases
 ECO2_CHECKS := check-spares
+ECO3_CHECKS := check-spares check-metal-only
 SPARES_DEF ?= $(ECO2_DIR)/flow/final.def
 
-# Checks of the 1.0 and 1.1 layouts, and of the 1.2 layout with its spares and the views
-.PHONY: layout-checks eco1-checks eco2-checks check-layout-floorplan
-checks: layout-checks eco1-checks eco2-checks
+# Checks of the 1.0 and 1.1 layouts, of the 1.2 layout with its spares, and of the 1.3 layout and the views
+.PHONY: layout-checks eco1-checks eco2-checks eco3-checks check-layout-floorplan check-metal-only
+checks: layout-checks eco1-checks eco2-checks eco3-checks
 layout-checks: $(LAYOUT_CHECKS)
 eco1-checks:
 	$(MAKE) layout-checks CHECK_DEF=$(ECO1_DIR)/flow/final.def CHECK_GDS=$(ECO1_DIR)/flow/final.gds \
 		CHECKS_DIR=$(ECO1_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
 eco2-checks:
-	$(MAKE) layout-checks check-views $(ECO2_CHECKS) CHECK_DEF=$(ECO2_DIR)/flow/final.def CHECK_GDS=$(ECO2_DIR)/flow/final.gds \
+	$(MAKE) layout-checks $(ECO2_CHECKS) CHECK_DEF=$(ECO2_DIR)/flow/final.def CHECK_GDS=$(ECO2_DIR)/flow/final.gds \
 		CHECKS_DIR=$(ECO2_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
+eco3-checks:
+	$(MAKE) layout-checks check-views $(ECO3_CHECKS) CHECK_DEF=$(ECO3_DIR)/flow/final.def CHECK_GDS=$(ECO3_DIR)/flow/final.gds \
+		CHECKS_DIR=$(ECO3_DIR)/checks CHECK_DESIGN=$(ECO3_DIR)/design.json CHECK_TESTS=$(ECO3_DIR)/src/tests/netlist
+
+# Masks that 1.3 changes against 1.2: the same cells in the same places, and
+# only the layers that the ECO routes on or takes released wires off
+METAL_ONLY_BEFORE ?= $(ECO2_DIR)/flow/final.gds
+METAL_ONLY_LAYERS ?= V1,M2,V2,M3,V3,M4
+check-metal-only:
+	$(PYTHON_EXE) scripts/gds_diff.py $(METAL_ONLY_BEFORE) $(CHECK_GDS) --allow $(METAL_ONLY_LAYERS)
+
+check-metal-only-fails:
+	$(call expect_failure,$(PYTHON_EXE) scripts/gds_diff.py $(METAL_ONLY_BEFORE) $(CHECK_GDS) --allow V1$(comma)M2$(comma)V2$(comma)M3$(comma)V3,$(BAD_DIR)/metal_only.log,^gds_diff: FAIL: M4 differ outside)
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
 	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
 
