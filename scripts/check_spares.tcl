@@ -143,78 +143,217 @@ report_misses "names" $unplanned
 report_misses "masters" $wrong_masters
 report_misses "cluster mix" $mix_misses
 
-# Check that every input is on its own cluster's tie net and every output is open
+# Check each cluster's tie nets, driven by its own tie cell and loading its own spares only
+# A tie-high net exists only once a fix has used the cluster's TIEHI spare.
 set tie_misses {}
+set tie_high_count 0
 for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
     set tag [format c%02d $cluster]
-    set tie_name spare_${tag}_low
-    set tie_net [$block findNet $tie_name]
-    set tielo [$block findInst spare_${tag}_tielo]
-    if {$tie_net eq "NULL"} {
-        lappend tie_misses "tie net $tie_name is missing"
-        set tie_nets($cluster) ""
-        continue
-    }
-    set tie_nets($cluster) $tie_name
-    foreach bterm [$tie_net getBTerms] {
-        lappend tie_misses "tie net $tie_name reaches the port [$bterm getName]"
-    }
-    set drivers {}
-    foreach term [$tie_net getITerms] {
-        set inst [$term getInst]
-        set pin "[$inst getName]/[[$term getMTerm] getName]"
-        if {[$term isOutputSignal]} {
-            lappend drivers $pin
-        } elseif {![info exists spare_cluster([$inst getName])] || $spare_cluster([$inst getName]) != $cluster} {
-            lappend tie_misses "tie net $tie_name has the load $pin, which is no spare of cluster $tag"
+    foreach {level cell pin} {low tielo L high tiehi_0 H} {
+        set tie_name spare_${tag}_$level
+        set tie_net [$block findNet $tie_name]
+        if {$tie_net eq "NULL"} {
+            if {$level eq "low"} { lappend tie_misses "tie net $tie_name is missing" }
+            continue
+        }
+        set tie_level($tie_name) [expr {$level eq "high"}]
+        set tie_cluster($tie_name) $cluster
+        if {$level eq "high"} { incr tie_high_count }
+        foreach bterm [$tie_net getBTerms] {
+            lappend tie_misses "tie net $tie_name reaches the port [$bterm getName]"
+        }
+        set drivers {}
+        foreach term [$tie_net getITerms] {
+            set inst [$term getInst]
+            set load "[$inst getName]/[[$term getMTerm] getName]"
+            if {[$term isOutputSignal]} {
+                lappend drivers $load
+            } elseif {![info exists spare_cluster([$inst getName])] || $spare_cluster([$inst getName]) != $cluster} {
+                lappend tie_misses "tie net $tie_name has the load $load, which is no spare of cluster $tag"
+            }
+        }
+        if {[$block findInst spare_${tag}_$cell] eq "NULL" || $drivers ne [list "spare_${tag}_$cell/$pin"]} {
+            lappend tie_misses "tie net $tie_name is driven by '$drivers', not by spare_${tag}_$cell/$pin alone"
         }
     }
-    if {$tielo eq "NULL" || $drivers ne [list "spare_${tag}_tielo/L"]} {
-        lappend tie_misses "tie net $tie_name is driven by '$drivers', not by spare_${tag}_tielo/L alone"
-    }
 }
-set inputs 0
-set outputs 0
-set open_outputs 0
+
+# Sort the spares into used and unused by the loads on their outputs
+set used {}
+set unused {}
 foreach inst $spares {
     set name [$inst getName]
-    set kind $spare_kind($name)
+    if {$spare_kind($name) eq "tielo"} continue
+    set spare_used($name) 0
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [[$term getMTerm] getIoType] ne "OUTPUT"} continue
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { set spare_used($name) 1 }
+    }
+    if {$spare_used($name)} {
+        lappend used $inst
+    } else {
+        lappend unused $inst
+    }
+}
+set used [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $used]
+puts "spares: [llength $used] of [expr {[llength $used] + [llength $unused]}] spares used"
+
+# Check that every input of an unused spare is on its own tie-low net and every output is open
+set inputs 0
+set open_outputs 0
+foreach inst $unused {
+    set name [$inst getName]
     set cluster $spare_cluster($name)
+    set tie_name [format spare_c%02d_low $cluster]
     foreach term [$inst getITerms] {
         set mterm [$term getMTerm]
         if {[$mterm getSigType] in {POWER GROUND}} continue
-        set pin "$name/[$mterm getName]"
         set net [$term getNet]
         set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
         if {[$mterm getIoType] eq "INPUT"} {
             incr inputs
             if {$net_name eq ""} {
-                lappend tie_misses "$pin is open, not on $tie_nets($cluster)"
-            } elseif {$net_name ne $tie_nets($cluster)} {
-                lappend tie_misses "$pin is on net $net_name, not on [format spare_c%02d_low $cluster]"
+                lappend tie_misses "$name/[$mterm getName] is open, not on $tie_name"
+            } elseif {$net_name ne $tie_name} {
+                lappend tie_misses "$name/[$mterm getName] is on net $net_name, not on $tie_name"
             }
-            continue
-        }
-        incr outputs
-        if {$kind eq "tielo"} continue
-        if {$net_name eq ""} {
-            incr open_outputs
-            continue
-        }
-        set loads {}
-        foreach other [$net getITerms] {
-            if {$other ne $term} { lappend loads "[[$other getInst] getName]/[[$other getMTerm] getName]" }
-        }
-        foreach bterm [$net getBTerms] { lappend loads [$bterm getName] }
-        if {[llength $loads]} {
-            lappend tie_misses "$pin drives [llength $loads] loads on net $net_name ([lrange $loads 0 2])"
-        } else {
-            incr open_outputs
         }
     }
+    incr open_outputs
 }
-puts "spares: $inputs spare inputs checked against their tie nets, $open_outputs of [expr {$outputs - $total(tielo)}] spare outputs open"
+puts "spares: $inputs inputs of unused spares checked against their tie nets, $open_outputs unused spare outputs open"
+
+# Read the function of each used gate from Liberty
+# Silence the reader's warnings on timing groups from the output ports of the full and half adders, which no spare uses.
+if {[llength $used]} {
+    suppress_message STA 1212
+    foreach group {INVBUF SIMPLE AO OA} {
+        set files [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_RVT_SS_nldm_*.lib.gz]
+        if {[llength $files] != 1} { fail "no single $group RVT SS Liberty file under $platform/lib/NLDM" }
+        read_liberty [lindex $files 0]
+    }
+}
+
+# Turn a Liberty function into a Tcl expression over an array of pin values
+# Liberty binds ^ tighter than * and * tighter than +, which Tcl's != & | keep.
+proc function_expression {function inputs} {
+    set expression {}
+    foreach token [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*|[01!*+^()]|\S} $function] {
+        if {$token in {0 1 ! ( )}} {
+            lappend expression $token
+        } elseif {$token in {* + ^}} {
+            lappend expression [dict get {* & + | ^ !=} $token]
+        } elseif {$token in $inputs} {
+            lappend expression "\$values($token)"
+        } else {
+            return -code error "'$token' in '$function' is no input of the cell"
+        }
+    }
+    return [join $expression " "]
+}
+
+proc evaluate {expression pin_values} {
+    array set values $pin_values
+    return [expr $expression]
+}
+
+# Check every used spare: a combinational gate whose output has loads and whose function needs every untied input
+set used_misses {}
+set used_inputs 0
+set tied_inputs 0
+foreach inst $used {
+    set name [$inst getName]
+    set kind $spare_kind($name)
+    set cluster $spare_cluster($name)
+    set master [[$inst getMaster] getName]
+    set pins {}
+    set inputs {}
+    set tied {}
+    set free {}
+    set output ""
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set pin [$mterm getName]
+        set net [$term getNet]
+        set net_name [expr {$net eq "NULL" ? "open" : [$net getName]}]
+        lappend pins "$pin=$net_name"
+        if {[$mterm getIoType] ne "INPUT"} {
+            set output $pin
+            set output_net $net_name
+            continue
+        }
+        lappend inputs $pin
+        if {$net eq "NULL"} {
+            lappend used_misses "$name/$pin is open"
+        } elseif {[info exists tie_level($net_name)]} {
+            incr tied_inputs
+            if {$tie_cluster($net_name) == $cluster} {
+                lappend tied $pin $tie_level($net_name)
+            } else {
+                lappend used_misses "$name/$pin is on net $net_name, the tie net of another cluster"
+            }
+        } elseif {[regexp {^spare_c[0-9]+_(low|high)$} $net_name]} {
+            lappend used_misses "$name/$pin is on net $net_name, which is no tie net of a planned cluster"
+        } else {
+            incr used_inputs
+            lappend free $pin
+            set drivers [llength [$net getBTerms]]
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} { incr drivers }
+            }
+            if {!$drivers} { lappend used_misses "$name/$pin is on net $net_name, which has no driver" }
+        }
+    }
+    puts "spares: used $name ($master) [join $pins { }]"
+    if {$kind eq "sdf"} {
+        lappend used_misses "$name is a flop and used, but a fix may use combinational spares only"
+        continue
+    }
+    if {$kind eq "tiehi"} {
+        if {$output_net ne [format spare_c%02d_high $cluster]} {
+            lappend used_misses "$name/$output drives net $output_net, not [format spare_c%02d_high $cluster]"
+        }
+        continue
+    }
+    set port [lindex [get_lib_pins -quiet */$master/$output] 0]
+    if {$port eq ""} { fail "no Liberty cell $master with pin $output for $name" }
+    if {[catch {get_property $port function} function]} { set function [$port function] }
+    if {$function eq ""} { fail "no Liberty function for $master/$output" }
+    if {[catch {function_expression $function $inputs} expression]} { fail "$master/$output: $expression" }
+    if {[llength $tied] != 2 * ([llength $inputs] - [llength $free])} continue
+
+    # Hold the tied inputs and try each untied input in every state of the others
+    set tie_text {}
+    foreach {pin level} $tied { lappend tie_text "$pin tied [expr {$level ? "high" : "low"}]" }
+    set tie_text [expr {[llength $tie_text] ? "with [join $tie_text {, }]" : "with no input tied"}]
+    if {![llength $free]} {
+        lappend used_misses "$name/$output is stuck at [evaluate $expression $tied], as every input is tied ($master, $output = $function)"
+        continue
+    }
+    set results {}
+    for {set state 0} {$state < 1 << [llength $free]} {incr state} {
+        set values $tied
+        set bit 0
+        foreach pin $free { lappend values $pin [expr {($state >> $bit) & 1}]; incr bit }
+        lappend results [evaluate $expression $values]
+    }
+    set bit 0
+    foreach pin $free {
+        set matters 0
+        for {set state 0} {$state < 1 << [llength $free]} {incr state} {
+            if {[lindex $results $state] != [lindex $results [expr {$state ^ (1 << $bit)}]]} { set matters 1 }
+        }
+        if {!$matters} {
+            lappend used_misses "$name/$pin does not matter $tie_text ($master, $output = $function)"
+        }
+        incr bit
+    }
+}
+puts "spares: [llength $used] used spares checked, $used_inputs inputs on functional nets, $tied_inputs on tie nets, $tie_high_count tie-high nets"
 report_misses "tie-offs" $tie_misses
+report_misses "used spares" $used_misses
 
 # Rows by their lower edge
 set core [$block getCoreArea]
@@ -303,10 +442,10 @@ report_misses "placement" [lsort -unique $place_misses]
 # Find the worst distance from a cell to the nearest spare of one kind
 # Centres are kept at twice their coordinates so that all arithmetic stays
 # integer. Buckets are searched ring by ring until no unseen spare can be nearer.
-proc reach_of {kind pitch} {
+proc reach_of {kind pitch candidates} {
     array set buckets {}
     set rings 0
-    foreach inst $::spares {
+    foreach inst $candidates {
         if {$::spare_kind([$inst getName]) ne $kind || [$inst getPlacementStatus] ni {PLACED FIRM LOCKED}} continue
         set box [$inst getBBox]
         set x [expr {[$box xMin] + [$box xMax]}]
@@ -358,22 +497,52 @@ set started [clock milliseconds]
 foreach kind $kinds {
     # The tie-off serves its own cluster only, so it has no reach.
     if {$kind eq "tielo"} continue
-    set result [reach_of $kind [expr {2 * 20 * $dbu}]]
+    set result [reach_of $kind [expr {2 * 20 * $dbu}] $spares]
     if {![llength $result]} {
         lappend reach_misses "no $kind spare to measure the reach by"
         continue
     }
     lassign $result distance cell x y nearest
-    set reach [expr {$distance / (2.0 * $dbu)}]
-    set worst_reach [expr {max($worst_reach, $reach)}]
-    puts [format "spares: reach %-6s %6.2f um, worst cell %s at (%.2f, %.2f), nearest %s" $kind $reach $cell \
+    set reach($kind) [expr {$distance / (2.0 * $dbu)}]
+    set worst_reach [expr {max($worst_reach, $reach($kind))}]
+    puts [format "spares: reach %-6s %6.2f um, worst cell %s at (%.2f, %.2f), nearest %s" $kind $reach($kind) $cell \
         [expr {$x / (2.0 * $dbu)}] [expr {$y / (2.0 * $dbu)}] $nearest]
-    if {$reach > $reach_limit} {
-        lappend reach_misses [format "reach of %s is %.2f um, above %.0f um, at %s" $kind $reach $reach_limit $cell]
+    if {$reach($kind) > $reach_limit} {
+        lappend reach_misses [format "reach of %s is %.2f um, above %.0f um, at %s" $kind $reach($kind) $reach_limit $cell]
     }
 }
 puts [format "spares: reach measured from %d standard cells in %.1f s" [llength $cells] [expr {([clock milliseconds] - $started) / 1000.0}]]
 report_misses "reach" $reach_misses
+
+# Measure the reach that the unused spares still give, for the record only
+foreach inst $used { incr used_count($spare_kind([$inst getName])) }
+foreach kind $kinds {
+    if {$kind eq "tielo" || ![info exists reach($kind)]} continue
+    if {![info exists used_count($kind)]} {
+        puts [format "spares: reach left %-6s %6.2f um, no %s used" $kind $reach($kind) $kind]
+        continue
+    }
+    set result [reach_of $kind [expr {2 * 20 * $dbu}] $unused]
+    if {![llength $result]} {
+        puts [format "spares: reach left %-6s none, all %d used" $kind $used_count($kind)]
+        continue
+    }
+    lassign $result distance cell x y nearest
+    puts [format "spares: reach left %-6s %6.2f um, %d used, worst cell %s at (%.2f, %.2f), nearest %s" $kind \
+        [expr {$distance / (2.0 * $dbu)}] $used_count($kind) $cell [expr {$x / (2.0 * $dbu)}] [expr {$y / (2.0 * $dbu)}] $nearest]
+}
+
+# Name the clusters whose spares of a kind are all used
+foreach inst $unused { incr unused_held($spare_cluster([$inst getName]),$spare_kind([$inst getName])) }
+set lacking 0
+for {set cluster 0} {$cluster < $cluster_count} {incr cluster} {
+    foreach kind $kinds {
+        if {$kind eq "tielo" || ![info exists held($cluster,$kind)] || [info exists unused_held($cluster,$kind)]} continue
+        puts [format "spares: cluster %02d has no unused %s" $cluster $kind]
+        incr lacking
+    }
+}
+puts "spares: $lacking kinds used up in their clusters"
 
 # Sum the spares
 set spare_count [expr {[llength $spares] - $total(tielo)}]
@@ -390,4 +559,5 @@ if {$failures} {
     puts "spares: FAIL: $failures misses in the [join $failed_parts {, }]"
     exit 1
 }
-puts [format "spares: PASS: %d clusters of the planned mix, reach at most %.2f um of %.0f um" $complete $worst_reach $reach_limit]
+puts [format "spares: PASS: %d clusters of the planned mix, %d spares used, reach at most %.2f um of %.0f um" $complete \
+    [llength $used] $worst_reach $reach_limit]
