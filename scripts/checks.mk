@@ -17,7 +17,7 @@ export NETLIST_TESTS := $(CHECK_TESTS)
 .PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
 	check-m1-access check-views check-spares
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails check-spares-used-fails
 
 LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
 	check-layout-floorplan
@@ -25,6 +25,10 @@ LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-t
 # Checks that only the 1.2 layout passes, and its DEF for their bad cases
 ECO2_CHECKS := check-spares
 SPARES_DEF ?= $(ECO2_DIR)/flow/final.def
+
+# The 1.3 layout, whose fix uses spares, for the bad case of a used spare
+ECO3_DIR ?= build/eco3
+SPARES_USED_DEF ?= $(ECO3_DIR)/flow/final.def
 
 # Checks of the 1.0 and 1.1 layouts, and of the 1.2 layout with its spares and the views
 .PHONY: layout-checks eco1-checks eco2-checks check-layout-floorplan
@@ -128,6 +132,10 @@ check-spares-fails:
 	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_tie.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_tie.log,^spares: FAIL: spare_c07_nand2_1/B is on net spare_c08_low. not on spare_c07_low$$)
 	BAD_SOURCE_DEF=$(SPARES_DEF) BAD_CASE=halo BAD_DEF=$(BAD_DIR)/spares_halo.def $(CHECK_OPENROAD) tests/cases/bad_spares.tcl
 	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_halo.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_halo.log,^spares: FAIL: spare_c31_nor2_1 lies within 1.08 um of macro u_corr_mem.u_macro$$)
+
+check-spares-used-fails:
+	BAD_SOURCE_DEF=$(SPARES_USED_DEF) BAD_CASE=used BAD_DEF=$(BAD_DIR)/spares_used.def $(CHECK_OPENROAD) tests/cases/bad_spares.tcl
+	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_used.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_used.log,^spares: FAIL: spare_c[0-9]{2}_nand2_[0-9]/A does not matter with B tied low .NAND2x1_ASAP7_75t_R)
 
 # Abstract in a parent, and timing models against flat timing at SS and FF
 MODEL_CORNERS := ss ff

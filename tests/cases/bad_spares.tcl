@@ -3,7 +3,10 @@
 # The spare check must fail on both cases. With BAD_CASE=tie the script moves
 # input B of spare_c07_nand2_1 from its own tie net to the tie net of cluster
 # 08. With BAD_CASE=halo it moves spare_c31_nor2_1 into the halo on the west
-# side of the correlation memory, half a halo from the macro's edge.
+# side of the correlation memory, half a halo from the macro's edge. With
+# BAD_CASE=used, run on the 1.3 layout, it takes the first used NAND2x1 spare
+# by name whose inputs are both on functional nets and moves its input B back
+# to its own cluster's tie-low net, so that input A no longer matters.
 # Usage: openroad -exit tests/cases/bad_spares.tcl, with BAD_SOURCE_DEF,
 # BAD_CASE and BAD_DEF set.
 
@@ -12,7 +15,7 @@ set kit build/kit
 if {[info exists ::env(KIT_DIR)]} { set kit $::env(KIT_DIR) }
 set bad_def $::env(BAD_DEF)
 set case $::env(BAD_CASE)
-if {$case ni {tie halo}} { error "bad case: BAD_CASE is tie or halo, not $case" }
+if {$case ni {tie halo used}} { error "bad case: BAD_CASE is tie, halo or used, not $case" }
 
 read_lef $kit/tech.lef
 foreach vt {R L} {
@@ -38,6 +41,38 @@ if {$case eq "tie"} {
     $term disconnect
     $term connect [find Net spare_c08_low]
     puts "bad case: spare_c07_nand2_1/B moved from spare_c07_low to spare_c08_low"
+} elseif {$case eq "used"} {
+    # Find the first used NAND2 spare with both inputs on functional nets
+    set names {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_c*_nand2_* [$inst getName]]} { lappend names [$inst getName] }
+    }
+    set chosen ""
+    foreach name [lsort $names] {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne "NAND2x1_ASAP7_75t_R"} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL" || ([llength [$output getITerms]] < 2 && ![llength [$output getBTerms]])} continue
+        set functional 1
+        foreach pin {A B} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [regexp {^spare_c[0-9]+_(low|high)$} [$net getName]]} { set functional 0 }
+        }
+        if {$functional} {
+            set chosen $inst
+            break
+        }
+    }
+    if {$chosen eq ""} { error "bad case: no used NAND2x1 spare with both inputs on functional nets in $::env(BAD_SOURCE_DEF)" }
+
+    # Move its input B back to the cluster's tie-low net
+    set name [$chosen getName]
+    regexp {^spare_(c[0-9]+)_} $name -> tag
+    set term [$chosen findITerm B]
+    set old [[$term getNet] getName]
+    $term disconnect
+    $term connect [find Net spare_${tag}_low]
+    puts "bad case: $name/B moved from $old back to spare_${tag}_low"
 } else {
     # Move one spare into the correlation memory's halo
     set inst [find Inst spare_c31_nor2_1]
