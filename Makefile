@@ -107,5 +107,5 @@ checks-1.1: eco1
 	$(MAKE) eco1-checks
 checks-1.2: eco2
 	$(MAKE) eco2-checks
-checks-1.3: eco3 views
-	$(MAKE) eco3-checks
+checks-1.3: eco3 views | signoff-1.2 signoff-1.3
+	$(MAKE) eco3-checks check-patch-timing

@@ -5,9 +5,11 @@ Before design work began, the plan was given, with the requirements alone, to
 reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Rows R1 to R10 are those faults,
 R11 and R12 come from a second reading of the plan, R13 from the
-closure review of the frozen layout, and R14 to R18 from a review of the
+closure review of the frozen layout, R14 to R18 from a review of the
 spare-cell plan of release 1.2 (specification, Floorplan, Spare cells) before
-its first placement run. That review worked three fixes through the plan on
+its first placement run, and R19 to R22 from a review of the 1.3 clip flag
+(``STATUS.clipping``) and its plan to make it on the 1.2 spares, before the
+change was made. That review worked three fixes through the plan on
 the 1.1 netlist and placement: the reset value of ``u_regs.gap_limit[4]``
 flipped (one NOR2, 32 um of wire), a new address 0x0B read into
 ``access_rdata[0]`` (8 spares of one cluster, about 140 um of wire) and an
@@ -234,6 +236,62 @@ planned.
      - The reason given is the real one: the x1 cells are wider (0.648
        against 0.594 um).
      - None needed (a text fix).
+   * - R19
+     - With bit 3 set while the count is not 0, five of the ten bench runs
+       (transmit, commands, capture_errors, resets, solver) fail on a
+       ``STATUS`` read that expects bit 3 at 0 after ordinary traffic that
+       clips, for example ``STATUS 00000008`` after a swap by frame. The
+       plan's "nothing else changes" did not hold for the bench, nor for its
+       gate-level runs.
+     - high
+     - The bench models the flag from its ``CLIPPED`` reference and checks
+       bit 3 on every ``STATUS`` read of every run, with a run of its own for
+       the cases where reads meet samples, resets and saturation.
+     - ``+test=clipping`` and every other run of ``dpd_eco3``'s bench, RTL and
+       gate level; the unit bench ``regs``; nine hand mutants of the flag,
+       each failed by at least one run (``tb/README.rst``).
+   * - R20
+     - The plan routed the change on M2 and M3 and kept every other layer,
+       but 18 of the 26 nets that it tapped ran above M3 in 1.2, four of them
+       to M5 (QN of count bits 2, 5 and 6, and of ``access_write``), and a
+       tapped net is rerouted whole.
+     - medium
+     - Bits 2, 5 and 6 are taken after the 1.1 inverter on QN, the decode is
+       taken from the released STATUS decode's four terms instead of the
+       address, valid and write registers, and clusters whose tie net reaches
+       above M4 are passed over. The ECO checks that no tapped net reaches
+       above M4. M4 and V3 change only where released wires of touched nets
+       are taken off.
+     - ``make check-metal-only`` (``scripts/gds_diff.py``): only V1, M2, V2,
+       M3, V3 and M4 differ from 1.2; the sign-off's ``[frozen]`` check holds
+       V4, M5, V5, M6, V6 and M7 (``runs/eco3.rst``).
+   * - R21
+     - The plan timed one endpoint. The 1.1 count's own carry path
+       (``clipped_count[1]`` QN to ``clipped_count[14]/D``) had 78.7 ps at the
+       1.2 sign-off, under R14's 100 ps and not named there, and a tap on
+       that QN takes it to about 52 ps.
+     - medium
+     - Count bits 0 and 1 are also taken after their inverters, so that the
+       carry path's QN nets carry no new load, and every path through a
+       tapped net is timed, besides those through the spares.
+     - ``scripts/patch_timing.tcl`` on the sign-off's parasitics of 1.2 and
+       1.3, both modes (``runs/eco3.rst``).
+   * - R22
+     - A ring reset during a read of ``CLIPPED`` that the core has
+       performed clears the count with no response, so the flag falls to 0
+       without a core reset. The plan's "a ring reset alone does not clear
+       it" read as if that never happens.
+     - low
+     - The interface's table of requests that meet has a row for it.
+     - ``+test=clipped`` reads ``STATUS`` after each ring reset during a read
+       of ``CLIPPED`` and holds the flag to the count read after it.
+
+The review of 1.3 also worked these through and found that they hold: a
+``STATUS`` read in the cycle of the first clipped sample reads 0, a
+``CLIPPED`` read and the next ``STATUS`` read are at least about 130 core
+cycles apart, the flag stays 1 at 0xFFFF, the read register loads only on a
+performed access so the new term cannot change it otherwise, the polarity of
+every tap, the decode of address 0x02, scan and X after reset.
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

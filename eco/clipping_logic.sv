@@ -3,7 +3,9 @@
 module dpd_clipping_logic (
   // Taps of the CLIPPED count in the released layout
   // Its registers drive only QN. Bits 2, 5 and 6 are taken after the 1.1
-  // inverter on QN instead, since their QN nets reach M5 and a tap reroutes them.
+  // inverter on QN instead, since their QN nets reach M5 and a tap reroutes
+  // them, and so are bits 0 and 1, whose QN nets carry the count's own carry
+  // path with under 100 ps of slack.
   input  logic [15:0] clipped_count_tap,
 
   // Inputs of the released STATUS read decode, an OR4 that is low on a
@@ -14,7 +16,7 @@ module dpd_clipping_logic (
   output logic        read_data_status
 );
 
-  localparam logic [15:0] TAP_AFTER_INVERTER = 16'b0000_0000_0110_0100;
+  localparam logic [15:0] TAP_AFTER_INVERTER = 16'b0000_0000_0110_0111;
 
   logic [15:0] clipped_count;
   logic        status_read;

@@ -75,9 +75,10 @@ if {$any_term ne $decode_table} { error "eco3: the inputs of [$decode_gate getNa
 puts "eco3: STATUS read decode [$decode getName] from [$decode_gate getName] ([[$decode_gate getMaster] getName])"
 foreach net $terms { puts "eco3:   term [$net getName], wire on [wire_layers $net]" }
 
-# Tap each count bit at its QN, or after the 1.1 inverter where QN reaches above M4
-# The tap is rerouted, so this keeps M5 to M7 unchanged. The patch's RTL
-# names the bits taken after the inverter, and the two must agree.
+# Tap each count bit at its QN, or after the 1.1 inverter where the patch's RTL says so
+# A tap is rerouted, so neither net may reach above M4, which keeps M5 to M7
+# unchanged. The RTL takes a bit after the inverter where its QN reaches M5
+# or carries the count's own carry path.
 set channel [open $patch_source]
 set source [read $channel]
 close $channel
@@ -86,15 +87,17 @@ set pattern [string map {_ ""} $pattern]
 set tap_nets {}
 for {set bit 0} {$bit < 16} {incr bit} {
     set qn [register_net "u_regs.clipped_count\[$bit\]\$_SDFFE_PP0P_" QN]
-    set inverted ""
-    foreach term [$qn getITerms] {
-        set inst [$term getInst]
-        if {[$term isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} { set inverted [[$inst findITerm Y] getNet] }
+    set net $qn
+    set after [string index $pattern end-$bit]
+    if {$after} {
+        set net ""
+        foreach term [$qn getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [string match INVx* [[$inst getMaster] getName]]} { set net [[$inst findITerm Y] getNet] }
+        }
+        if {$net eq ""} { error "eco3: count bit $bit has no inverter after QN" }
     }
-    set after [expr {[top_level $qn] > 4}]
-    if {$after && ($inverted eq "" || [top_level $inverted] > 4)} { error "eco3: count bit $bit has no tap below M5" }
-    if {$after != [string index $pattern end-$bit]} { error "eco3: count bit $bit is tapped [expr {$after ? {after the inverter} : {at QN}}], against the patch" }
-    set net [expr {$after ? $inverted : $qn}]
+    if {[top_level $net] > 4} { error "eco3: the tap of count bit $bit, [$net getName], reaches above M4" }
     lappend tap_nets $net
     puts "eco3: count bit $bit tapped at [$net getName], [expr {$after ? {after the inverter} : {QN}}], wire on [wire_layers $net]"
 }

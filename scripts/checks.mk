@@ -5,6 +5,7 @@ CHECK_DEF ?= $(FLOW_DIR)/final.def
 CHECK_NETLIST ?= $(CHECK_DEF)
 CHECK_GDS ?= $(FLOW_DIR)/final.gds
 CHECK_OPENROAD ?= openroad -no_splash -exit
+CHECK_STA ?= sta -no_splash -exit
 PYTHON_EXE ?= python3
 BAD_DIR := $(CHECKS_DIR)/bad
 comma := ,
@@ -19,7 +20,7 @@ export NETLIST_TESTS := $(CHECK_TESTS)
 	check-m1-access check-views check-spares
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
 	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails check-spares-used-fails \
-	check-metal-only-fails
+	check-metal-only-fails check-patch-timing-fails
 
 LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
 	check-layout-floorplan
@@ -34,7 +35,7 @@ ECO3_DIR ?= build/eco3
 SPARES_USED_DEF ?= $(ECO3_DIR)/flow/final.def
 
 # Checks of the 1.0 and 1.1 layouts, of the 1.2 layout with its spares, and of the 1.3 layout and the views
-.PHONY: layout-checks eco1-checks eco2-checks eco3-checks check-layout-floorplan check-metal-only
+.PHONY: layout-checks eco1-checks eco2-checks eco3-checks check-layout-floorplan check-metal-only check-patch-timing
 checks: layout-checks eco1-checks eco2-checks eco3-checks
 layout-checks: $(LAYOUT_CHECKS)
 eco1-checks:
@@ -54,11 +55,27 @@ METAL_ONLY_LAYERS ?= V1,M2,V2,M3,V3,M4
 check-metal-only:
 	$(PYTHON_EXE) scripts/gds_diff.py $(METAL_ONLY_BEFORE) $(CHECK_GDS) --allow $(METAL_ONLY_LAYERS)
 
+# Paths through the used spares and the nets they tap, on the sign-off's parasitics of 1.3 and 1.2
+# The 1.2 run times the nets that the 1.3 run lists, so it gives the slack before the change.
+SIGNOFF_OUT ?= build/signoff
+check-patch-timing:
+	@mkdir -p $(ECO3_DIR)/checks $(ECO2_DIR)/checks
+	PATCH_NETLIST=$(ECO3_DIR)/flow/final.v PATCH_SPEF_DIR=$(SIGNOFF_OUT)/dpd_eco3/parasitics \
+		PATCH_OUTPUT=$(ECO3_DIR)/checks/patch_timing.txt PATCH_TAPS=$(ECO3_DIR)/checks/patch_taps.txt \
+		$(CHECK_STA) scripts/patch_timing.tcl 2>&1 | grep "^patch_timing" ; test $${PIPESTATUS[0]} -eq 0
+	PATCH_NETLIST=$(ECO2_DIR)/flow/final.v PATCH_SPEF_DIR=$(SIGNOFF_OUT)/dpd_eco2/parasitics \
+		PATCH_OUTPUT=$(ECO2_DIR)/checks/patch_timing.txt PATCH_TAPS=$(ECO3_DIR)/checks/patch_taps.txt \
+		$(CHECK_STA) scripts/patch_timing.tcl 2>&1 | grep "^patch_timing" ; test $${PIPESTATUS[0]} -eq 0
+
+check-patch-timing-fails:
+	$(call expect_failure,PATCH_NETLIST=$(ECO2_DIR)/flow/final.v PATCH_SPEF_DIR=$(SIGNOFF_OUT)/dpd_eco2/parasitics \
+		PATCH_OUTPUT=$(BAD_DIR)/patch_timing.txt PATCH_TAPS=$(BAD_DIR)/no_taps.txt $(CHECK_STA) scripts/patch_timing.tcl,$(BAD_DIR)/patch_timing.log,^patch_timing: FAIL: no spare drives a load)
+
 check-metal-only-fails:
 	$(call expect_failure,$(PYTHON_EXE) scripts/gds_diff.py $(METAL_ONLY_BEFORE) $(CHECK_GDS) --allow V1$(comma)M2$(comma)V2$(comma)M3$(comma)V3,$(BAD_DIR)/metal_only.log,^gds_diff: FAIL: M4 differ outside)
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
 	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails check-spares-used-fails \
-	check-metal-only-fails
+	check-metal-only-fails check-patch-timing-fails
 
 # Expect a check to fail on its bad case
 # $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
