@@ -59,3 +59,23 @@ dpd_eco2,setup_slack_ns,0.04378
 dpd_eco2,synth_cells,41014
 dpd_eco2,timed_endpoints,27956
 dpd_eco2,wire_length_um,204015
+dpd_eco3,bench_idle_end_ns,5294
+dpd_eco3,bench_idle_start_ns,294
+dpd_eco3,bench_tx_latency_cycles,9
+dpd_eco3,bench_tx_msps,983.138
+dpd_eco3,bench_update_cycles,60206
+dpd_eco3,bench_workload_end_ns,80749
+dpd_eco3,bench_workload_start_ns,14729
+dpd_eco3,cell_area_um2,6821.3
+dpd_eco3,core_area_um2,19490.3
+dpd_eco3,die_area_um2,20732.3
+dpd_eco3,excepted_endpoints,5231
+dpd_eco3,exceptions,19
+dpd_eco3,hold_slack_ns,0.011606
+dpd_eco3,max_delays_ns,13.909
+dpd_eco3,period_ns,0.909
+dpd_eco3,power_mw,77.0593
+dpd_eco3,setup_slack_ns,0.043781
+dpd_eco3,synth_cells,40615
+dpd_eco3,timed_endpoints,27956
+dpd_eco3,wire_length_um,204369
