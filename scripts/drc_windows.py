@@ -65,6 +65,8 @@ def main():
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with the drc check")
     parser.add_argument("--cells", nargs=2, metavar=("DEF", "PREFIX"),
                         help="also count the windows that hold cells of the DEF whose names start with PREFIX")
+    parser.add_argument("--boxes", metavar="FILE",
+                        help="also count the windows that boxes of the file touch (name, then left bottom right top in um)")
     options = parser.parse_args()
 
     layout = db.Layout()
@@ -93,17 +95,45 @@ def main():
         bottom = outline.bottom + line * height
         print(f"windows:   not drawn: x {left:.1f} to {left + width:.1f}, y {bottom:.1f} to {bottom + height:.1f} um")
 
+    groups = []
     if options.cells:
         def_file, prefix = options.cells
-        holding = cell_windows(def_file, prefix, outline, columns, lines, width, height)
+        groups.append((f"cells named {prefix}*", cell_windows(def_file, prefix, outline, columns, lines, width, height)))
+    if options.boxes:
+        groups.append((f"boxes of {options.boxes}", box_windows(options.boxes, outline, columns, lines, width, height)))
+    for what, holding in groups:
         reached = [square for square in holding if square in drawn]
-        print(f"windows: {len(holding)} windows hold cells named {prefix}*, {len(reached)} of them drawn")
+        print(f"windows: {len(holding)} windows hold {what}, {len(reached)} of them drawn")
         for square in sorted(set(holding) - set(reached), key=lambda item: (item[1], item[0])):
             column, line = square
             left = outline.left + column * width
             bottom = outline.bottom + line * height
-            print(f"windows:   not drawn, with {', '.join(sorted(holding[square])[:3])}: "
+            print(f"windows:   not drawn, with {', '.join(sorted(set(holding[square]))[:3])}: "
                   f"x {left:.1f} to {left + width:.1f}, y {bottom:.1f} to {bottom + height:.1f} um")
+
+
+# Windows that named boxes touch, one box a line: name, then left bottom right top in um
+def box_windows(file_name, outline, columns, lines, width, height):
+    holding = {}
+    try:
+        rows = [line.split() for line in open(file_name) if line.strip()]
+    except OSError as error:
+        fail(f"{file_name}: {error.strerror}")
+    for fields in rows:
+        if len(fields) != 5:
+            fail(f"unread line in {file_name}: {' '.join(fields)}")
+        name = fields[0]
+        left, bottom, right, top = (float(value) for value in fields[1:])
+        first_column = max(0, int((left - outline.left) / width))
+        last_column = min(columns - 1, int((right - outline.left) / width))
+        first_line = max(0, int((bottom - outline.bottom) / height))
+        last_line = min(lines - 1, int((top - outline.bottom) / height))
+        for column in range(first_column, last_column + 1):
+            for line in range(first_line, last_line + 1):
+                holding.setdefault((column, line), []).append(name)
+    if not holding:
+        fail(f"{file_name} holds no box")
+    return holding
 
 
 # Windows of the cells whose names start with a prefix, by their placed origin

@@ -42,6 +42,7 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--allow", default="", help="comma-separated layer names that may differ")
+    parser.add_argument("--regions", help="file to write each differing piece to: layer, then its box in um")
     parser.add_argument("--properties", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/KLayout/asap7.lyp"))
     arguments = parser.parse_args()
@@ -67,6 +68,10 @@ def main():
             layout.read(path)
             kept.append((layout, top_cell(layout, path)))
     (before, before_top), (after, after_top) = layouts
+    if before.dbu != after.dbu:
+        print(f"gds_diff: FAIL: the files' database units differ ({before.dbu} and {after.dbu} um)")
+        return 1
+    unit = before.dbu
 
     # Compare the cells placed, which carry every base layer
     if instances(before_top) != instances(after_top):
@@ -80,6 +85,7 @@ def main():
     keys = {(info.layer, info.datatype) for layout in (before, after) for info in
             (layout.get_info(index) for index in layout.layer_indexes())}
     changed = []
+    pieces = []
     for layer, datatype in sorted(keys):
         regions = []
         for layout, top in ((before, before_top), (after, after_top)):
@@ -89,6 +95,9 @@ def main():
         if difference.is_empty():
             continue
         name = names.get((layer, datatype), f"{layer}/{datatype}")
+        for polygon in difference.each():
+            box = polygon.bbox()
+            pieces.append(f"{name} {box.left * unit:.3f} {box.bottom * unit:.3f} {box.right * unit:.3f} {box.top * unit:.3f}")
 
         # Compare the whole layer, cells included, where the wiring differs
         # A via's pad that lies within a cell's pin leaves the mask unchanged.
@@ -99,11 +108,15 @@ def main():
             masks.append(db.Region() if index is None else
                          db.Region(top.begin_shapes_rec_touching(index, difference.bbox())).merged() & area)
         mask_difference = masks[0] ^ masks[1]
-        print(f"gds_diff: {name} ({layer}/{datatype}) wiring differs over {difference.area() / 1e6:.3f} um2 "
-              f"in {difference.count()} pieces, the mask over {mask_difference.area() / 1e6:.3f} um2")
+        print(f"gds_diff: {name} ({layer}/{datatype}) wiring differs over {difference.area() * unit * unit:.3f} um2 "
+              f"in {difference.count()} pieces, the mask over {mask_difference.area() * unit * unit:.3f} um2")
         if not mask_difference.is_empty():
             changed.append(name)
     print(f"gds_diff: layers whose mask differs: {', '.join(changed) if changed else 'none'}")
+    if arguments.regions:
+        with open(arguments.regions, "w") as stream:
+            stream.write("\n".join(pieces) + "\n")
+        print(f"gds_diff: {len(pieces)} differing pieces written to {arguments.regions}")
 
     # Judge
     outside = sorted(set(changed) - allowed)
