@@ -3,16 +3,7 @@
 read_db $start_db
 set block [ord::get_db_block]
 
-# Record the released cells and wires for the final comparison
-set channel [open $flow_dir/eco3_start.cells w]
-foreach inst [$block getInsts] {
-    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-close $channel
-set channel [open $flow_dir/eco3_start.wires w]
-dict for {name signature} [wire_signatures] { puts $channel [list $name {*}$signature] }
-close $channel
-puts "eco3: recorded [llength [$block getInsts]] cells and their wires"
+record_start $flow_dir/eco3_start
 
 set patch [read_gate_netlist $patch_netlist]
 puts "eco3: patch of [llength [dict get $patch cells]] cells, [dict size [dict get $patch ports]] ports"

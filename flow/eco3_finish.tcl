@@ -13,10 +13,7 @@ puts "flow: saved $flow_dir/final.odb, .def and .v"
 
 # Compare the cells with the released layout
 # A metal-only change keeps every cell, fill included, with its master and place.
-set start [dict create]
-set channel [open $flow_dir/eco3_start.cells]
-while {[gets $channel line] >= 0} { dict set start [lindex $line 0] [lrange $line 1 end] }
-close $channel
+set start [read_start $flow_dir/eco3_start.cells]
 set differ {}
 set added 0
 foreach inst [$block getInsts] {
@@ -34,10 +31,7 @@ puts "eco3: cells added $added, removed $removed, moved or resized [expr {[lleng
 if {[llength $differ] || $removed} { error "eco3: the cells changed: [lrange $differ 0 9]" }
 
 # Compare the wires with the released layout
-set start_wires [dict create]
-set channel [open $flow_dir/eco3_start.wires]
-while {[gets $channel line] >= 0} { dict set start_wires [lindex $line 0] [lrange $line 1 end] }
-close $channel
+set start_wires [read_start $flow_dir/eco3_start.wires]
 set rerouted {}
 set new_nets {}
 dict for {name signature} [wire_signatures] {

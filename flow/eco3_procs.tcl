@@ -1,28 +1,29 @@
 # Procedures of the release 1.3 metal-only ECO
 
-# Routing layers that a net's wire holds, by name
-proc wire_layers {net} {
+# Shapes of a net's wire
+# Each is {via VIA X Y} at the via's origin or {wire LAYER LEFT BOTTOM RIGHT TOP}.
+proc wire_shapes {net} {
     set wire [$net getWire]
     if {$wire eq "NULL"} { return {} }
-    set layers [dict create]
+    set result {}
     set shapes [odb::dbWireShapeItr]
     set shape [odb::dbShape]
     $shapes begin $wire
     while {[$shapes next $shape]} {
         if {[$shape isVia]} {
-            foreach box [via_boxes $shape] { dict set layers [lindex $box 0] 1 }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lappend result [list via $via {*}[$shape getViaXY]]
         } else {
-            dict set layers [[$shape getTechLayer] getName] 1
+            lappend result [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
-    lsort [dict keys $layers]
+    return $result
 }
 
-# Layers of a via shape: its cut and both metals
-proc via_boxes {shape} {
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} { set via [$shape getVia] }
-    lmap box [$via getBoxes] { list [[$box getTechLayer] getName] }
+# Routing layers that a net's wire holds, by name
+proc wire_layers {net} {
+    dict keys [layer_shapes $net]
 }
 
 # Highest routing level that a net's wire reaches, 0 for none
@@ -38,25 +39,19 @@ proc top_level {net} {
 # Shapes of a net's wire on each layer, for comparing a net before and after
 proc layer_shapes {net} {
     set result [dict create]
-    set wire [$net getWire]
-    if {$wire eq "NULL"} { return $result }
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $shapes begin $wire
-    while {[$shapes next $shape]} {
-        if {[$shape isVia]} {
-            lassign [$shape getViaXY] x y
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} { set via [$shape getVia] }
+    foreach item [wire_shapes $net] {
+        if {[lindex $item 0] eq "via"} {
+            lassign $item - via x y
             foreach box [$via getBoxes] {
                 dict lappend result [[$box getTechLayer] getName] \
                     [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
             }
         } else {
-            dict lappend result [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            lassign $item - layer left bottom right top
+            dict lappend result [$layer getName] [list $left $bottom $right $top]
         }
     }
-    dict map {layer boxes} $result { lsort -unique $boxes }
+    dict map {layer boxes} [lsort -stride 2 -index 0 $result] { lsort -unique $boxes }
 }
 
 # Layers on which two sets of layer shapes differ
@@ -68,6 +63,29 @@ proc changed_layers {before after} {
         if {$old ne $new} { lappend layers $layer }
     }
     return $layers
+}
+
+# Record the released cells and wires for the final comparison
+proc record_start {prefix} {
+    set block [ord::get_db_block]
+    set channel [open $prefix.cells w]
+    foreach inst [$block getInsts] {
+        puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    close $channel
+    set channel [open $prefix.wires w]
+    dict for {name signature} [wire_signatures] { puts $channel [list $name {*}$signature] }
+    close $channel
+    puts "eco3: recorded [llength [$block getInsts]] cells and their wires"
+}
+
+# A record of the start as a dict from a name to the rest of its line
+proc read_start {file} {
+    set records [dict create]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} { dict set records [lindex $line 0] [lrange $line 1 end] }
+    close $channel
+    return $records
 }
 
 # Function of a net over register outputs, by exhaustive evaluation
@@ -236,22 +254,16 @@ proc hold_routed_nets {changed} {
     set skip [dict create]
     foreach net $changed { dict set skip $net 1 }
     set held {}
-    set shapes [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial] || [dict exists $skip $net]} continue
-        set wire [$net getWire]
-        if {$wire eq "NULL"} continue
+        if {[$net isSpecial] || [dict exists $skip $net] || [$net getWire] eq "NULL"} continue
         set special [odb::dbSWire_create $net ROUTED]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia]} {
-                lassign [$shape getViaXY] x y
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} { set via [$shape getVia] }
+        foreach item [wire_shapes $net] {
+            if {[lindex $item 0] eq "via"} {
+                lassign $item - via x y
                 odb::dbSBox_create $special $via $x $y NONE
             } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                lassign $item - layer left bottom right top
+                odb::dbSBox_create $special $layer $left $bottom $right $top NONE
             }
         }
         $net setSpecial
