@@ -36,18 +36,34 @@ leakage of the cells gives. Their
 flops are on no scan chain and take no clock, so scan and clocking are
 those of 1.1.
 
-Figures in this guide come from the view build of the 1.2 layout (``make
+Release 1.3 sets bit 3 of ``STATUS`` (address 0x02), ``clipping``, while
+the ``CLIPPED`` count is not 0. Bit 3 read 0 in every earlier release, so
+software that ignores it is unaffected, and software that polls ``STATUS``
+for ``busy`` now sees clipping without taking the clear-on-read count from
+the owner of ``CLIPPED``. The register map changes in that bit alone; the
+1.3 interface description is ``doc/interface.rst`` with
+``eco/clipping.patch`` applied (``make eco3-sources`` writes it to
+``build/eco3/src/doc/interface.rst``). The change was made in the metal and
+via masks alone, on 21 of the 1.2 spare cells, so no cell was added, removed,
+resized or moved. Nothing changed at the ports: ``views/dpd.lef`` is
+byte-identical to that of 1.2, and the ports, pins, pin order, outline,
+placement, clock tree and the masks from V4 up are frozen. In the timing
+models, compared value by value with those of 1.2, no figure moves by more
+than 0.12 ps at SS, 0.27 ps at TT and 0.21 ps at FF. Leakage is that of 1.2,
+since the cells are the same. The used spares sit on no scan chain and take no clock.
+
+Figures in this guide come from the view build of the 1.3 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make
-check-grid-tracks`` that ``make eco2-checks`` runs on the final routed
-layout of 1.2) unless they name another run. The drop and the power come
-from the sign-off of ``dpd_eco2`` in the release run ``release-1.2``, which
+check-grid-tracks`` that ``make eco3-checks`` runs on the final routed
+layout of 1.3) unless they name another run. The drop and the power come
+from the sign-off of ``dpd_eco3`` in the release run ``release-1.3``, which
 built the same layout and views.
 
 Views
 -----
 
-``make views`` builds every view from the final routed database of 1.2
-(``build/eco2/flow/final.odb``, written by ``make eco2``) into
+``make views`` builds every view from the final routed database of 1.3
+(``build/eco3/flow/final.odb``, written by ``make eco3``) into
 ``build/views/``. A step reruns only when the content of its inputs changes.
 The abstract and the three timing models are also committed under ``views/``,
 and the sign-off holds each committed file equal to the one just built, so a
@@ -191,8 +207,8 @@ own.
 ======== ======= ==================================== ================================= =================
 Corner   Ports   Worst port difference (ps)           Worst minimum period difference   Result
 ======== ======= ==================================== ================================= =================
-SS       103     +0.85 (``ring_in_data[6]`` setup)    +2.35 ps, 0.27% (``core_clk``)    pass
-FF       103     +0.40 (``tx_in_valid`` setup)        +3.52 ps, 0.75% (``core_clk``)    pass
+SS       103     +0.85 (``ring_in_data[6]`` setup)    +2.34 ps, 0.27% (``core_clk``)    pass
+FF       103     +0.40 (``tx_in_valid`` setup)        +3.51 ps, 0.75% (``core_clk``)    pass
 ======== ======= ==================================== ================================= =================
 
 Where the model is optimistic, it is by 0.06 ps at most (the hold of
@@ -246,7 +262,7 @@ The block's grid has M1 and M2 follow-pin rails, M5 straps of 0.12 um at a
 and M7 straps of 0.544 um at 10.8 um, with 0.64 um between a VDD and a VSS
 strap. The M7 straps are the block's supply pins, 16 for each rail, running
 from y 2.151 to 120.159 um. The grid takes 10.7% of the M6 and 10.4% of the M7
-tracks (the view build of the 1.2 layout).
+tracks (the view build of the 1.3 layout).
 
 ========== ============================= =============================
 Copy       VDD straps (left edge, um)    VSS straps (left edge, um)
@@ -264,7 +280,7 @@ outside the copies on the same 10.8 um pitch so that one bump pattern serves
 the whole die.
 
 The static drop is at most 3% of the supply on each rail, from the package
-to every cell. The sign-off of ``dpd_eco2`` in ``release-1.2`` measured 2.37% (16.6 mV of
+to every cell. The sign-off of ``dpd_eco3`` in ``release-1.3`` measured 2.37% (16.6 mV of
 0.7 V at TT) inside the block, fed at its M7 straps. That leaves you 0.63%
 (4.4 mV) from the package to each copy's straps. Each copy drew 77.1 mW in
 the workload of the same run, about 110 mA or 6.9 mA a strap on each rail.

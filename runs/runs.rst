@@ -24,4 +24,6 @@ eco1        b8e92ab 1.1 ECO      +43.8     0        +11.6    0        0     10,5
 release-1.1 dddf1e2 sign-off     +43.8     0        +11.6    0        0     10,551     ``release-1.1.rst``
 eco2        51c33cd 1.2 ECO      +43.8     0        +11.6    0        0     10,655     ``eco2.rst``
 release-1.2 4e87f92 sign-off     +43.8     0        +11.6    0        0     10,655     ``release-1.2.rst``
+eco3        42d4898 1.3 ECO      +43.8     0        +11.6    0        0     10,655     ``eco3.rst``
+release-1.3 9034849 sign-off     +43.8     0        +11.6    0        0     10,655     ``release-1.3.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
