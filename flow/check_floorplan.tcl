@@ -11,6 +11,7 @@ if {[info exists ::env(KIT_DIR)]} { set kit $::env(KIT_DIR) }
 set stage $::env(CHECK_STAGE)
 if {$stage ni {floorplan placed}} { error "check: CHECK_STAGE is floorplan or placed, not $stage" }
 set failures 0
+source flow/settings.tcl
 
 proc check {ok message} {
     if {$ok} {
@@ -59,7 +60,17 @@ set core_left [expr {[$core xMin] / $dbu}]
 set core_bottom [expr {[$core yMin] / $dbu}]
 set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
-check [expr {abs($core_width / $core_height - 1.4) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f, target 1.4" $core_width $core_height [expr {$core_width / $core_height}]]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set die_aspect [setting die_aspect {}]
+if {[llength $die_aspect]} {
+    lassign $die_aspect aspect_low aspect_high
+    set die_area_max [setting die_area_max 0]
+    check [expr {$die_width * $die_height <= $die_area_max}] [format "die %.3f x %.3f um, %.1f um2, at most %.0f um2" $die_width $die_height [expr {$die_width * $die_height}] $die_area_max]
+    check [expr {$die_width / $die_height >= $aspect_low && $die_width / $die_height <= $aspect_high}] [format "die aspect %.4f, from %.2f to %.2f" [expr {$die_width / $die_height}] $aspect_low $aspect_high]
+} else {
+    check [expr {abs($core_width / $core_height - 1.4) <= 0.02}] [format "core %.2f x %.2f um, aspect %.3f, target 1.4" $core_width $core_height [expr {$core_width / $core_height}]]
+}
 
 # Measure utilization at the floorplan
 if {$stage eq "floorplan"} {
@@ -69,11 +80,15 @@ if {$stage eq "floorplan"} {
         set used [expr {$used + [$master getWidth] * [$master getHeight] / ($dbu * $dbu)}]
     }
     set utilization [expr {100 * $used / ($core_width * $core_height)}]
-    check [expr {abs($utilization - 52) <= 1}] [format "utilization at the floorplan %.2f%%, target 52%%" $utilization]
+    set planned [setting floorplan_utilization 52]
+    check [expr {abs($utilization - $planned) <= 1}] [format "utilization at the floorplan %.2f%%, target %.1f%%" $utilization $planned]
 }
 set x_scale [expr {$core_width / 162.5}]
 set y_scale [expr {$core_height / 116.0}]
 set tolerance 0.5
+lassign [setting table_column [list [expr {30 * $x_scale}] [expr {45 * $x_scale}]]] table_left table_right
+lassign [setting capture_span [list [expr {52 * $x_scale}] [expr {148 * $x_scale}]]] capture_left capture_right
+lassign [setting result_span [list [expr {55 * $y_scale}] [expr {77 * $y_scale}]]] result_bottom result_top
 
 proc box {inst} {
     set bbox [$inst getBBox]
@@ -96,8 +111,8 @@ foreach inst $tables {
     lassign [box $inst] left bottom right top
     lappend column [format %.3f $left]
     check [expr {[$inst getOrient] eq "R0"}] "gain table [$inst getName] is R0, pins west ([$inst getOrient])"
-    check [expr {$left >= 30 * $x_scale - $tolerance && $right <= 45 * $x_scale + $tolerance}] \
-        [format "gain table [$inst getName] lies in x %.1f to %.1f (at %.1f to %.1f)" [expr {30 * $x_scale}] [expr {45 * $x_scale}] $left $right]
+    check [expr {$left >= $table_left - $tolerance && $right <= $table_right + $tolerance}] \
+        [format "gain table [$inst getName] lies in x %.1f to %.1f (at %.1f to %.1f)" $table_left $table_right $left $right]
 }
 check [expr {[llength [lsort -unique $column]] == 1}] "gain tables stand in one column"
 
@@ -105,8 +120,8 @@ set by_pair [dict create]
 foreach inst $captures {
     lassign [box $inst] left bottom right top
     check [expr {abs($bottom) <= $tolerance}] [format "capture macro [$inst getName] stands on the south edge (y %.2f)" $bottom]
-    check [expr {$left >= 52 * $x_scale - $tolerance && $right <= 148 * $x_scale + $tolerance}] \
-        [format "capture macro [$inst getName] lies in x %.1f to %.1f (at %.1f to %.1f)" [expr {52 * $x_scale}] [expr {148 * $x_scale}] $left $right]
+    check [expr {$left >= $capture_left - $tolerance && $right <= $capture_right + $tolerance}] \
+        [format "capture macro [$inst getName] lies in x %.1f to %.1f (at %.1f to %.1f)" $capture_left $capture_right $left $right]
     dict lappend by_pair [expr {[string match *fb* [$inst getName]] ? "feedback" : "transmit"}] $inst
 }
 foreach pair {transmit feedback} {
@@ -130,8 +145,8 @@ foreach inst $results {
     lassign [box $inst] left bottom right top
     check [expr {[$inst getOrient] eq "R0"}] "correlation memory is R0, pins west ([$inst getOrient])"
     check [expr {abs($right - $core_width) <= $tolerance}] [format "correlation memory stands on the east edge (x %.2f of %.2f)" $right $core_width]
-    check [expr {$bottom >= 55 * $y_scale - $tolerance && $top <= 77 * $y_scale + $tolerance}] \
-        [format "correlation memory lies in y %.1f to %.1f (at %.1f to %.1f)" [expr {55 * $y_scale}] [expr {77 * $y_scale}] $bottom $top]
+    check [expr {$bottom >= $result_bottom - $tolerance && $top <= $result_top + $tolerance}] \
+        [format "correlation memory lies in y %.1f to %.1f (at %.1f to %.1f)" $result_bottom $result_top $bottom $top]
 }
 
 # Check that no cell stands in a macro's halo
@@ -264,6 +279,7 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     if {[string match spare_c* [$inst getName]]} { incr spare_flops } else { incr scan_flops }
 }
+set core_lengths {}
 for {set index 0} {$index < 8} {incr index} {
     set expected_clock [expr {$index < 7 ? "core_clk" : "ring_clk"}]
     set bterm [$block findBTerm "scan_in\[$index\]"]
@@ -288,6 +304,7 @@ for {set index 0} {$index < 8} {incr index} {
         set net [[$last findITerm QN] getNet]
         if {$net eq "NULL"} break
     }
+    if {$index < 7} { lappend core_lengths $length }
     check [expr {$ended eq "scan_out\[$index\]"}] "chain $index runs from scan_in\[$index\] to scan_out\[$index\] ($length flops, ends at '$ended')"
     check [expr {$length > 0 && [lsort -unique $clocks] eq $expected_clock}] "chain $index is clocked by $expected_clock alone ([lsort -unique $clocks])"
     if {$last ne ""} {
@@ -299,6 +316,8 @@ for {set index 0} {$index < 8} {incr index} {
         check [expr {!$first_stage}] "chain $index does not end on a synchronizer's first stage ([$last getName])"
     }
 }
+set core_lengths [lsort -integer $core_lengths]
+check [expr {[lindex $core_lengths end] - [lindex $core_lengths 0] <= 1}] "the core chains are balanced within one flop ([lindex $core_lengths 0] to [lindex $core_lengths end])"
 set chained_spares [llength [lsearch -all [dict keys $on_chain] spare_c*]]
 check [expr {[dict size $on_chain] - $chained_spares == $scan_flops}] "every scan flop is on a chain ([expr {[dict size $on_chain] - $chained_spares}] of $scan_flops)"
 check [expr {!$chained_spares}] "no spare flop is on a chain ($chained_spares of $spare_flops)"

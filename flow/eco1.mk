@@ -10,7 +10,7 @@ ECO1_LOGIC_DIR := $(ECO1_DIR)/logic
 ECO1_FLOW_DIR := $(ECO1_DIR)/flow
 ECO1_NETLIST := $(ECO1_LOGIC_DIR)/dpd_clipped_logic.v
 ECO1_REFERENCE := $(ECO1_DIR)/synth/dpd.v
-ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_procs.tcl flow/setup.tcl flow/layout_checks.tcl $(FUNC_SDC) $(KIT_DIR)/setRC.tcl
+ECO1_SCRIPTS := flow/eco1.tcl flow/eco1_procs.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl $(FUNC_SDC) $(KIT_DIR)/setRC.tcl
 ECO1_ENV = FLOW_DIR=$(ECO1_FLOW_DIR) ECO1_START=$(ECO1_START) ECO1_LOGIC=$(ECO1_NETLIST) \
 	ECO1_REFERENCE=$(ECO1_REFERENCE) ECO1_PARASITICS=$(ECO1_PARASITICS)
 

@@ -3,7 +3,7 @@
 ECO2_DIR ?= build/eco2
 ECO2_START ?= $(ECO1_FLOW_DIR)/final.odb
 ECO2_FLOW_DIR := $(ECO2_DIR)/flow
-ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_procs.tcl flow/eco1_procs.tcl flow/setup.tcl flow/layout_checks.tcl \
+ECO2_SCRIPTS := flow/eco2.tcl flow/eco2_procs.tcl flow/eco1_procs.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl \
 	$(FUNC_SDC) $(KIT_DIR)/setRC.tcl
 ECO2_ENV = FLOW_DIR=$(ECO2_FLOW_DIR) ECO2_START=$(ECO2_START)
 
@@ -15,7 +15,7 @@ $(ECO2_FLOW_DIR)/place.sum: $(ECO2_START) $(ECO2_SCRIPTS) flow/eco2_place.tcl co
 	$(record_inputs)
 $(ECO2_FLOW_DIR)/eco2_1_place.odb: $(ECO2_FLOW_DIR)/place.sum
 	$(call run_stage,spare placement,$(ECO2_ENV) ECO2_STEP=place $(PNR) flow/eco2.tcl,$(ECO2_FLOW_DIR)/eco2_1_place.log)
-	@grep -h "^eco2: \(dense\|placed\|took\|each\)" $(ECO2_FLOW_DIR)/eco2_1_place.log
+	@grep -h "^spares: \(dense\|placed\|took\|each\)" $(ECO2_FLOW_DIR)/eco2_1_place.log
 
 # Incremental routing of the tie nets and fill
 $(ECO2_FLOW_DIR)/route.sum: $(ECO2_FLOW_DIR)/eco2_1_place.odb $(ECO2_SCRIPTS) $(KIT_DIR)/layers.tcl flow/eco2_route.tcl content-check

@@ -62,7 +62,7 @@ proc free_spans {} {
             if {$y < $top && $y + $::row_height > $bottom} { dict lappend taken $y [list $left $right] }
         }
     }
-    puts "eco2: [llength $keep_outs] blockages and macro halos besides the rows"
+    puts "spares: [llength $keep_outs] blockages and macro halos besides the rows"
     set spans [dict create]
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -112,7 +112,7 @@ proc take_place {spans_name point width} {
             incr index
         }
     }
-    if {$best eq ""} { error "eco2: no free place of [expr {$width / 1000.0}] um near [microns $point]" }
+    if {$best eq ""} { error "spares: no free place of [expr {$width / 1000.0}] um near [microns $point]" }
     lassign $best x y orient index
     set list [dict get $spans $y]
     lassign [lindex $list $index] left right orient site
@@ -140,7 +140,7 @@ proc register_centroid {registers patterns} {
             }
         }
     }
-    if {!$count} { error "eco2: no register matches $patterns" }
+    if {!$count} { error "spares: no register matches $patterns" }
     list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
 }
 
@@ -154,61 +154,161 @@ proc input_terms {inst} {
     return $terms
 }
 
-# Check constraints and supplies with the spare flops as the only unclocked registers
-# A spare flop's clock pin sits on its cluster's tie-low cell, so the timer
-# reports it as unclocked. Any other unclocked pin, and every other finding of
-# the flow's own design check, still stops the step.
+# Place a cluster of spares at each grid point and at the control registers
+# Clusters take the free sites nearest their point, widest cell first, and
+# any fill under them is taken out. Every spare input is tied to its
+# cluster's tie-low cell, and cells and tie nets are marked dont_touch.
+# Returns the cells and the tie nets.
+proc place_spare_clusters {columns rows} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set dbu [$block getDbUnitsPerMicron]
+    set ::row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # Lay the grid points over the core
+    set core [$block getCoreArea]
+    set points {}
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+            set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+            lappend points [list $x $y grid]
+        }
+    }
+
+    # Add dense points at the control registers
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend registers $inst }
+    }
+    set ring_side {}
+    foreach inst $registers {
+        if {[regexp {^u_(regs|ring|xing)\.} [$inst getName]]} { lappend ring_side [list $inst [lindex [inst_centre $inst] 0]] }
+    }
+    set ring_side [lsort -integer -index 1 $ring_side]
+    set half [expr {[llength $ring_side] / 2}]
+    set dense [dict create \
+        regs_west [lmap item [lrange $ring_side 0 [expr {$half - 1}]] { lindex $item 0 }] \
+        regs_east [lmap item [lrange $ring_side $half end] { lindex $item 0 }]]
+    foreach {name patterns} {
+        seq {u_seq.*}
+        cap {u_cap.tx_count* u_cap.fb_count* u_cap.remaining* u_cap.skip_count* u_cap.passes_left*
+             u_cap.stream_index* u_cap.*write_word* u_cap.offset* u_cap.*gap* u_cap.capture_error_code*}
+        act {u_act.write3_* u_act.swap_armed* u_act.*valid* u_act.*bypass*}
+    } {
+        set group {}
+        foreach inst $registers {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    lappend group $inst
+                    break
+                }
+            }
+        }
+        dict set dense $name $group
+    }
+    dict for {name group} $dense {
+        if {![llength $group]} { error "spares: no registers for the dense cluster $name" }
+        lassign [register_centroid $group *] x y count
+        lappend points [list $x $y $name]
+        puts "spares: dense point $name at [microns [list $x $y]], centroid of $count registers"
+    }
+    puts "spares: [llength $points] cluster points"
+
+    # Place each cluster's cells in the free sites nearest its point, widest first
+    # Released cells stay where they are, since only free sites and fill are taken.
+    set spans [free_spans]
+    set cells {}
+    set cluster 0
+    set cluster_report {}
+    foreach point $points {
+        lassign $point px py origin
+        set tag [format "spare_c%02d" $cluster]
+        set members [list [list $::spare_tie_master ${tag}_tielo]]
+        foreach {kind master count} $::spare_mix {
+            for {set index 0} {$index < $count} {incr index} { lappend members [list $master ${tag}_${kind}_$index] }
+        }
+        set sized {}
+        foreach member $members {
+            lassign $member master_name name
+            set master [$db findMaster $master_name]
+            if {$master eq "NULL"} { error "spares: no master $master_name" }
+            lappend sized [list $master $name [$master getWidth]]
+        }
+        set spread 0
+        set placed {}
+        foreach member [lsort -integer -decreasing -index 2 $sized] {
+            lassign $member master name width
+            lassign [take_place spans [list $px $py] $width] x y orient
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend placed $inst
+            set spread [expr {max($spread, [distance [inst_centre $inst] [list $px $py]])}]
+        }
+        lappend cells {*}$placed
+        lappend cluster_report [format "spares: cluster %s (%s) at %s, %d cells within %.2f um" \
+            $tag $origin [microns [list $px $py]] [llength $placed] [expr {$spread / double($dbu)}]]
+        incr cluster
+    }
+    puts [join $cluster_report "\n"]
+    puts "spares: placed [llength $cells] cells in [llength $points] clusters"
+
+    # Take out the fill under the new cells
+    set taken [dict create]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set fill_removed 0
+    foreach inst [$block getInsts] {
+        if {![is_fill $inst]} continue
+        set box [$inst getBBox]
+        if {![dict exists $taken [$box yMin]]} continue
+        foreach span [dict get $taken [$box yMin]] {
+            lassign $span left right
+            if {$left < [$box xMax] && [$box xMin] < $right} {
+                odb::dbInst_destroy $inst
+                incr fill_removed
+                break
+            }
+        }
+    }
+    puts "spares: took out $fill_removed fill cells under the spares"
+
+    # Tie every spare input to its cluster's tie-low cell
+    set nets {}
+    for {set index 0} {$index < $cluster} {incr index} {
+        set tag [format "spare_c%02d" $index]
+        set net [odb::dbNet_create $block ${tag}_low]
+        [[$block findInst ${tag}_tielo] findITerm L] connect $net
+        set inputs 0
+        foreach inst $cells {
+            if {![string match ${tag}_* [$inst getName]] || [$inst getName] eq "${tag}_tielo"} continue
+            foreach term [input_terms $inst] {
+                $term connect $net
+                incr inputs
+            }
+        }
+        $net setDoNotTouch 1
+        lappend nets $net
+        if {$index == 0} { puts "spares: each tie net loads $inputs spare inputs" }
+    }
+    foreach inst $cells { $inst setDoNotTouch 1 }
+    list $cells $nets
+}
+
+# Check constraints and supplies
+# The flow's own check lets the spare flops' clock pins alone stay unclocked.
 proc check_design_with_spares {} {
-    with_output_to_variable report { check_setup -verbose -no_clock }
-    set spare_pins 0
-    foreach line [split $report "\n"] {
-        set pin [string trim $line]
-        if {$pin eq "" || [string match {\[*\] *} $pin]
-                || [string match "Warning: There are * unclocked register/latch pins." $pin]} continue
-        if {![regexp {^spare_c\d+_sdf_\d+/CLK$} $pin]} {
-            puts $report
-            error "flow: $pin is unclocked"
-        }
-        incr spare_pins
-    }
-    puts "flow: $spare_pins unclocked register pins, every one a spare flop's clock pin"
-    with_output_to_variable report {
-        check_setup -verbose -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
-    }
-    if {[string match "*Warning*" $report]} {
-        puts $report
-        error "flow: the constraints leave paths unchecked"
-    }
-    with_output_to_variable report { check_setup -verbose -no_input_delay }
-    foreach line [lrange [split $report "\n"] 1 end] {
-        set name [string trim $line]
-        if {$name ne "" && ![asynchronous_input $name]} { error "flow: input $name has no delay" }
-    }
-    set open 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        foreach term [$inst getITerms] {
-            if {[[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} { incr open }
-        }
-    }
-    if {$open} { error "flow: $open supply pins are not connected" }
-    foreach net {VDD VSS} { check_power_grid -net $net }
-    puts "flow: constraints and supplies checked"
+    check_design
 }
 
 # Trace the chains with the spare flops left out of them
-# The flow's chain check counts every scan flop, so with spares it must stop
-# on exactly the spare flops' count, and no spare may stand in a chain.
 proc check_chains_with_spares {chains} {
-    set spare_flops 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_c* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} { incr spare_flops }
-    }
-    if {![catch {check_chains $chains} message]} { error "scan: the chains hold the $spare_flops spare flops" }
-    if {![regexp {^scan: chains hold (\d+) of (\d+) scan flops$} $message -> held total] || $total - $held != $spare_flops} {
-        error $message
-    }
+    check_chains $chains
     dict for {name place} [chain_members $chains] {
         if {[string match spare_c* $name]} { error "scan: spare $name stands in chain [lindex $place 0]" }
     }
-    puts "scan: $chains chains intact, $held flops, and the $spare_flops spare flops outside them"
 }

@@ -11,7 +11,7 @@ ECO3_LOGIC_SOURCE := eco/clipping_logic.sv
 ECO3_LOGIC_DIR := $(ECO3_DIR)/logic
 ECO3_FLOW_DIR := $(ECO3_DIR)/flow
 ECO3_NETLIST := $(ECO3_LOGIC_DIR)/dpd_clipping_logic.v
-ECO3_SCRIPTS := flow/eco3.tcl flow/eco3_procs.tcl flow/eco2_procs.tcl flow/eco1_procs.tcl flow/setup.tcl \
+ECO3_SCRIPTS := flow/eco3.tcl flow/eco3_procs.tcl flow/eco2_procs.tcl flow/eco1_procs.tcl flow/setup.tcl flow/settings.tcl \
 	flow/layout_checks.tcl $(FUNC_SDC) $(KIT_DIR)/setRC.tcl
 ECO3_ENV = FLOW_DIR=$(ECO3_FLOW_DIR) ECO3_START=$(ECO3_START) ECO3_LOGIC=$(ECO3_NETLIST) \
 	ECO3_LOGIC_SOURCE=$(ECO3_LOGIC_SOURCE)

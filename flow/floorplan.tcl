@@ -35,7 +35,7 @@ puts [format "flow: cells %.1f um2 with scan twins, macros %.1f um2" $cell_area 
 # Taps come out of the first try and are counted in the second.
 set utilization 0.52
 set aspect 1.4
-set margin 2.16
+set margin [setting core_margin 2.16]
 set tap_master ""
 foreach lib [$db getLibs] {
     foreach master [$lib getMasters] {
@@ -71,7 +71,8 @@ proc by_name {a b} {
 }
 
 # Place macros from the data flow
-# Coordinates follow the plan's core of 162.5 x 116 um and scale with the core.
+# Coordinates follow the plan's core of 162.5 x 116 um and scale with the core,
+# unless the level's settings give them.
 proc place_macros {width height} {
     set x_scale [expr {$width / 162.5}]
     set y_scale [expr {$height / 116.0}]
@@ -94,7 +95,7 @@ proc place_macros {width height} {
     set tables [lsort -command by_name $tables]
     set table_height [expr {[[[lindex $tables 0] getMaster] getHeight] / double($::dbu)}]
     set pitch [expr {$table_height + 2 * $::halo}]
-    set column_x [expr {$::margin + 30.0 * $x_scale}]
+    set column_x [expr {$::margin + [lindex [setting table_column [list [expr {30.0 * $x_scale}] [expr {45.0 * $x_scale}]]] 0]}]
     set column_top [expr {$::margin + $height / 2 + (6 * $pitch - 2 * $::halo) / 2}]
     set index 0
     foreach inst $tables {
@@ -118,7 +119,7 @@ proc place_macros {width height} {
         error "flow: the capture macros are not two transmit and two feedback memories"
     }
     set column_right [expr {$column_x + [[[lindex $tables 0] getMaster] getWidth] / double($::dbu)}]
-    set east_x [expr {$::margin + 148.0 * $x_scale - $pair_width}]
+    set east_x [expr {$::margin + [lindex [setting capture_span [list [expr {52.0 * $x_scale}] [expr {148.0 * $x_scale}]]] 1] - $pair_width}]
     set west_x [expr {$east_x - 2 * $::halo - $pair_width}]
     if {$west_x < $column_right + 2 * $::halo} {
         error "flow: the capture pairs do not fit east of the gain tables"
@@ -132,7 +133,7 @@ proc place_macros {width height} {
     # Put the correlation memory on the east edge, facing the solver
     set result [lindex $results 0]
     set result_width [expr {[[$result getMaster] getWidth] / double($::dbu)}]
-    place_macro -macro_name [$result getName] -location [list [expr {$::margin + $width - $result_width}] [expr {$::margin + 55.0 * $y_scale}]] -orientation R0
+    place_macro -macro_name [$result getName] -location [list [expr {$::margin + $width - $result_width}] [expr {$::margin + [lindex [setting result_span [list [expr {55.0 * $y_scale}] [expr {77.0 * $y_scale}]]] 0]}]] -orientation R0
 
     foreach inst [concat $tables $captures $results] { $inst setPlacementStatus FIRM }
 }
@@ -154,7 +155,7 @@ proc measure_taps {} {
 # Hold the outline frozen at RTL freeze
 # The core was sized at 52% on the frozen scan netlist, and later netlists
 # keep its size, so a change shows as a change of utilization.
-set frozen_core {165.186 117.990}
+set frozen_core [setting core_size {165.186 117.990}]
 
 set tap_area 0.0
 set tries {1 2}

@@ -9,7 +9,8 @@ KIT_DIR ?= build/kit
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
-export FLOW_DIR SYNTH_DIR KIT_DIR
+FLOW_SETTINGS ?=
+export FLOW_DIR SYNTH_DIR KIT_DIR FLOW_SETTINGS
 
 ifndef DESIGN_FILES
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -68,26 +69,27 @@ $(SYNTH_DIR)/dpd.v: $(SYNTH_DIR)/synth.sum
 	@grep -h "^cells\|^registers\|^area" $(SYNTH_DIR)/synth.log | sort -u
 
 # Floorplan, pins, grid, taps and scan flops
-$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/dpd.v $(FUNC_SDC) $(KIT_FILES) flow/setup.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl content-check
+$(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/dpd.v $(FUNC_SDC) $(KIT_FILES) flow/setup.tcl flow/settings.tcl flow/floorplan.tcl \
+		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
 
 # Global placement
-$(FLOW_DIR)/global.sum: $(FLOW_DIR)/1_floorplan.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/global_place.tcl content-check
+$(FLOW_DIR)/global.sum: $(FLOW_DIR)/1_floorplan.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/global_place.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/2_1_global.odb: $(FLOW_DIR)/global.sum
 	$(call run_stage,global placement,$(PNR) flow/global_place.tcl,$(FLOW_DIR)/2_1_global.log)
 
 # Scan chains
-$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/2_1_global.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/stitch.tcl flow/scan_stitch.tcl flow/pins.tcl content-check
+$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/2_1_global.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/stitch.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/2_2_stitched.odb: $(FLOW_DIR)/stitch.sum
 	$(call run_stage,scan stitching,$(PNR) flow/stitch.tcl,$(FLOW_DIR)/2_2_stitched.log)
 
 # Detailed placement and repair
-$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_2_stitched.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/place.tcl content-check
+$(FLOW_DIR)/place.sum: $(FLOW_DIR)/2_2_stitched.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/place.tcl \
+		flow/eco1_procs.tcl flow/eco2_procs.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/place.sum
 	$(call run_stage,placement repair,$(PNR) flow/place.tcl,$(FLOW_DIR)/2_place.log)
@@ -114,7 +116,7 @@ check-floorplan-fails: $(FLOW_DIR)/2_place.def
 	fi
 
 # Clock trees and repair
-$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/2_place.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/layout_checks.tcl flow/cts.tcl content-check
+$(FLOW_DIR)/cts.sum: $(FLOW_DIR)/2_place.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/cts.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/cts.sum
 	$(call run_stage,clock tree,$(PNR) flow/cts.tcl,$(FLOW_DIR)/3_cts.log)
@@ -122,14 +124,14 @@ $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/cts.sum
 $(FLOW_DIR)/3_cts.def: $(FLOW_DIR)/3_cts.odb
 
 # Global routing
-$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/3_cts.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/layers.tcl flow/setup.tcl flow/layout_checks.tcl flow/global_route.tcl content-check
+$(FLOW_DIR)/groute.sum: $(FLOW_DIR)/3_cts.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/layers.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/global_route.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/4_1_groute.odb: $(FLOW_DIR)/groute.sum
 	$(call run_stage,global routing,$(PNR) flow/global_route.tcl,$(FLOW_DIR)/4_1_groute.log)
 	@grep -h "^clock: \|GRT-9038\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/4_1_groute.log
 
 # Detailed routing and fill
-$(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_1_groute.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/layers.tcl flow/setup.tcl flow/layout_checks.tcl flow/route.tcl content-check
+$(FLOW_DIR)/route.sum: $(FLOW_DIR)/4_1_groute.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/layers.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/route.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/route.sum
 	$(call run_stage,detailed routing,$(PNR) flow/route.tcl,$(FLOW_DIR)/4_route.log)
@@ -140,14 +142,14 @@ $(FLOW_DIR)/4_route.def: $(FLOW_DIR)/4_route.odb
 ECO_PARASITICS ?= build/signoff/dpd/parasitics
 export ECO_PARASITICS
 $(FLOW_DIR)/eco.sum: $(FLOW_DIR)/4_route.odb $(wildcard $(ECO_PARASITICS)/*.spef) $(FUNC_SDC) $(KIT_DIR)/setRC.tcl \
-		$(KIT_DIR)/layers.tcl flow/setup.tcl flow/layout_checks.tcl flow/eco.tcl content-check
+		$(KIT_DIR)/layers.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/eco.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum
 	$(call run_stage,timing repair on routes,$(PNR) flow/eco.tcl,$(FLOW_DIR)/5_eco.log)
 	@grep -h "^eco: \|^flow: .* violations\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/5_eco.log
 
 # Final database, DEF and GDS
-$(FLOW_DIR)/finish.sum: $(FLOW_DIR)/5_eco.odb $(KIT_DIR)/tech.lef flow/setup.tcl flow/layout_checks.tcl flow/finish.tcl flow/gds.py content-check
+$(FLOW_DIR)/finish.sum: $(FLOW_DIR)/5_eco.odb $(KIT_DIR)/tech.lef flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/finish.tcl flow/gds.py $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/finish.sum
 	$(call run_stage,final database,$(PNR) flow/finish.tcl,$(FLOW_DIR)/final.log)

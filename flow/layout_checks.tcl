@@ -33,11 +33,18 @@ proc scan_loads {net} {
 
 # Trace every chain from scan_in[k] to scan_out[k]
 # Each flop output must reach exactly one scan input or the chain's own port.
+# Spare flops stay off the chains, so they are left out of the count.
 proc check_chains {chains} {
     set block [ord::get_db_block]
     set scan_flops 0
+    set spare_flops 0
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match spare_c* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
     set total 0
     for {set index 0} {$index < $chains} {incr index} {
@@ -53,13 +60,14 @@ proc check_chains {chains} {
             }
             incr length
             if {$length > $scan_flops} { error "scan: chain $index loops" }
+            if {[string match spare_c* [[lindex $flops 0 1] getName]]} { error "scan: spare [[lindex $flops 0 1] getName] stands in chain $index" }
             set net [[[lindex $flops 0 1] findITerm QN] getNet]
         }
         puts "scan: chain $index holds $length flops"
         incr total $length
     }
     if {$total != $scan_flops} { error "scan: chains hold $total of $scan_flops scan flops" }
-    puts "scan: $chains chains intact, $total flops"
+    puts "scan: $chains chains intact, $total flops[expr {$spare_flops ? ", $spare_flops spare flops outside them" : ""}]"
 }
 
 # Registers at the ports of a clock

@@ -15,8 +15,8 @@ add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 
 # Straps, about 17% of the M6 and 13% of the M7 tracks
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch [setting m6_strap_pitch 5.4] -offset 0.513
+add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.64 -pitch [setting m7_strap_pitch 10.8] -offset 2.0
 
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}

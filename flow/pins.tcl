@@ -46,7 +46,12 @@ set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle_x - 1}] [ex
 set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle_x - 20}] [expr {$middle_x + 20}]] \
     -pin_names [port_names {ring_* core_rst_n ring_clk ring_rst_n}]
 
-# Test pins east
-set_io_pin_constraint -region right:* -pin_names [port_names {scan_*}]
+# Test pins east, clear of the correlation memory where the level gives a span
+set scan_span [setting scan_pin_span {}]
+if {[llength $scan_span]} {
+    set_io_pin_constraint -region [format "right:%.3f-%.3f" {*}$scan_span] -pin_names [port_names {scan_*}]
+} else {
+    set_io_pin_constraint -region right:* -pin_names [port_names {scan_*}]
+}
 
 place_pins -hor_layers M4 -ver_layers M5

@@ -18,6 +18,17 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# Place the level's spare clusters and lock them before the tree
+set spare_grid [setting spare_grid {}]
+if {[llength $spare_grid]} {
+    source flow/eco1_procs.tcl
+    source flow/eco2_procs.tcl
+    lassign [place_spare_clusters {*}$spare_grid] spare_cells spare_nets
+    foreach inst $spare_cells { $inst setPlacementStatus LOCKED }
+    global_connect
+    check_placement
+}
+
 check_design
 save_stage 2_place
 

@@ -10,6 +10,8 @@ if {[info exists ::env(SYNTH_DIR)]} { set synth_dir $::env(SYNTH_DIR) }
 set func_sdc constraints/dpd_func.sdc
 file mkdir $flow_dir
 
+source flow/settings.tcl
+
 set threads 6
 if {[info exists ::env(PNR_THREADS)]} { set threads $::env(PNR_THREADS) }
 set_thread_count $threads
@@ -94,14 +96,29 @@ proc asynchronous_input {name} {
 # Stop on unconstrained or unclocked timing, or an open supply
 # Asynchronous inputs carry a delay bound in place of an input delay, so only they may lack one.
 # Rails reach cells only on legal sites, so the grid is traced only where cells are legal or unplaced.
+# A spare flop's clock pin sits on its cluster's tie-low cell, so those pins
+# alone may be unclocked.
 proc check_design {{trace_grid 1}} {
     with_output_to_variable report {
-        check_setup -verbose -no_output_delay -multiple_clock -no_clock -unconstrained_endpoints -loops -generated_clocks
+        check_setup -verbose -no_output_delay -multiple_clock -unconstrained_endpoints -loops -generated_clocks
     }
     if {[string match "*Warning*" $report]} {
         puts $report
         error "flow: the constraints leave paths unchecked"
     }
+    with_output_to_variable report { check_setup -verbose -no_clock }
+    set spare_pins 0
+    foreach line [split $report "\n"] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match {\[*\] *} $pin]
+                || [string match "Warning: There are * unclocked register/latch pins." $pin]} continue
+        if {![regexp {^spare_c\d+_sdf_\d+/CLK$} $pin]} {
+            puts $report
+            error "flow: $pin is unclocked"
+        }
+        incr spare_pins
+    }
+    if {$spare_pins} { puts "flow: $spare_pins unclocked register pins, every one a spare flop's clock pin" }
     with_output_to_variable report { check_setup -verbose -no_input_delay }
     foreach line [lrange [split $report "\n"] 1 end] {
         set name [string trim $line]

@@ -12,7 +12,8 @@ VIEW_MODES := dpd_func dpd_scan_shift
 VIEW_KIT_FILES := $(addprefix $(VIEWS_DIR)/kit/,tech.lef setRC.tcl make_tracks.tcl layers.tcl rcx_patterns.rules)
 LAYOUT_VIEWS := $(addprefix $(VIEWS_DIR)/,dpd.odb dpd.def dpd.v dpd_physical.v dpd.lef)
 TIMING_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/dpd_$(corner).lib $(VIEWS_DIR)/dpd_$(corner).spef)
-COMMITTED_VIEWS := views/dpd.lef $(VIEW_CORNERS:%=views/dpd_%.lib)
+COMMITTED_VIEWS_DIR ?= views
+COMMITTED_VIEWS := $(COMMITTED_VIEWS_DIR)/dpd.lef $(VIEW_CORNERS:%=$(COMMITTED_VIEWS_DIR)/dpd_%.lib)
 export VIEWS_DIR
 
 .PHONY: views update-views
@@ -58,6 +59,6 @@ $(VIEWS_DIR)/kit/%: $(KIT_DIR)/%
 
 # Copy the built abstract and models over the committed ones
 update-views: $(VIEWS_DIR)/dpd.lef $(VIEW_CORNERS:%=$(VIEWS_DIR)/dpd_%.lib)
-	@mkdir -p views
-	cp $^ views/
-	@echo "views: copied $(notdir $^) to views/"
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	cp $^ $(COMMITTED_VIEWS_DIR)/
+	@echo "views: copied $(notdir $^) to $(COMMITTED_VIEWS_DIR)/"

@@ -1,0 +1,14 @@
+# Level settings
+
+# Read the level's settings
+# The 1.x layouts take the values that each stage gives as its default. A
+# derivative names a file of its own in FLOW_SETTINGS, which sets entries of
+# the array settings (outline, macro places, grid, spares, check targets).
+proc setting {name default} {
+    if {[info exists ::settings($name)]} { return $::settings($name) }
+    return $default
+}
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+    puts "flow: settings from $::env(FLOW_SETTINGS): [lsort [array names ::settings]]"
+}
