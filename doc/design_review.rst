@@ -9,7 +9,10 @@ closure review of the frozen layout, R14 to R18 from a review of the
 spare-cell plan of release 1.2 (specification, Floorplan, Spare cells) before
 its first placement run, and R19 to R22 from a review of the 1.3 clip flag
 (``STATUS.clipping``) and its plan to make it on the 1.2 spares, before the
-change was made. That review worked three fixes through the plan on
+change was made, and R23 to R28 from a review of the compact derivative's
+floorplan plan (specification, Compact derivative) before its layout was
+built. The trial placement ``compact-01`` had run before that review to
+measure the plan's density. That review worked three fixes through the plan on
 the 1.1 netlist and placement: the reset value of ``u_regs.gap_limit[4]``
 flipped (one NOR2, 32 um of wire), a new address 0x0B read into
 ``access_rdata[0]`` (8 spares of one cluster, about 140 um of wire) and an
@@ -285,6 +288,64 @@ planned.
      - The interface's table of requests that meet has a row for it.
      - ``+test=clipped`` reads ``STATUS`` after each ring reset during a read
        of ``CLIPPED`` and holds the flag to the count read after it.
+   * - R23
+     - The actuator strip is no longer the densest region. The free rows
+       outside macros and halos are 13,065 um² for 6,923 um² of cells (53%);
+       with 46% to 50% in the strip, the centre and north-east, which also
+       carry the table and capture buses, rise to about 55%, against about
+       46% in 1.x, and the plan's 65% for the densest squares rested on 1.0.
+     - medium
+     - The plan names the centre and north-east as the densest region and
+       judges it on a trial placement and global route of the floorplan.
+     - ``compact-01``: densest 10 um squares 63.8% after placement, 7
+       overflowing gcell edges in the last global route (5 in 1.x); then the
+       placement, global route and route records of ``compact-02``.
+   * - R24
+     - The targets keep "52% starting utilization", which 2.0 cannot meet:
+       its cells, taps and macros (10,131 um²) would need a core of
+       19,483 um², more than the 18,000 um² die.
+     - medium
+     - The 2.0 floorplan target is 58.2% (within 1 point), a setting of the
+       level that the floorplan check reads, and the targets table says so.
+     - ``make compact-check-floorplan`` and its bad case.
+   * - R25
+     - Only points on the capture macros were said to move. Points c02 and
+       c10 fall in the transmit pair's halo, c17 in the table column's halo
+       and c23 inside the correlation memory, so three clusters would stand
+       in halos and one in a macro.
+     - medium
+     - Every point in a macro or halo takes the nearest free sites outside
+       it, as in 1.2 (the placement takes only free row sites outside the
+       halos).
+     - The spare check on the 2.0 layout: no spare in a halo, reach at most
+       25 um for every kind.
+   * - R26
+     - The 4.7 um gap between the table column and the transmit pair leaves
+       2.6 um of rows (x 45.7 to 48.3) between the halos, with no M5 strap
+       over them (straps at x 43.5 and 48.9), so those row segments get no
+       supply via.
+     - medium
+     - The capture region ends at x 145.0, so the gap is 7.3 um and its free
+       part (x 45.7 to 50.9) holds the strap at x 48.9.
+     - The flow's power grid check at every stage, and the sign-off's grid
+       and drop checks.
+   * - R27
+     - The drop estimate scaled by die area (2.73%) is optimistic: the cells
+       outside the macros grow 1.19 times denser, which gives about 2.82%,
+       and a fallback on M7 alone would come late.
+     - low
+     - The M7 straps go to 8.1 um from the start (13.9% of the M7 tracks).
+     - Sign-off ``ir`` on the 2.0 layout, and the grid share check.
+   * - R28
+     - Pins were given partly in die and partly in core coordinates, no
+       region kept the east scan pins away from the correlation memory,
+       whose M1 to M4 obstruction and halo fill the margin from die y 53 to
+       77, and the capture text spoke of one halo between the pairs.
+     - low
+     - Every pin region is given in die coordinates, the scan pins stand in
+       y 80 to 110, and the text says two halos.
+     - ``make compact-check-floorplan`` (pin sides and channel) and the
+       sign-off's placement and routing checks.
 
 The review of 1.3 also worked these through and found that they hold: a
 ``STATUS`` read in the cycle of the first clipped sample reads 0, a
@@ -292,6 +353,13 @@ The review of 1.3 also worked these through and found that they hold: a
 cycles apart, the flag stays 1 at 0xFFFF, the read register loads only on a
 performed access so the new term cannot change it otherwise, the polarity of
 every tap, the decode of address 0x02, scan and X after reset.
+
+The review of the compact plan also worked these through and found that
+they hold: the outline (17,978.9 um², aspect 1.398, 2,896 sites by 412
+rows), the budget's sums and its 6.1% growth, the macro coordinates against
+the macros' sizes, pins per edge against the edge lengths and track
+pitches, the grid's track shares, the port budgets, the spare reach of
+20.9 um and the chain balance.
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

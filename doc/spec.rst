@@ -755,6 +755,153 @@ and the routing layer set from the installed kit. It only removes M8, M9, V7
 and V8, so the kit's DRC and LVS decks apply unchanged. The GDS must hold no
 shape on those four layers.
 
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 implements the 1.3 function again in a smaller die, for a
+transceiver that holds two copies of the block. The function, clocks,
+modes, port budgets, targets and the 11 macros are those of 1.3, with one
+correlation lane. The die is at most 18,000 um² with a width-to-height ratio
+from 1.38 to 1.42, against the 20,732 um² of the 1.x outline. The
+derivative runs the flow's own stages on the 1.3 sources, and the values
+below are its settings (``flow/compact.tcl``).
+
+Area budget
+~~~~~~~~~~~
+
+The budget starts from the 1.3 synthesis, with each flop counted at the
+size of its scan twin. The netlist is flat and keeps unit names on
+registers alone, so each gate is counted in the unit of the first register
+whose input cone holds it. Between the synthesized netlist and the routed
+layout, 1.0 grew from 6,301.8 to 6,687.2 um² (6.1%) in clock buffers, repair
+buffers, port buffers, scan-out gates and resizing, and the same rate is
+assumed here.
+
+=============================================== ============ ==========
+Item                                            Cells        Area (um²)
+=============================================== ============ ==========
+actuator (``u_act``)                            11,145       1,685.8
+solver (``u_solve``)                            7,772        1,268.4
+basis generator (``u_basis``)                   8,083        1,233.3
+correlation, one lane (``u_corr``)              5,665        830.2
+register file (``u_regs``)                      2,788        479.8
+table builder (``u_build``)                     2,810        411.5
+capture (``u_cap``)                             1,338        230.6
+handshake and ring node (``u_xing``, ``u_ring``) 809         139.6
+update control (``u_seq``)                      160          23.0
+root gates, synchronizers, top                  45           6.0
+standard cells of the 1.3 synthesis                          6,308.2
+tree, repair and port buffers at 6.1%                        385
+tap cells, counted at the floorplan                          126.1
+spare cells, 45 clusters of 18                  810          103.7
+macros                                          11           3,696.8
+total                                                        10,620
+=============================================== ============ ==========
+
+Outline
+~~~~~~~
+
+The 1.x core stands 2.16 um inside the die. No ring, pad or keep-out uses
+that margin, since the supply enters on the M7 straps and the pins sit on
+the die edge, so the derivative keeps 1.08 um (four rows). In the same die
+that gives 573 um² more core than the 1.x margin. The outline is:
+
+========================== ===================================================
+Item                       Value
+========================== ===================================================
+die                        158.544 x 113.400 um, 17,978.9 um², aspect 1.398
+core                       156.384 x 111.240 um (2,896 sites, 412 rows),
+                           17,396.2 um²
+utilization at floorplan   58.2% (synthesized cells with scan twins, taps and
+                           macros)
+utilization, expected      61.0% (the budget's 10,620 um²), against 54.0% in 1.x
+========================== ===================================================
+
+Macro places
+~~~~~~~~~~~~
+
+The macros keep the data flow and orientations of 1.x. Coordinates are from
+the core's lower left corner, in um.
+
+====================================== ======================================================
+Macros                                 Place
+====================================== ======================================================
+six table macros                       one column at x 30.0 to 44.6, R0, stacked about the
+                                       core's mid-height, the banks of a tap adjacent
+transmit capture pair                  south edge, x 52.0 to 97.4, MY then R0, 12 um channel
+feedback capture pair                  south edge, x 99.6 to 145.0, MY then R0, 12 um channel
+                                       (x 116.3 to 128.3) holding the ``fb_in_*`` pins
+``fakeram7_128x64``                    east edge, x 139.7 to 156.4, y 53.0 to 74.6, R0
+====================================== ======================================================
+
+The actuator strip west of the tables stays 30 um wide. The capture region
+shrinks from 96 to 93.5 um, which holds the two pairs (90.9 um) and the two
+halos between them (2.16 um). The gap between the table column and the
+transmit pair narrows from 12 to 7.3 um. Its free part (x 45.7 to 50.9)
+still holds the M5 strap at x 48.9, so its row segments get their supply
+vias. No pin faces the gap, since the tables face west and that capture
+macro faces east. East of the feedback pair a strip of 10.3 um stays free
+under the correlation memory, which clears the capture pairs' tops (42 um)
+by 11 um.
+
+Pins keep their sides, order and regions. In die coordinates (the core's
+corner is at 1.08, 1.08) these are:
+
+====== ==================================================================
+Edge   Pins
+====== ==================================================================
+west   60 ``tx_*`` pins in y 41.7 to 71.7, within 15 um of the middle
+south  25 ``fb_in_*`` pins in the feedback channel, x 117.4 to 129.4
+north  ``core_clk`` within 1 um of x 79.3, the other clocks, resets and
+       the ring pins within 20 um of it
+east   18 scan pins in y 80 to 110, above the correlation memory, whose
+       M1 to M4 obstruction and halo fill the margin from y 53 to 77
+====== ==================================================================
+
+Densest region
+~~~~~~~~~~~~~~
+
+Outside the macros and their halos the core has 13,065 um² of free rows,
+and the budget puts 6,923 um² of standard cells (taps and spares included)
+into them, 53% on average. On the 1.0 layout, cells whose centre lies in the
+actuator strip filled 43.4% of the strip at 54.0% overall, and the densest
+10 x 10 um square held 66.5% of its area in cells. In the derivative the
+strip is 30 x 111.2 um (3,337 um², 6% less) and holds about 46% to 50%. The
+rest of the free area, mostly the centre and north-east with the basis
+generator, lane, solver, builder and register file, rises from about 46% in
+1.x to 55%, so that region, not the strip, becomes the densest. It stays
+below the placement's density target of 0.6. A trial placement and global
+route of this floorplan (run record ``compact-01``) gave densest squares of
+63.8% after placement and 7 overflowing gcell edges in the last global route,
+against 5 in 1.x, all cleared by detailed routing.
+
+The ``fb_in`` registers stand in the same 12 um channel as in 1.x, and the
+``tx_*`` registers at the same distance from the west pins, so the port
+budgets keep their margins.
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The same power flows in 13% less die area, and 19% less free area outside
+the macros. With the 1.x pitches, the drop scales with the current density
+from 2.37% to about 2.73% by die area or 2.82% by free area (estimates),
+close to the 3% limit. The grid therefore keeps the M5 and M6 straps at
+5.4 um (10.7% of the M6 tracks) and puts the M7 straps at 8.1 um instead of
+10.8 um, 13.9% of the M7 tracks, well under the 30% limit.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The derivative carries the 1.2 plan's spares (mix, names, ties, dont_touch,
+no clock, off the chains) from its own flow. The 45 clusters are placed
+after placement repair and locked before the clock tree is built. The grid
+of 8 columns and 5 rows has a pitch of 19.5 x 22.2 um, so the reach from the
+planned points is 20.9 um, within the 25 um bound. Points that fall in a
+macro or its halo (c02, c10, c17, c23 and the points on the capture macros)
+take the nearest free sites outside it, as in 1.2. Scan keeps the seven core chains
+and the ring chain, and the core flops are split into seven bands of equal
+count, so the core chains differ by one flop at most.
+
 Timing budgets and margins
 --------------------------
 
@@ -803,8 +950,8 @@ SLVT at most 25% of cells                        own script on the final netlist
 idle standard-cell power at most 15% of full     own script, the bench's idle run against its workload
 load                                             run on the final netlist
 grid at most 30% of M6 and M7 tracks             own script on the routed database
-52% starting utilization, pin sides, macro       own floorplan check in CI
-orientation, chains, routing layers
+52% starting utilization (58.2% in 2.0), pin     own floorplan check in CI, with the level's settings
+sides, macro orientation, chains, routing layers
 spare cells of 1.2: the planned mix in each of    own spare check on the 1.2 layout
 45 clusters, every input tied, every output
 open, reach at most 25 um, none in a halo
