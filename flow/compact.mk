@@ -1,0 +1,57 @@
+# Release 2.0: the compact derivative of the 1.3 function
+#
+# The derivative runs the flow's own stages on the 1.3 sources, with the
+# settings in flow/compact.tcl and its results under build/compact.
+
+COMPACT_DIR ?= build/compact
+COMPACT_SETTINGS := flow/compact.tcl
+COMPACT_CONFIG := signoff/dpd_compact.toml
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR)/flow SYNTH_DIR=$(COMPACT_DIR)/synth \
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) ECO_PARASITICS=build/signoff/dpd_compact/parasitics \
+	EQUIV_DIR=$(COMPACT_DIR)/equivalence \
+	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(ECO3_DIR)/design.json)"
+
+.PHONY: compact compact-floorplan compact-global compact-place compact-groute compact-equivalence \
+	compact-check-floorplan compact-check-floorplan-fails
+compact: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) finish
+compact-floorplan: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) floorplan
+compact-global: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) $(COMPACT_DIR)/flow/2_1_global.odb
+compact-place: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) place
+compact-groute: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) groute
+compact-equivalence: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) equivalence
+compact-check-floorplan: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) check-floorplan
+compact-check-floorplan-fails: $(ECO3_DIR)/design.json
+	+$(COMPACT_MAKE) check-floorplan-fails
+
+# Hand-off views of 2.0 beside those of 1.3
+COMPACT_VIEWS_DIR ?= build/views_compact
+COMPACT_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(COMPACT_VIEWS_DIR) VIEWS_FLOW_DIR=$(COMPACT_DIR)/flow \
+	COMMITTED_VIEWS_DIR=views_compact
+.PHONY: compact-views compact-update-views compact-check-views compact-check-views-fails
+compact-views: compact
+	+$(COMPACT_VIEWS_MAKE) views
+compact-update-views: compact
+	+$(COMPACT_VIEWS_MAKE) update-views
+compact-check-views: compact-views
+	+$(COMPACT_VIEWS_MAKE) check-views CHECKS_DIR=$(COMPACT_DIR)/checks
+compact-check-views-fails: compact-views
+	+$(COMPACT_VIEWS_MAKE) check-views-fails CHECKS_DIR=$(COMPACT_DIR)/checks
+
+# Own checks of the 2.0 layout, with the derivative's settings
+COMPACT_CHECK_ARGS = CHECK_DEF=$(COMPACT_DIR)/flow/final.def CHECK_GDS=$(COMPACT_DIR)/flow/final.gds \
+	CHECKS_DIR=$(COMPACT_DIR)/checks CHECK_DESIGN=$(ECO3_DIR)/design.json CHECK_TESTS=$(ECO3_DIR)/src/tests/netlist \
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) SPARES_DEF=$(COMPACT_DIR)/flow/final.def
+.PHONY: compact-checks compact-checks-fail
+compact-checks: compact
+	+$(MAKE) --no-print-directory layout-checks check-spares $(COMPACT_CHECK_ARGS)
+	+$(MAKE) --no-print-directory compact-check-views
+compact-checks-fail: compact
+	+$(MAKE) --no-print-directory check-spares-fails $(COMPACT_CHECK_ARGS)
+	+$(COMPACT_MAKE) check-floorplan-fails
