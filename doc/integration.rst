@@ -40,10 +40,8 @@ Release 1.3 sets bit 3 of ``STATUS`` (address 0x02), ``clipping``, while
 the ``CLIPPED`` count is not 0. Bit 3 read 0 in every earlier release, so
 software that ignores it is unaffected, and software that polls ``STATUS``
 for ``busy`` now sees clipping without taking the clear-on-read count from
-the owner of ``CLIPPED``. The register map changes in that bit alone; the
-1.3 interface description is ``doc/interface.rst`` with
-``eco/clipping.patch`` applied (``make eco3-sources`` writes it to
-``build/eco3/src/doc/interface.rst``). The change was made in the metal and
+the owner of ``CLIPPED``. The register map changes in that bit alone
+(interface description, Registers). The change was made in the metal and
 via masks alone, on 21 of the 1.2 spare cells, so no cell was added, removed,
 resized or moved. Nothing changed at the ports: ``views/dpd.lef`` is
 byte-identical to that of 1.2, and the ports, pins, pin order, outline,

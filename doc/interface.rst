@@ -7,6 +7,9 @@ The ring ports are synchronous to the rising edge of ``ring_clk``. Samples are
 two's complement with full scale ±1 (Q1.13 for transmit samples, Q1.11 for
 feedback samples).
 
+This description is of release 1.3. Registers, fields and cases added after
+release 1.0 are marked with the release that added them.
+
 Ports
 -----
 
@@ -150,6 +153,14 @@ the ring is reset during a read of ``CLIPPED``        no response; if the core h
                                                       took is cleared and lost, otherwise it is kept (1.1)
 a clipped sample while ``CONTROL.bypass`` changes     each sample counts by the bypass value that it took when it
                                                       entered the block, nine cycles before it leaves (1.1)
+a ``STATUS`` read as the first clipped sample leaves  ``clipping`` reads 0; the sample is counted at that edge and
+                                                      the next read shows it (1.3)
+a ``CLIPPED`` read, then a ``STATUS`` read            ``clipping`` reads 0, unless a clipped sample left in the
+                                                      ``CLIPPED`` read's cycle or later, before the ``STATUS``
+                                                      read's own cycle (1.3)
+the ring is reset during a read of ``CLIPPED``, then  ``clipping`` reads 0 if the core had performed the read, since
+``STATUS`` is read                                    the count it took is cleared and lost, until the next clipped
+                                                      sample; otherwise it shows the count that was kept (1.3)
 ===================================================== ==============================================================
 
 Register ring
@@ -201,7 +212,8 @@ request for itself that arrives while its own access is still in progress.
 Registers
 ---------
 
-Registers are 32 bits wide. Unlisted bits read 0 and ignore writes.
+Registers are 32 bits wide. Unlisted bits read 0 and ignore writes. Every
+register and field is in release 1.0 unless its row names a later release.
 
 ============ ===================== ====== =========== ============================================================
 Address      Name                  Access Reset       Fields
@@ -209,6 +221,7 @@ Address      Name                  Access Reset       Fields
 0x00         ``CONTROL``           RW     0x0000_0001 bit 0 ``bypass``: output the input sample unchanged
 0x01         ``COMMAND``           W      --          bit 0 ``update``, bit 1 ``build``, bit 2 ``swap``; reads 0
 0x02         ``STATUS``            R      0           bit 0 ``busy``, bit 1 ``armed``, bit 2 active bank,
+                                                      bit 3 ``clipping`` (added in 1.3, see below),
                                                       bits 6:4 phase (0 idle, 1 capture, 2 correlation,
                                                       3 solution, 4 build), bits 10:8 ``error`` of the last
                                                       update or build (cleared when one starts)
@@ -249,6 +262,21 @@ twice. A read answered with status 1 was not performed by the core and
 clears nothing. A write to ``CLIPPED`` is answered with status 0 and changes
 nothing, as for the other read-only registers. A core reset clears the count;
 a ring reset alone does not.
+
+``STATUS.clipping`` (added in release 1.3) reads 1 while the ``CLIPPED`` count
+is not 0, and 0 while it is 0. Software that polls ``STATUS`` for ``busy``
+therefore sees clipping without reading ``CLIPPED``, and a second reader never
+takes the clear-on-read count from the owner of ``CLIPPED``. The flag is taken
+in the core cycle in which the core performs the ``STATUS`` read, as the other
+``STATUS`` fields are, and it shows the count as it stands at the start of
+that cycle. A clipped sample on ``tx_out_*`` in the same cycle is counted at
+the edge that ends it and shows in the next read. A read of ``STATUS`` changes
+nothing. After a read of ``CLIPPED`` the flag reads 0 until the next clipped
+sample, which may be one in the very cycle of that read, since such a sample
+counts toward the next read of ``CLIPPED``. The flag stays 1 while the count
+rests at 0xFFFF. A core reset clears it with the count; a ring reset alone
+does not. Bit 3 read 0 before release 1.3, so software that ignores it is
+unaffected.
 
 Resets
 ------

@@ -17,7 +17,8 @@ ASAP7 with M1 to M7 only, and ``core_clk`` runs at 1.1 GHz (909 ps).
 What you see at the ports and registers is defined in the interface
 description (*Interface of the dpd block*). This specification defines what
 lies behind it, so that the reference model, the RTL and the testbench follow
-one definition.
+one definition. Both documents describe release 1.3, and what a release after
+1.0 added is marked with that release.
 
 Actuator
 --------
@@ -101,6 +102,20 @@ The change was made as a functional ECO on the routed database of release
 1.0, which stays as it was. The layout's new cells sit in free sites near
 their loads, and the new flip-flops are on existing clock leaves and in the
 scan chains (the project's run record ``eco1``).
+
+Clip flag in STATUS (added in 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.clipping`` is bit 3 of ``STATUS`` (interface description,
+Registers). It is ``clipped_count`` not 0, and the read data register takes
+it on a read of address 0x02 with the other ``STATUS`` fields. It reads the
+count's register, so a sample clipped in the read's own cycle shows in the
+next read, as for ``CLIPPED``. The flag adds no register and no reset of its
+own.
+
+The flag was made in the metal and via masks of the release 1.2 layout, on 21
+of its spare cells, so no cell was added, removed, resized or moved (the
+project's run record ``eco3``).
 
 Adaptation
 ----------
