@@ -22,16 +22,14 @@ eco3-sources: $(ECO3_DIR)/design.json
 eco3-synth: $(ECO3_DIR)/synth/dpd.v
 eco3-logic: $(ECO3_NETLIST)
 
-# Sources of 1.3: those of 1.1, with the specification and interface, and the clip flag patch
-ECO3_DOCUMENTS := doc/spec.rst doc/interface.rst
-$(ECO3_DIR)/sources.sum: $(ECO1_DIR)/sources.sum $(ECO1_DIR)/design.json $(ECO3_DOCUMENTS) $(ECO3_PATCH) \
+# Sources of 1.3: those of 1.1 with the clip flag patch
+$(ECO3_DIR)/sources.sum: $(ECO1_DIR)/sources.sum $(ECO1_DIR)/design.json $(ECO3_PATCH) \
 		scripts/eco_design.py content-check
 	$(record_inputs)
 $(ECO3_DIR)/design.json: $(ECO3_DIR)/sources.sum
 	rm -rf $(ECO3_DIR)/src
 	mkdir -p $(ECO3_DIR)
 	cp -r $(ECO1_DIR)/src $(ECO3_DIR)/src
-	cp --parents $(ECO3_DOCUMENTS) $(ECO3_DIR)/src/
 	patch -s -p1 -d $(ECO3_DIR)/src < $(ECO3_PATCH)
 	python3 scripts/eco_design.py move $(ECO3_DIR)/src/design.json $(ECO3_DIR)/src > $@
 

@@ -75,10 +75,10 @@ its layout with the released checksums.
 
 The RTL, bench and model of 1.0 are the files in `rtl/`, `tb/` and `model/`.
 Later releases apply `eco/clipped.patch` (1.1) and then `eco/clipping.patch`
-(1.3) to a copy under `build/`; the 1.3 patch also holds that release's
-specification and interface description (`make eco3-sources` writes them to
-`build/eco3/src/doc/`). `doc/integration.rst` tells the integrator what each
-release changed.
+(1.3) to a copy under `build/`. The specification and interface description
+in `doc/` describe the latest function, that of 1.3, and give the release in
+which each register field appeared. `doc/integration.rst` tells the
+integrator what each release changed.
 
 ## Building and testing
 
@@ -124,9 +124,6 @@ runs with a record of each.
   dont_touch mark (the ECO stages check it in the database).
 - The sign-off's `[frozen]` layer check counts a VIA12 as an M1 shape, so M1
   is not held there; `make check-metal-only` shows its mask unchanged.
-- The 1.3 specification and interface description live in
-  `eco/clipping.patch`, applied to copies; `doc/spec.rst` and
-  `doc/interface.rst` as committed describe 1.2.
 - The mutant draws with seeds 2 and 3, run on 1.1, leave survivors outside
   the 1.1 logic, seed 3 below the bar (`tb/README.rst` of the patched copy);
   on 1.3 only the default draw was run, with the flag's own hand mutants.
