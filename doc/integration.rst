@@ -4,7 +4,8 @@ Integration of the dpd block
 The dpd block predistorts one transmit chain, so the transceiver holds two
 copies of it, one for each chain. It is hardened flat in ASAP7 with M1 to M7
 only, runs ``core_clk`` at 1.1 GHz and holds 11 SRAM macros. Its outline is
-frozen at 169.506 x 122.310 um. This guide tells you how to place the two
+frozen at 169.506 x 122.310 um in the 1.x releases and 158.544 x 113.400 um
+in release 2.0. This guide tells you how to place the two
 copies, feed their supplies and clocks, meet their port budgets and reach
 them over the register ring and the scan chains. The ports and registers
 themselves are defined in the interface description (*Interface of the dpd
@@ -49,6 +50,37 @@ placement, clock tree and the masks from V4 up are frozen. In the timing
 models, compared value by value with those of 1.2, no figure moves by more
 than 0.12 ps at SS, 0.27 ps at TT and 0.21 ps at FF. Leakage is that of 1.2,
 since the cells are the same. The used spares sit on no scan chain and take no clock.
+
+Release 2.0 is the compact derivative: the function of 1.3 in a new
+layout of 158.544 x 113.400 um (17,978.9 um², 13% less than 1.x), built by
+the flow's own stages from the 1.3 sources (specification, Compact
+derivative). Registers, their fields and reset values, and the cycle
+behaviour of every port are those of 1.3, so software and the parent's
+logic need no change. The ports keep their edges, layers and order, and
+their spans move with the smaller outline:
+
+====== ===== ===================================== ================================
+Edge   Layer Pins                                  Span of pin centres in 2.0 (um)
+====== ===== ===================================== ================================
+west   M4    ``tx_*`` (60)                         y 41.772 to 71.628
+south  M5    ``fb_in_*`` (25)                      x 118.380 to 127.212
+north  M5    clocks, resets, ring (22)             x 64.140 to 92.364
+east   M4    ``scan_*`` (18)                       y 80.076 to 109.164
+====== ===== ===================================== ================================
+
+The views of 2.0 are built by ``make compact-views`` into
+``build/views_compact/`` and committed under ``views_compact/``, beside
+those of 1.3. Against the 1.3 models, value by value, the clock to output
+of ``tx_out_*`` is 73 to 108 ps shorter at SS (46 to 60 ps at FF), because
+the clock tree of the smaller die has less insertion. The setup of the
+scan inputs grows by up to 58 ps at SS and that of ``core_rst_n`` by 110 ps
+(549 ps), and the minimum period of ``ring_clk`` by 98 ps (803 ps), all far
+inside their budgets. The minimum period of ``core_clk`` is 869.5 ps at SS
+(874.2 ps in 1.3). Of the 195 arcs, 119 move down and 68 up by more than
+2 ps at SS. The two copies are placed as for 1.x (R0 and MY, side by side).
+With the 2.0 outline the abstract check puts the first copy at (8.640,
+8.640) and the mirrored one at (181.656, 8.640), 14.472 um east of it, where
+its north and south pins land on the parent's M5 tracks.
 
 Figures in this guide come from the view build of the 1.3 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make

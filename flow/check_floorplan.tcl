@@ -149,6 +149,13 @@ foreach inst $results {
         [format "correlation memory lies in y %.1f to %.1f (at %.1f to %.1f)" $result_bottom $result_top $bottom $top]
 }
 
+# Check that the rows hold well taps
+set taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { incr taps }
+}
+check [expr {$taps > 0}] "the rows hold well taps and end caps ($taps)"
+
 # Check that no cell stands in a macro's halo
 set halo 1.0
 set intruders 0

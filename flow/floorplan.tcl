@@ -173,7 +173,7 @@ foreach try $tries {
     set used [expr {($cell_area + $macro_area + $tap_area) / ($core_width * $core_height)}]
     puts [format "flow: try %d, core %.3f x %.3f um, taps %.1f um2, utilization %.2f%%" $try $core_width $core_height $tap_area [expr {100 * $used}]]
     if {abs($used - $utilization) < 0.002} break
-    if {$try == 1} {
+    if {$try == 1 && [llength $tries] > 1} {
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} { odb::dbInst_destroy $inst }
         }

@@ -65,15 +65,29 @@ foreach level {1 2 3 4 5 6 7} {
 }
 puts "abstract: obstructed over the whole outline: [lsort -unique $obstructed]"
 
+# Read the parent's track grid of the pin layers
+set tracks [dict create]
+set channel [open $kit/make_tracks.tcl]
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {make_tracks (M[45]) -x_offset ([0-9.]+) -x_pitch ([0-9.]+) -y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $line -> layer x_offset x_pitch y_offset y_pitch]} {
+        dict set tracks $layer [list $x_offset $x_pitch $y_offset $y_pitch]
+    }
+}
+close $channel
+if {[dict size $tracks] != 2} { fail "no M4 and M5 tracks in $kit/make_tracks.tcl" }
+
 # Place two copies as the integration guide does
-# The mirrored copy starts 0.006 um past the M5 grid, so that its north and
-# south pins land on the parent's tracks as well.
+# The mirrored copy stands at least 14.436 um east of the first, at the first
+# x where its right edge falls at twice the M5 track offset on the M5 pitch,
+# so that its north and south pins land on the parent's tracks as well.
 set chip [odb::dbChip_create [ord::get_db] $tech dpd_pair]
 set parent [odb::dbBlock_create $chip dpd_pair]
-set placements {
-    u_dpd_0 R0 8.640 8.640
-    u_dpd_1 MY 192.582 8.640
-}
+set block_width [expr {[$master getWidth] / double($dbu)}]
+lassign [dict get $tracks M5] m5_offset m5_pitch
+set mirrored_x [expr {8.640 + $block_width + 14.436}]
+set steps [expr {ceil(round(($mirrored_x + $block_width - 2 * $m5_offset) / $m5_pitch * 1000.0) / 1000.0)}]
+set mirrored_x [expr {round(($steps * $m5_pitch + 2 * $m5_offset - $block_width) * $dbu) / double($dbu)}]
+set placements [list u_dpd_0 R0 8.640 8.640 u_dpd_1 MY $mirrored_x 8.640]
 set die_width 370.0
 set die_height 140.0
 $parent setDieArea [odb::new_Rect 0 0 [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]]
@@ -94,16 +108,6 @@ set east_box [[lindex $instances 1] getBBox]
 set channel_width [expr {([$east_box xMin] - [$west_box xMax]) / double($dbu)}]
 check [expr {$channel_width >= 14.0}] [format "the channel between the copies is %.3f um, under 14 um" $channel_width]
 
-# Read the parent's track grid of the pin layers
-set tracks [dict create]
-set channel [open $kit/make_tracks.tcl]
-foreach line [split [read $channel] "\n"] {
-    if {[regexp {make_tracks (M[45]) -x_offset ([0-9.]+) -x_pitch ([0-9.]+) -y_offset ([0-9.]+) -y_pitch ([0-9.]+)} $line -> layer x_offset x_pitch y_offset y_pitch]} {
-        dict set tracks $layer [list $x_offset $x_pitch $y_offset $y_pitch]
-    }
-}
-close $channel
-if {[dict size $tracks] != 2} { fail "no M4 and M5 tracks in $kit/make_tracks.tcl" }
 
 # Frozen edges and layers of the pins
 # Sides and spans as the floorplan places them: transmit pins within 15 um of
