@@ -246,9 +246,81 @@ nets rerouted                             87                        47
 
 The 47 rerouted nets are those the ECO touched, within the bound of 73. The
 new wire is 354 um with 323 vias. The clock pin slew (+0.25 ps) and the skew
-(+0.27 ps) are the only clock figures that moved; no clock net was touched,
-and the cause was not traced further. The synthesized cell count is that of
-the 1.3 RTL's own synthesis, the equivalence reference.
+(+0.27 ps) are the only clock figures that moved, although no clock net was
+touched. Both come from the coupling of new wires to clock nets (Clock slew
+and skew, below). The synthesized cell count is that of the 1.3 RTL's own
+synthesis, the equivalence reference.
+
+Clock slew and skew
+-------------------
+
+The ECO left the clock nets' wiring as it was. Each of the 442 nets marked
+``USE CLOCK`` has the same text in the 1.2 and 1.3 ``final.def``, the special
+nets and components are unchanged, and in the sign-off's SPEF every clock net
+keeps its connections and its resistance. What moved is capacitance. The new
+M2 and M3 wires of the touched nets run on tracks next to clock wires, the
+extractor gives the clock nets coupling to them, and the timer counts that
+coupling as load. 33 clock nets changed, by +1.9 fF in all (of 1,358 fF), and
+each lies within 0.14 um of a touched net's wire. Extracting each layout again
+(``signoff run ... --only parasitics,clocks`` on the rebuilt ``final.def``)
+gave the same SPEF as the earlier whole sign-off run, apart from its date
+line, and the same clock figures, so the change is no extraction noise.
+
+The pins that set both figures are the same in 1.2 and 1.3.
+``u_regs.clipped_count[4]`` has the highest clock pin slew (TT) and the latest
+arrival (SS), and ``u_cap.fb_write`` the earliest arrival, which moved by
+0.002 ps::
+
+    1.2  slew/func/TT  32.681 ps (at most 60), u_regs.clipped_count[4]$_SDFFE_PP0P_/CLK
+    1.3  slew/func/TT  32.928 ps (at most 60), u_regs.clipped_count[4]$_SDFFE_PP0P_/CLK
+
+    skew, SS   1.2  256.970 - 242.044 = 14.926 ps
+               1.3  257.238 - 242.046 = 15.192 ps
+
+That register's leaf net and three nets above it in the tree gained
+capacitance. The neighbours are count taps that now run to cluster c40
+(``eco1_009_``, ``eco1_014_`` and ``eco1_015_`` are the QN nets of bits 8, 13
+and 14) and the new net ``eco3_09_`` from ``spare_c40_nand2_0`` to
+``spare_c42_oai21_0``. M3 tracks are 36 nm apart.
+
+=========================== ======== ======== ======== ==================================================
+Clock net                   1.2 (fF) 1.3 (fF) Change   Main new neighbour
+=========================== ======== ======== ======== ==================================================
+``clknet_leaf_10_core_clk`` 6.829    7.012    +0.183   ``eco3_09_`` +0.139 fF (M3, next track, 1.48 um),
+                                                       ``eco1_009_`` +0.093 fF (M3, next track, 0.98 um),
+                                                       ``eco1_015_`` +0.057 fF (M3, next track, 0.85 um,
+                                                       two tracks away in 1.2)
+``clknet_3_1_0_core_clk``   0.155    0.199    +0.044   ``eco1_014_`` +0.063 fF (M3, next track, 0.67 um)
+``clknet_4_1_0_core_clk``   3.345    3.361    +0.016   ground capacitance, where nine new M3 wires cross
+                                                       under its M4 wire
+``clknet_2_0_0_core_clk``   0.720    0.728    +0.008   ground capacitance, where seven of them cross
+                                                       under its M4 wire
+=========================== ======== ======== ======== ==================================================
+
+OpenSTA on the sign-off's SPEF, with the functional constraints, splits the
+change along the launch clock path of ``u_regs.clipped_count[4]``. At SS, with
+the late derate of 1.05, the arrival at the pin grows by 0.283 ps, of which
+0.104 ps comes from the tree above the leaf buffer and 0.179 ps from the leaf
+net's own load. At TT the input slew of ``clkbuf_leaf_10_core_clk`` is the
+same (11.494 and 11.496 ps), and the leaf net alone raises the slew:
+
+==================================================== ========== ==========
+Launch clock path, ``u_regs.clipped_count[4]/CLK``   1.2        1.3
+==================================================== ========== ==========
+load of ``clkbuf_leaf_10_core_clk``, SS              22.491 fF  22.674 fF
+arrival at ``clkbuf_leaf_10_core_clk/A``, SS         231.130 ps 231.234 ps
+arrival at the clock pin, SS                         276.603 ps 276.886 ps
+slew at ``clkbuf_leaf_10_core_clk/Y``, TT            30.783 ps  30.991 ps
+slew at the clock pin, TT                            32.681 ps  32.928 ps
+==================================================== ========== ==========
+
+The largest shift of a sink is elsewhere. The 14 ``u_xing.access_wdata``
+registers behind ``clockgate$_11`` arrive 0.74 ps later at SS, because their
+gated clock net ``_07206_`` gained 0.48 fF, mostly as coupling to the QN nets
+of count bits 9, 12 and 13. They still arrive about 5 ps before ``u_regs.clipped_count[4]``, so they do not
+set the skew. The sign-off's latency is computed in its own way and grew by
+0.268 ps against the 0.283 ps above. The split between leaf and tree is taken
+from OpenSTA and was not checked against the sign-off's figure.
 
 DRC of the changed windows
 --------------------------
