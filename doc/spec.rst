@@ -802,7 +802,7 @@ correlation, one lane (``u_corr``)              5,665        830.2
 register file (``u_regs``)                      2,788        479.8
 table builder (``u_build``)                     2,810        411.5
 capture (``u_cap``)                             1,338        230.6
-handshake and ring node (``u_xing``, ``u_ring``) 809         139.6
+handshake, ring node (``u_xing``, ``u_ring``)   809          139.6
 update control (``u_seq``)                      160          23.0
 root gates, synchronizers, top                  45           6.0
 standard cells of the 1.3 synthesis                          6,308.2

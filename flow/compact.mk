@@ -55,3 +55,9 @@ compact-checks: compact
 compact-checks-fail: compact
 	+$(MAKE) --no-print-directory check-spares-fails $(COMPACT_CHECK_ARGS)
 	+$(COMPACT_MAKE) check-floorplan-fails
+
+# Picture of the 2.0 layout for the README
+.PHONY: doc-picture-compact
+doc-picture-compact: compact
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(COMPACT_DIR)/flow/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=560 \
+		$(OPENROAD) -exit flow/picture.tcl > $(COMPACT_DIR)/flow/doc_picture.log 2>&1

@@ -82,31 +82,31 @@ the sign-off counts such a cell as added once it drives a net (the first
 assignment, ``cells_added`` 2). Clusters c12 and c36, whose tie nets reach M5,
 are passed over.
 
-======================== ===================== =============== =========================================
-Spare                    Serves as             Cluster         Inputs
-======================== ===================== =============== =========================================
-spare_c40_oai22_0        NAND2, A2 B2 low      c40 (88.5, 104) count bits 15, 14 (QN)
-spare_c40_nand2_1        NAND2                 c40             count bits 12, 13 (QN)
-spare_c40_aoi21_0        NAND2, B low          c40             count bits 11, 10 (QN)
-spare_c40_aoi22_0        NAND2, B1 B2 low      c40             count bits 8, 9 (QN)
-spare_c40_nor2_0         NOR2                  c40
-spare_c40_nor2_1         NOR2                  c40
-spare_c40_nand2_0        NAND2                 c40
-spare_c42_nand2_0        NAND2                 c42 (93.5, 85)  count bits 3, 4 (QN)
-spare_c42_nand2_1        NAND2                 c42             count bit 7 (QN)
-spare_c42_nor2_0         NOR2                  c42             count bit 6 (inverted)
-spare_c42_nor2_1         NOR2                  c42             decode terms ``_41310_``, ``_41270_``
-spare_c42_xnor2_0        INV, B low            c42             decode term ``net881``
-spare_c42_oai21_0        OAI21                 c42
-spare_c42_aoi21_0        AOI21                 c42             read data ``eco1_read_data_3``
-spare_c42_inv_0          INV                   c42             drives ``access_rdata[3]/D``
-spare_c28_nor2_0         NOR2                  c28 (95, 84.5)  decode term ``_41297_``
-spare_c28_nor2_1         NOR2                  c28             count bit 2 (inverted)
-spare_c28_nand2_1        NAND2                 c28
-spare_c28_inv_1          INV                   c28
-spare_c27_nor2_0         NOR2                  c27 (73.6, 84) count bit 5 (inverted)
-spare_c43_nor2_0         NOR2                  c43 (83.5, 73) count bits 1, 0 (inverted)
-======================== ===================== =============== =========================================
+================= ================ =============== =====================================
+Spare             Serves as        Cluster         Inputs
+================= ================ =============== =====================================
+spare_c40_oai22_0 NAND2, A2 B2 low c40 (88.5, 104) count bits 15, 14 (QN)
+spare_c40_nand2_1 NAND2            c40             count bits 12, 13 (QN)
+spare_c40_aoi21_0 NAND2, B low     c40             count bits 11, 10 (QN)
+spare_c40_aoi22_0 NAND2, B1 B2 low c40             count bits 8, 9 (QN)
+spare_c40_nor2_0  NOR2             c40
+spare_c40_nor2_1  NOR2             c40
+spare_c40_nand2_0 NAND2            c40
+spare_c42_nand2_0 NAND2            c42 (93.5, 85)  count bits 3, 4 (QN)
+spare_c42_nand2_1 NAND2            c42             count bit 7 (QN)
+spare_c42_nor2_0  NOR2             c42             count bit 6 (inverted)
+spare_c42_nor2_1  NOR2             c42             decode terms ``_41310_``, ``_41270_``
+spare_c42_xnor2_0 INV, B low       c42             decode term ``net881``
+spare_c42_oai21_0 OAI21            c42
+spare_c42_aoi21_0 AOI21            c42             read data ``eco1_read_data_3``
+spare_c42_inv_0   INV              c42             drives ``access_rdata[3]/D``
+spare_c28_nor2_0  NOR2             c28 (95, 84.5)  decode term ``_41297_``
+spare_c28_nor2_1  NOR2             c28             count bit 2 (inverted)
+spare_c28_nand2_1 NAND2            c28
+spare_c28_inv_1   INV              c28
+spare_c27_nor2_0  NOR2             c27 (73.6, 84)  count bit 5 (inverted)
+spare_c43_nor2_0  NOR2             c43 (83.5, 73)  count bits 1, 0 (inverted)
+================= ================ =============== =====================================
 
 The spare check (``make check-spares`` on the 1.3 DEF) lists these 21 as
 used, holds the other 744 to the plan, and finds every live input of a used
