@@ -2,7 +2,9 @@ compact-01: trial placement and global route of the compact floorplan
 =====================================================================
 
 The first floorplan of the derivative ran through global routing to measure
-the plan's density before the plan was reviewed (``make compact-groute``).
+the plan's density before the plan was reviewed (``make compact-groute``),
+on the flow of commit e217b27 with settings that the review then changed,
+so no commit holds them as they ran.
 Die 158.544 x 113.400 um with the core 1.08 um inside it, the table column
 at x 30.0, the capture pairs ending at x 142.4, the 1.x grid (M7 at 10.8 um)
 and the 45 spare clusters placed after placement repair.
@@ -11,7 +13,9 @@ and the 45 spare clusters placed after placement repair.
 Stage            Setup WNS / TNS  Worst hold  Note
 ================ ================ =========== ========================================
 placement        +26.5 / 0 ps     --          10,289 um², 59%
-global route     +35.0 / 0 ps     +12.2 ps    last route 7 tracks over on 7 gcell
+global route     +35.0 / 0 ps     +12.2 ps    no overflow in the final congestion
+                                              report; the last route of the repair
+                                              loop left 7 tracks over on 7 gcell
                                               edges (1.x: 5), tightest area at 84%
 ================ ================ =========== ========================================
 

@@ -19,6 +19,27 @@ dpd,setup_slack_ns,0.04378
 dpd,synth_cells,40802
 dpd,timed_endpoints,27884
 dpd,wire_length_um,202109
+dpd_compact,bench_idle_end_ns,5294
+dpd_compact,bench_idle_start_ns,294
+dpd_compact,bench_tx_latency_cycles,9
+dpd_compact,bench_tx_msps,983.138
+dpd_compact,bench_update_cycles,60206
+dpd_compact,bench_workload_end_ns,80749
+dpd_compact,bench_workload_start_ns,14729
+dpd_compact,cell_area_um2,6825.95
+dpd_compact,core_area_um2,17396.2
+dpd_compact,die_area_um2,17978.9
+dpd_compact,die_aspect,1.3981
+dpd_compact,excepted_endpoints,5231
+dpd_compact,exceptions,19
+dpd_compact,hold_slack_ns,0.010788
+dpd_compact,max_delays_ns,13.909
+dpd_compact,period_ns,0.909
+dpd_compact,power_mw,77.295
+dpd_compact,setup_slack_ns,0.047418
+dpd_compact,synth_cells,40615
+dpd_compact,timed_endpoints,27956
+dpd_compact,wire_length_um,217366
 dpd_eco1,bench_idle_end_ns,5294
 dpd_eco1,bench_idle_start_ns,294
 dpd_eco1,bench_tx_latency_cycles,9
