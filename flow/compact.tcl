@@ -20,5 +20,8 @@ set settings(scan_pin_span) {80.0 110.0}
 # M7 straps at 8.1 um, 13.9% of the tracks, for margin on the static drop
 set settings(m7_strap_pitch) 8.1
 
+# Core scan chains within one flop of each other
+set settings(chain_spread) 1
+
 # Spare clusters on a grid of 8 columns and 5 rows, and at the control registers
 set settings(spare_grid) {8 5}

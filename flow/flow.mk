@@ -35,10 +35,11 @@ early-inputs: $(EARLY_DEF)
 picture: $(FLOW_DIR)/2_place.png
 
 # Record checksums of a stage's inputs, touching the file only when they change
+# The list goes to a file of the shell's own, since two makes can record the same stage at once.
 define record_inputs
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out content-check,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(filter-out content-check,$^) > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Run a stage, keep its log and report its time
