@@ -3,7 +3,8 @@
 EQUIV_DIR ?= build/equivalence
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 600
-export EQUIV_THREADS EQUIV_WALL
+EQUIV_DESIGN ?= design.json
+export EQUIV_THREADS EQUIV_WALL EQUIV_DESIGN
 
 .PHONY: equivalence equivalence-fails
 

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Equivalence of a netlist and the RTL
-# Usage: tools/equivalence.sh NETLIST HINTS_DIR WORK_DIR
+# Usage: tools/equivalence.sh NETLIST HINTS_DIR WORK_DIR, with EQUIV_DESIGN naming the design description
 # Exits with the checker's own code: 0 equivalent, 1 not equivalent, 2 no
 # answer within the budget, 3 to 5 refused or not run.
 set -euo pipefail
@@ -11,8 +11,9 @@ threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL:-600}
 library_dir=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/lib/NLDM
 tools_dir=$(cd "$(dirname "$0")" && pwd)
+design=${EQUIV_DESIGN:-design.json}
 
-for input in "$netlist" "$hints/hints.lec" design.json; do
+for input in "$netlist" "$hints/hints.lec" "$design"; do
   if [ ! -e "$input" ]; then
     echo "equivalence: $input is missing" >&2
     exit 5
@@ -43,8 +44,8 @@ for library in "${libraries[@]}"; do
 done
 
 # Write the reference without the scan outputs
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-echo "equivalence: writing the reference from ${#sources[@]} sources"
+mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+echo "equivalence: writing the reference from ${#sources[@]} sources of $design"
 gatesyn ref --top dpd "${library_options[@]}" --remove-port scan_out --threads "$threads" \
   --findings "$inputs/findings.txt" -o "$inputs/ref.v" "${sources[@]}" > "$work/ref.log" 2>&1 || {
   tail -20 "$work/ref.log"
