@@ -49,16 +49,16 @@ The stages that 2.0 shares with 1.x read their values from the level's
 settings, with the 1.x values as defaults, and the 1.x layouts were rebuilt
 with the checksums of ``release-1.3`` (sha256):
 
-================================== =========== ===========
-Layout                             release-1.3 release-2.0
-================================== =========== ===========
-1.0 ``build/flow/final.def``       2d64cbda    2d64cbda
-1.0 ``build/flow/final.odb``       b635ad95    b635ad95
-1.1 ``build/eco1/flow/final.def``  8e49bb82    8e49bb82
-1.2 ``build/eco2/flow/final.def``  7a2b52de    7a2b52de
-1.3 ``build/eco3/flow/final.def``  0771257b    0771257b
-2.0 ``build/compact/flow/final.def`` --        bb08e660
-================================== =========== ===========
+==================================== =========== ===========
+Layout                               release-1.3 release-2.0
+==================================== =========== ===========
+1.0 ``build/flow/final.def``         2d64cbda    2d64cbda
+1.0 ``build/flow/final.odb``         b635ad95    b635ad95
+1.1 ``build/eco1/flow/final.def``    8e49bb82    8e49bb82
+1.2 ``build/eco2/flow/final.def``    7a2b52de    7a2b52de
+1.3 ``build/eco3/flow/final.def``    0771257b    0771257b
+2.0 ``build/compact/flow/final.def`` --          bb08e660
+==================================== =========== ===========
 
 The 2.0 layout equals that of the development run ``compact-02`` and of the
 first release run. After the sign-offs, the own checks' make calls ran the

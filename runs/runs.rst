@@ -28,4 +28,5 @@ eco3        42d4898 1.3 ECO      +43.8     0        +11.6    0        0     10,6
 release-1.3 9034849 sign-off     +43.8     0        +11.6    0        0     10,655     ``release-1.3.rst``
 compact-01  --      global route +35.0     0        +12.2    0        --    10,289     ``compact-01.rst``
 compact-02  8f44ff3 sign-off     +47.4     0        +10.8    0        0     10,523     ``compact-02.rst``
+release-2.0 7264224 sign-off     +47.4     0        +10.8    0        0     10,523     ``release-2.0.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

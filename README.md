@@ -18,23 +18,21 @@ registers, ports and cycle behaviour, built anew by the flow's own stages
 from the 1.3 sources in a die of 158.544 x 113.400 um (17,978.9 um², aspect
 1.398), 13% under the 20,732 um² of the 1.x outline, with the 1.2 plan's
 spare cells placed before the clock tree (`doc/spec.rst`, Compact
-derivative). Its layout ended SIGNOFF PASS in the `--record` run of
-`compact-02`, whose figures `runs/signoff.csv` now holds. The release run
-of 2.0, which rebuilds the four 1.x layouts and the derivative from a clean
-clone and signs off all five levels with the release bars, has not been
-run yet, so 2.0 is not yet signed off as a release.
-
-Release 1.3 is the 1.2 layout with the clip flag made in metal: `STATUS`
-bit 3 (`clipping`) reads 1 while the `CLIPPED` count is not 0. Release 1.3
-is **signed off** (`runs/release-1.3.rst`, commit 9034849), and the 1.x
-layouts still rebuild with their released checksums.
+derivative). Release 2.0 is **signed off**: the release run `release-2.0`
+built all five layouts from a clean clone of commit 7264224 with an empty
+`build/` and ended SIGNOFF PASS with the release bars on `dpd` (1.0),
+`dpd_eco1` (1.1), `dpd_eco2` (1.2), `dpd_eco3` (1.3) and `dpd_compact`
+(2.0), with the project's own checks passing on the five layouts and on
+the views of 1.3 and 2.0, and nothing in `signoff/pending`
+(`runs/release-2.0.rst`). The four 1.x layouts were rebuilt with their
+released checksums, so 1.0 to 1.3 stay released as they were. Release 1.3
+is the 1.2 layout with `STATUS.clipping` made in metal (`runs/eco3.rst`).
 
 ## Targets of release 2.0
 
-Figures of `dpd_compact` in the sign-off run of `compact-02` (commit
-8f44ff3 built the layout), and of the own checks on that layout; 1.3 from
-`release-1.3` (commit 9034849). Figures through the SRAMs' typical-only
-models are estimates.
+Figures of `dpd_compact` in `release-2.0` (commit 7264224), and of the own
+checks in the same run; 1.3 from `release-1.3` (commit 9034849). Figures
+through the SRAMs' typical-only models are estimates.
 
 | Target | Limit | 1.3 | 2.0 |
 |---|---|---|---|
@@ -57,11 +55,13 @@ models are estimates.
 | sample rate | at least 983.04 Msps | 983.138 | 983.138 |
 | synthesized cells | at most 100,000 | 40,615 | 40,615 |
 | coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% |
+| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | spares (own check) | the 1.2 plan; reach at most 25 um | 21 used, reach 23.38 um | 45 clusters, none used, reach 22.92 um |
 | core scan chains (own check) | within one flop of each other | 933 to 947 | 933 to 934 |
 
-`runs/compact-02.rst` gives the figures of the run, and `runs/release-1.3.rst`
-those of the four 1.x levels.
+`runs/release-2.0.rst` gives the figures of all five levels side by side,
+and `runs/compact-01.rst` and `runs/compact-02.rst` the runs that made the
+2.0 layout.
 
 ## Releases
 
@@ -75,7 +75,7 @@ its layout with the released checksums.
 | 1.1 | dddf1e2 | the 1.0 layout with the `CLIPPED` register as a functional ECO | `runs/release-1.1.rst`, `runs/eco1.rst` |
 | 1.2 | 4e87f92 | the 1.1 layout with 45 clusters of spare cells | `runs/release-1.2.rst`, `runs/eco2.rst` |
 | 1.3 | 9034849 | the 1.2 layout with `STATUS.clipping` made in metal on 21 spares | `runs/release-1.3.rst`, `runs/eco3.rst` |
-| 2.0 | not yet released | the 1.3 function in a compact die of 17,978.9 um², from the flow's own stages | `runs/compact-01.rst`, `runs/compact-02.rst` |
+| 2.0 | 7264224 | the 1.3 function in a compact die of 17,978.9 um², from the flow's own stages | `runs/release-2.0.rst`, `runs/compact-02.rst` |
 
 The RTL, bench and model of 1.0 are the files in `rtl/`, `tb/` and `model/`.
 Later releases apply `eco/clipped.patch` (1.1) and then `eco/clipping.patch`
@@ -108,7 +108,9 @@ runs the bench and early sign-off checks of every level, builds the 1.1 to
 1.3 layouts and the 2.0 flow to placement in the background for their early
 checks, runs the 2.0 floorplan check with its bad case and the 2.0
 equivalence proof, and runs the spare check with its bad cases. From a clean clone with an empty HOME, `.ci/run`
-passed in 1,228 s at commit ec5a8a6.
+passed in 1,566 s at commit 0308451, about 5 minutes over the 20 minute
+aim: the early checks of 1.1, 1.2, 1.3 and 2.0 run one after another after
+the layouts, at about 2.5 minutes each.
 `SIGNOFF_ARGS=--record` writes a level's figures to `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars against them. The flow is
 deterministic at its pinned thread counts. `runs/runs.rst` is the table of
@@ -116,8 +118,6 @@ runs with a record of each.
 
 ## Open
 
-- Release 2.0 has passed sign-off on its layout, but its release run (all
-  five levels from a clean clone) is still to come.
 - A later metal ECO that kept a tapped net's released wire and routed only
   the new branch would change V1 to M3 alone. The 1.3 ECO took the wire off
   each of its 17 tapped nets and routed the whole net again, which changed
