@@ -81,3 +81,39 @@ views                            pass after the abstract check's mirrored copy w
                                  parent's M5 tracks with the 1.x placement)
 bad cases                        spare tie and halo, floorplan: each failed as it must
 ================================ =========================================================
+
+DRC windows
+-----------
+
+Each DRC run checks a draw of the die's windows (192 on the 2.0 die, 10 um
+squares; each draw wrote 39 window files). The default draw of the sign-off,
+the same in ``compact-02``, its ``--record`` run and ``release-2.0``, and 11
+further draws (``signoff run signoff/dpd_compact.toml --only drc --seed N``,
+seeds 301 to 311, each passed with no marker beyond a stock block's), 12
+draws in all, reached 134 of the 192 windows, counted by
+``scripts/drc_windows.py``. Of the 89 windows that hold spare cells, 72 were
+reached. These 58 windows were never reached (um of the die, lower left x
+and y, each 9.9 x 9.5 um):
+
+- south band over and beside the capture pairs: (29.7, 0), (39.6, 0),
+  (49.5, 0), (59.5, 0), (79.3, 0), (89.2, 0), (99.1, 0), (109.0, 0),
+  (128.8, 0), (138.7, 0), (148.6, 0), (39.6, 9.5), (49.5, 9.5), (59.5, 9.5),
+  (89.2, 9.5), (99.1, 9.5), (109.0, 9.5), (128.8, 9.5), (138.7, 9.5),
+  (148.6, 9.5), (49.5, 18.9), (59.5, 18.9), (79.3, 18.9), (89.2, 18.9),
+  (99.1, 18.9), (109.0, 18.9), (128.8, 18.9), (148.6, 18.9), (39.6, 28.4),
+  (49.5, 28.4), (59.5, 28.4), (89.2, 28.4), (99.1, 28.4), (109.0, 28.4),
+  (128.8, 28.4), (138.7, 28.4), (29.7, 37.8), (59.5, 37.8), (79.3, 37.8),
+  (109.0, 37.8), (128.8, 37.8);
+- beside the table column and the correlation memory: (29.7, 47.3),
+  (59.5, 47.3), (29.7, 56.7), (59.5, 56.7), (118.9, 56.7), (138.7, 56.7),
+  (29.7, 66.2), (39.6, 66.2), (138.7, 66.2), (148.6, 66.2);
+- elsewhere: (89.2, 75.6), (0, 94.5), (9.9, 94.5), (0, 104.0), (49.5, 104.0),
+  (99.1, 104.0), (148.6, 104.0).
+
+Seventeen of them hold spares (those at (39.6, 9.5), (49.5, 9.5),
+(109.0, 9.5), (138.7, 9.5), (148.6, 9.5), (39.6, 28.4), (49.5, 28.4),
+(109.0, 28.4), (138.7, 28.4), (79.3, 37.8), (109.0, 37.8), (59.5, 47.3),
+(59.5, 56.7), (118.9, 56.7), (89.2, 75.6), (0, 94.5) and (9.9, 94.5)). Most
+unreached windows lie over the SRAMs, which are black boxes in the GDS, and
+the draws seem to favour windows with standard cells; no further draw was
+run.

@@ -118,6 +118,10 @@ runs with a record of each.
 
 ## Open
 
+- DRC of 2.0: twelve draws (the sign-off's default and seeds 301 to 311)
+  reached 134 of the die's 192 windows with no marker beyond a stock block's,
+  72 of the 89 windows with spares among them. The 58 windows never reached,
+  mostly over the capture SRAMs, are listed in `runs/compact-02.rst`.
 - A later metal ECO that kept a tapped net's released wire and routed only
   the new branch would change V1 to M3 alone. The 1.3 ECO took the wire off
   each of its 17 tapped nets and routed the whole net again, which changed
