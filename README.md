@@ -108,9 +108,9 @@ runs the bench and early sign-off checks of every level, builds the 1.1 to
 1.3 layouts and the 2.0 flow to placement in the background for their early
 checks, runs the 2.0 floorplan check with its bad case and the 2.0
 equivalence proof, and runs the spare check with its bad cases. From a clean clone with an empty HOME, `.ci/run`
-passed in 1,566 s at commit 0308451, about 5 minutes over the 20 minute
-aim: the early checks of 1.1, 1.2, 1.3 and 2.0 run one after another after
-the layouts, at about 2.5 minutes each.
+passed in 658 s at commit 1ea4043, which runs the early checks of 1.1, 1.2,
+1.3 and 2.0 side by side (at 0308451, with them one after another, it took
+1,566 s).
 `SIGNOFF_ARGS=--record` writes a level's figures to `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars against them. The flow is
 deterministic at its pinned thread counts. `runs/runs.rst` is the table of
