@@ -27,9 +27,13 @@ inputs=$work/in
 rm -rf "$inputs" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$inputs"
 
-# Collect the libraries of synthesis
+# Collect the libraries of synthesis, and SLVT where the layout's repair used it
+flavours=(RVT LVT)
+if grep -q '_ASAP7_75t_SL ' "$netlist"; then
+  flavours+=(SLVT)
+fi
 libraries=()
-for vt in RVT LVT; do
+for vt in "${flavours[@]}"; do
   for group in INVBUF SIMPLE AO OA; do
     libraries+=("$library_dir"/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz)
   done

@@ -8,6 +8,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 file mkdir $output
 
+# Take the level's settings, its core period among them
+source flow/settings.tcl
+
 set threads 6
 if {[info exists ::env(SYNTH_THREADS)]} { set threads $::env(SYNTH_THREADS) }
 set_thread_count $threads
