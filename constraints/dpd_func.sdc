@@ -1,7 +1,10 @@
 # dpd functional mode
 
 # Clocks
-create_clock -name core_clk -period 909 [get_ports core_clk]
+# A speed grade gives its core period in ps in DPD_CORE_PERIOD.
+set core_period 909
+if {[info exists ::env(DPD_CORE_PERIOD)]} { set core_period $::env(DPD_CORE_PERIOD) }
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -53,25 +56,25 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_valid ring_out_dat
 
 # Scan chains, idle in functional mode
 # The scan pins have a budget in shift only and carry no data here. Bound them to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # scan_out needs no bound here: scan_mode holds it at 0 in this mode.
 
 # Resets
 # core_rst_n and ring_rst_n set the reset synchronizers asynchronously, and
 # their release passes two flops. Bound the pins to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Release is asynchronous to the clocks and the second flop resolves it, so removal and hold at the pins are not checked.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Ring to core handshake
 # Request, address and data cross from ring_clk into two-flop synchronizers and
 # stable holding registers. Bound them to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Crossing paths are sampled through synchronizers, so hold between the clocks is not checked.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # Core to ring handshake
 # Acknowledge, read data and status cross back the same way. Bound them to one core period.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # Crossing paths are sampled through synchronizers, so hold between the clocks is not checked.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -43,7 +43,7 @@ foreach layer [$tech getLayers] {
 check [expr {$routing eq {M1 M2 M3 M4 M5 M6 M7}}] "the technology has exactly M1 to M7 for routing ($routing)"
 check [expr {[lsearch -regexp $others {^V[789]$}] < 0}] "no via layer above V6 ($others)"
 
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram7_64x28 fakeram_256x64 fakeram7_128x64} {
@@ -62,6 +62,11 @@ set core_width [expr {[$core dx] / $dbu}]
 set core_height [expr {[$core dy] / $dbu}]
 set die_width [expr {[$die dx] / $dbu}]
 set die_height [expr {[$die dy] / $dbu}]
+set die_size [setting die_size {}]
+if {[llength $die_size]} {
+    lassign $die_size slot_width slot_height
+    check [expr {abs($die_width - $slot_width) < 0.001 && abs($die_height - $slot_height) < 0.001}] [format "die %.3f x %.3f um, the slot's %.3f x %.3f um" $die_width $die_height $slot_width $slot_height]
+}
 set die_aspect [setting die_aspect {}]
 if {[llength $die_aspect]} {
     lassign $die_aspect aspect_low aspect_high

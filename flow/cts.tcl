@@ -121,6 +121,7 @@ report_worst_slack -min
 # Repair setup at SS and hold at FF with margin
 repair_design
 repair_timing -setup -setup_margin 20
+admit_slvt 20
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -76,6 +76,7 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin && !$limit_miss
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+    admit_slvt $setup_margin
     repair_timing -hold -hold_margin $hold_margin -skip_cell_moves
 
     # Legalize only new and resized cells

@@ -63,7 +63,7 @@ $(KIT_FILES) &: $(KIT_DIR)/stack.sum
 	tclsh flow/derive_stack.tcl $(PLATFORM_DIR) $(KIT_DIR)
 
 # Synthesis
-$(SYNTH_DIR)/synth.sum: $(DESIGN_FILES) tools/synth.tcl $(FUNC_SDC) $(KIT_DIR)/tech.lef content-check
+$(SYNTH_DIR)/synth.sum: $(DESIGN_FILES) tools/synth.tcl flow/settings.tcl $(FUNC_SDC) $(KIT_DIR)/tech.lef $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(SYNTH_DIR)/dpd.v: $(SYNTH_DIR)/synth.sum
 	$(call run_stage,synthesis,$(SYNTH) $(SYNTH_DIR) $(KIT_DIR) $(FUNC_SDC) $(DESIGN_FILES),$(SYNTH_DIR)/synth.log)

@@ -22,6 +22,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 20
+admit_slvt 20
 # Hold aims 2 ps past the flow's margin, since detailed routing took up to 2 ps of it.
 repair_timing -hold -hold_margin 12
 detailed_placement

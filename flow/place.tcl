@@ -15,6 +15,7 @@ detailed_placement
 # Repair slew, load and fanout, then setup
 repair_design
 repair_timing -setup
+admit_slvt 0
 detailed_placement
 check_placement
 

@@ -12,3 +12,9 @@ if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
     puts "flow: settings from $::env(FLOW_SETTINGS): [lsort [array names ::settings]]"
 }
+
+# Hand a speed grade's core period to the constraints
+if {[info exists ::settings(core_period)]} {
+    set ::env(DPD_CORE_PERIOD) $::settings(core_period)
+    puts "flow: core_clk at $::settings(core_period) ps"
+}

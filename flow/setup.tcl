@@ -17,8 +17,16 @@ if {[info exists ::env(PNR_THREADS)]} { set threads $::env(PNR_THREADS) }
 set_thread_count $threads
 
 # Read the seven-layer stack, cells and macros
+# A level that admits SLVT reads its cells too, barred from all but the SLVT repair step.
+set slvt_cap [setting slvt_cap {}]
+set cell_flavours {R L}
+set liberty_flavours {RVT LVT}
+if {$slvt_cap ne ""} {
+    lappend cell_flavours SL
+    lappend liberty_flavours SLVT
+}
 read_lef $kit/tech.lef
-foreach vt {R L} {
+foreach vt $cell_flavours {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_names {fakeram7_64x28 fakeram_256x64 fakeram7_128x64}
@@ -31,7 +39,7 @@ foreach macro $macro_names {
 # typical view only, which stands in both corners under the SDC's derate.
 define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
-    foreach vt {RVT LVT} {
+    foreach vt $liberty_flavours {
         foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
             read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
         }
@@ -44,6 +52,47 @@ foreach {corner tag} {ss SS ff FF} {
 
 # Keep repair to the synthesis cell set
 set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+if {$slvt_cap ne ""} { set_dont_use {*_ASAP7_75t_SL} }
+
+# Swap cells of paths that still miss setup to SLVT, under the level's cap
+# Only this step may use SLVT, so buffers, sizing and hold cells stay in RVT and LVT.
+# Flops and clock gates stay too, since a launch flop also drives the scan
+# link behind it, the shortest path of all, and SLVT would take its hold margin.
+proc admit_slvt {margin} {
+    if {$::slvt_cap eq ""} return
+    if {[worst_slack -max] >= $margin} {
+        puts "slvt: setup met with the margin, no cell swapped"
+        report_slvt_share
+        return
+    }
+    unset_dont_use {*_ASAP7_75t_SL}
+    set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+    set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+    repair_timing -setup -setup_margin $margin -sequence vt_swap
+    set_dont_use {*_ASAP7_75t_SL}
+    report_slvt_share
+}
+
+# Count SLVT cells by unit, and stop above the level's cap
+proc report_slvt_share {} {
+    set total 0
+    set slvt 0
+    set units {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        incr total
+        if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+        incr slvt
+        set unit top
+        regexp {^(u_[a-z_]+)\.} [$inst getName] -> unit
+        dict incr units $unit
+    }
+    set share [expr {100.0 * $slvt / $total}]
+    puts [format "slvt: %d of %d standard cells, %.2f%% (cap %s%%)" $slvt $total $share $::slvt_cap]
+    foreach unit [lsort [dict keys $units]] { puts "slvt:   $unit [dict get $units $unit]" }
+    if {$share > $::slvt_cap} { error "slvt: the share $share% passes the level's cap of $::slvt_cap%" }
+}
 
 # Save a stage as database, DEF and netlist
 proc save_stage {name} {

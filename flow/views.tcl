@@ -32,7 +32,7 @@ proc set_title {file title comment} {
 
 # Read the stack, cells and macros
 read_lef $kit/tech.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 set macro_names {fakeram7_64x28 fakeram_256x64 fakeram7_128x64}
@@ -64,7 +64,7 @@ if {$view eq "layout"} {
 # slow corner's clock to output. The SRAMs have a typical view only.
 set tag [string toupper $view]
 define_corners $view
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
     foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
     }

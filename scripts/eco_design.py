@@ -3,17 +3,31 @@
 import json
 import sys
 
-USAGE = "usage: eco_design.py move PATCHED_DESIGN_JSON COPY_DIR | eco_design.py files DESIGN_JSON"
+USAGE = ("usage: eco_design.py move PATCHED_DESIGN_JSON COPY_DIR | eco_design.py files DESIGN_JSON"
+         " | eco_design.py period DESIGN_JSON CLOCK_PORT NS")
 
 
 def main():
-    if len(sys.argv) < 3 or sys.argv[1] not in ("move", "files"):
+    if len(sys.argv) < 3 or sys.argv[1] not in ("move", "files", "period"):
         sys.exit(USAGE)
     design = json.load(open(sys.argv[2]))
 
     # List the RTL files
     if sys.argv[1] == "files":
         print(" ".join(design["files"]))
+        return
+
+    # Give one clock a new period, the target with it
+    if sys.argv[1] == "period":
+        if len(sys.argv) != 5:
+            sys.exit(USAGE)
+        port, period = sys.argv[3], float(sys.argv[4])
+        clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+        if len(clocks) != 1:
+            sys.exit(f"eco_design: {sys.argv[2]} has no single clock on port {port}")
+        clocks[0]["period_ns"] = period
+        clocks[0]["target_ns"] = period
+        print(json.dumps(design, indent=2))
         return
 
     # Point the sources, the bench and the model into the copy

@@ -50,7 +50,7 @@ close $channel
 if {$side eq "flat"} {
     # Read the corner's cells and macros, the routed netlist and its parasitics
     set tag [string toupper $corner]
-    foreach vt {RVT LVT} {
+    foreach vt {RVT LVT SLVT} {
         foreach {group date} {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120} {
             read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_${date}.lib.gz
         }

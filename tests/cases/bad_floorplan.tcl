@@ -12,7 +12,7 @@ set bad $::env(BAD_DIR)
 file mkdir $bad/kit
 
 read_lef $kit/tech.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram7_64x28 fakeram_256x64 fakeram7_128x64} {

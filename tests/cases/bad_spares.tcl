@@ -18,7 +18,7 @@ set case $::env(BAD_CASE)
 if {$case ni {tie halo used}} { error "bad case: BAD_CASE is tie, halo or used, not $case" }
 
 read_lef $kit/tech.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram7_64x28 fakeram_256x64 fakeram7_128x64} {
