@@ -19,6 +19,7 @@ include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
 include flow/compact.mk
+include flow/fast.mk
 include flow/views.mk
 include tools/equivalence.mk
 include tools/checks.mk
@@ -36,9 +37,10 @@ help:
 	@echo "make eco2      release 1.2: spare cells on the 1.1 layout"
 	@echo "make eco3      release 1.3: the clip flag in metal on the spares of the 1.2 layout"
 	@echo "make compact   release 2.0: the compact derivative, the flow's stages on the 1.3 sources"
-	@echo "make views     hand-off views of the 1.3 layout in build/views (compact-views: 2.0 in build/views_compact)"
-	@echo "make checks    the project's own checks on the four 1.x layouts, and on the 1.3 views (compact-checks: 2.0)"
-	@echo "make signoff   the five layouts from a clean checkout, then their sign-offs and the own checks"
+	@echo "make fast      release 3.0: the 1,228.8 MHz speed grade, the flow's stages on the 1.3 sources"
+	@echo "make views     hand-off views of the 1.3 layout in build/views (compact-views, fast-views: 2.0, 3.0)"
+	@echo "make checks    the project's own checks on the four 1.x layouts, and on the 1.3 views (compact-checks, fast-checks)"
+	@echo "make signoff   the six layouts from a clean checkout, then their sign-offs and the own checks"
 
 # Run the checks of every landing
 test:
@@ -86,15 +88,17 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 		$$(python3 scripts/eco_design.py files $(ECO1_DIR)/design.json),$(ECO1_DIR)/synth/synth.log)
 	@grep -h "^cells\|^registers\|^area" $(ECO1_DIR)/synth/synth.log | sort -u
 
-# Build the five layouts to GDS and the views, then run the sign-offs and the own checks
-# The views are those of 1.3 and 2.0, which their sign-offs hold to the committed ones.
+# Build the six layouts to GDS and the views, then run the sign-offs and the own checks
+# The views are those of 1.3, 2.0 and 3.0, which their sign-offs hold to the committed ones.
 # Two sign-offs run at a time, at 6 cores each: 1.0 while the ECOs build, and
-# 1.3 once its layout is built, then 1.1 after 1.0, 1.2 after 1.3 and 2.0
-# after 1.1. With make -j 4 the own checks run beside them.
+# 1.3 once its layout is built, then 1.1 after 1.0, 1.2 after 1.3, 2.0
+# after 1.1 and 3.0 after 1.2. With make -j 4 the own checks run beside them.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-2.0
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-2.0
+.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-3.0
+.PHONY: checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-2.0 checks-3.0
+signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-3.0
+signoff: checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-2.0 checks-3.0
 signoff-1.0: finish
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 signoff-1.1: eco1 | signoff-1.0
@@ -115,3 +119,7 @@ signoff-2.0: compact compact-views | signoff-1.1
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 checks-2.0: compact compact-views | signoff-2.0
 	$(MAKE) compact-checks compact-checks-fail
+signoff-3.0: fast fast-views | signoff-1.2
+	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+checks-3.0: fast fast-views | signoff-3.0
+	$(MAKE) fast-checks fast-checks-fail

@@ -1,0 +1,77 @@
+# Release 3.0: the 1,228.8 MHz speed grade of the 1.3 function
+#
+# The speed grade runs the flow's own stages on the 1.3 sources in the 1.x
+# outline, with the settings in flow/fast.tcl and its results under build/fast.
+
+FAST_DIR ?= build/fast
+FAST_SETTINGS := flow/fast.tcl
+FAST_CONFIG := signoff/dpd_fast.toml
+FAST_PERIOD_NS := 0.8138
+FAST_PERIOD_PS := 813.8
+FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR)/flow SYNTH_DIR=$(FAST_DIR)/synth \
+	FLOW_SETTINGS=$(FAST_SETTINGS) ECO_PARASITICS=build/signoff/dpd_fast/parasitics \
+	EQUIV_DIR=$(FAST_DIR)/equivalence EQUIV_DESIGN=$(FAST_DIR)/design.json \
+	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(ECO3_DIR)/design.json)"
+
+# Design description of the speed grade: that of 1.3 with core_clk at the new period
+$(FAST_DIR)/design.sum: $(ECO3_DIR)/design.json scripts/eco_design.py flow/fast.mk content-check
+	$(record_inputs)
+$(FAST_DIR)/design.json: $(FAST_DIR)/design.sum
+	python3 scripts/eco_design.py period $(ECO3_DIR)/design.json core_clk $(FAST_PERIOD_NS) > $@.new
+	mv $@.new $@
+
+.PHONY: fast fast-sources fast-synth fast-floorplan fast-global fast-place fast-cts fast-groute fast-equivalence \
+	fast-check-floorplan fast-check-floorplan-fails
+fast-sources: $(FAST_DIR)/design.json
+fast: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) finish
+fast-synth: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) synth
+fast-floorplan: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) floorplan
+fast-global: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) $(FAST_DIR)/flow/2_1_global.odb
+fast-place: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) place
+fast-cts: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) cts
+fast-groute: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) groute
+fast-equivalence: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) equivalence
+fast-check-floorplan: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) check-floorplan
+fast-check-floorplan-fails: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) check-floorplan-fails
+
+# Hand-off views of 3.0 beside those of 1.3 and 2.0
+FAST_VIEWS_DIR ?= build/views_fast
+FAST_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_FLOW_DIR=$(FAST_DIR)/flow \
+	COMMITTED_VIEWS_DIR=views_fast FLOW_SETTINGS=$(FAST_SETTINGS) DPD_CORE_PERIOD=$(FAST_PERIOD_PS)
+.PHONY: fast-views fast-update-views fast-check-views fast-check-views-fails
+fast-views: fast
+	+$(FAST_VIEWS_MAKE) views
+fast-update-views: fast
+	+$(FAST_VIEWS_MAKE) update-views
+fast-check-views: fast-views
+	+$(FAST_VIEWS_MAKE) check-views CHECKS_DIR=$(FAST_DIR)/checks
+fast-check-views-fails: fast-views
+	+$(FAST_VIEWS_MAKE) check-views-fails CHECKS_DIR=$(FAST_DIR)/checks
+
+# Own checks of the 3.0 layout, with the speed grade's settings and clock
+FAST_CHECK_ARGS = CHECK_DEF=$(FAST_DIR)/flow/final.def CHECK_GDS=$(FAST_DIR)/flow/final.gds \
+	CHECKS_DIR=$(FAST_DIR)/checks CHECK_DESIGN=$(FAST_DIR)/design.json CHECK_TESTS=$(ECO3_DIR)/src/tests/netlist \
+	FLOW_SETTINGS=$(FAST_SETTINGS) SPARES_DEF=$(FAST_DIR)/flow/final.def DPD_CORE_PERIOD=$(FAST_PERIOD_PS)
+.PHONY: fast-checks fast-checks-fail
+fast-checks: fast
+	+$(MAKE) --no-print-directory layout-checks check-spares $(FAST_CHECK_ARGS)
+	+$(MAKE) --no-print-directory fast-check-views
+fast-checks-fail: fast
+	+$(MAKE) --no-print-directory check-spares-fails check-slvt-fails $(FAST_CHECK_ARGS)
+	+$(FAST_MAKE) check-floorplan-fails
+
+# Picture of the 3.0 layout for the README
+.PHONY: doc-picture-fast
+doc-picture-fast: fast
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FAST_DIR)/flow/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=560 \
+		$(OPENROAD) -exit flow/picture.tcl > $(FAST_DIR)/flow/doc_picture.log 2>&1
