@@ -9,9 +9,11 @@ closure review of the frozen layout, R14 to R18 from a review of the
 spare-cell plan of release 1.2 (specification, Floorplan, Spare cells) before
 its first placement run, and R19 to R22 from a review of the 1.3 clip flag
 (``STATUS.clipping``) and its plan to make it on the 1.2 spares, before the
-change was made, and R23 to R28 from a review of the compact derivative's
+change was made, R23 to R28 from a review of the compact derivative's
 floorplan plan (specification, Compact derivative) before its layout was
-built. The trial placement ``compact-01`` had run before that review to
+built, and R29 to R37 from a review of the speed grade's plan
+(specification, Speed grade at 1,228.8 MHz) before its first layout run. Its
+trial synthesis had run before that review, and no floorplan or placement. The trial placement ``compact-01`` had run before that review to
 measure the plan's density. That review worked three fixes through the plan on
 the 1.1 netlist and placement: the reset value of ``u_regs.gap_limit[4]``
 flipped (one NOR2, 32 um of wire), a new address 0x0B read into
@@ -346,6 +348,104 @@ planned.
        y 80 to 110, and the text says two halos.
      - ``make compact-check-floorplan`` (pin sides and channel) and the
        sign-off's placement and routing checks.
+   * - R29
+     - Moving a 4-2 level from stage 6 into stage 7 cannot close the
+       actuator: the two stages had 54.7 and 130.0 ps at 909 ps, 5.8 ps short
+       together at 813.8 ps, and one level (about 93 ps in LVT) takes stage 7
+       to about −55 ps. The fourth power's next stage misses by 2.6 ps too,
+       so "one stage later" needs a new register stage.
+     - medium
+     - Both stages take SLVT, and the only RTL fallback named for the
+       fourth power is a stage of its own with the basis terms and the
+       transmit sample delayed to match.
+     - ``fast-01`` and later runs: the worst paths into stages 6, 7 and 8
+       and into ``fourth_*_q`` and ``mag4_q`` at placement and global route.
+   * - R30
+     - At 983.04 Msps in a 1,228.8 MHz clock, 4 of 5 cycles carry a sample,
+       so the capture of 1,279 samples takes 1,599 cycles instead of 1,431
+       and the update 168 cycles more. The bench's fixed pattern streams
+       1,098 Msps at the new clock, so its figures are not measured at the
+       product's rate, and the power scaling assumed activity that grows
+       with the clock.
+     - medium
+     - The plan gives the update at the product's rate (61,208 cycles
+       planned, about 60,374 from the bench's figure), says that the bench's
+       figures are measured at 1,098 Msps, checks ``GAP_LIMIT`` and
+       ``CAPTURE_TIMEOUT`` at 0.8 samples a cycle, and says which powers
+       grow with the clock. The bench is the specification's and stays as
+       it is.
+     - Sign-off bench figures of ``dpd_fast`` (``update_cycles`` at most
+       65,000) and ``release-3.0``.
+   * - R31
+     - The M7 straps are the block's supply pins. At 8.1 um they would meet
+       the 1.x straps only every 32.4 um, so two in three 1.x supply pins
+       would move, against a block meant for the 1.x slot. The 1.9% drop
+       estimate cited no measured 2.0 drop.
+     - medium
+     - M7 goes to 5.4 um with the 1.x offset, which keeps every 1.x strap
+       and adds one between each pair (about 20% of the M7 tracks), and the
+       estimate cites ``release-2.0`` (2.01% measured).
+     - Sign-off ``ir`` of ``dpd_fast``, the grid share check, and the
+       integration notes' supply pin paragraph.
+   * - R32
+     - The endpoint table counted rows, not endpoints (15,138 rows for
+       13,969 endpoints), said "four units" over six rows, summed the solver
+       classes to 65 of 67, and left out the flow's 20 ps margin, with which
+       559 endpoints in 40 banks need work.
+     - low
+     - ``scripts/period_budget.py`` keeps each endpoint's worst path and
+       counts those short of the margin too. The table and text were
+       regenerated from it.
+     - ``scripts/period_budget.py --margin 0.020`` on the 1.3 sign-off's
+       timing at SS.
+   * - R33
+     - Figures of the budgets were wrong, though every path passes: the
+       inferred local gates keep 162.1 ps, not 194.9 ps, the stage 5
+       register's worst path is the bank select (191.4 ps), "101 ps in hand"
+       matched neither period (``tx_in`` keeps 39.7 ps), and the sign-off's
+       port-skew bar is 5% of the period, 40.7 ps. A ``tx_in`` register 20 ps
+       early leaves only the 20 ps margin.
+     - low
+     - The figures were corrected, and the ``tx_in`` registers are held
+       within 20 ps of the mean arrival, with SLVT allowed on their input
+       paths.
+     - The tree stage's port skew report and the sign-off's ``clocks``
+       check of ``dpd_fast``.
+   * - R34
+     - The FP32 section left out the multiplier's first stage, the worst
+       solver class (50 endpoints, −44.6 ps), and called the paths short;
+       they hold 18 and 19 cells with 715 and 701 ps of logic.
+     - low
+     - The section names the multiplier and the path lengths, with the
+       saving of a full SLVT swap (197 and 143 ps against 65 and 62 ps).
+     - Worst solver paths at placement and global route of the trial run.
+   * - R35
+     - SLVT on a launch flop takes hold from the scan link behind it, the
+       shortest path: ``u_build.total_order[1]`` to ``u_build.total[33]/SI``
+       would fall from 11.6 to about 6.6 ps at FF from LVT, and fail from
+       RVT. The SLVT speed-up at FF over RVT is 29% to 32%, not 11% to 14%.
+     - low
+     - Flops, clock gates, hold buffers and the tree are barred from SLVT;
+       only combinational cells of failing setup paths take it.
+     - The flow's SLVT step (``admit_slvt`` in ``flow/setup.tcl``) and hold
+       at FF in the sign-off of ``dpd_fast``.
+   * - R36
+     - The SLVT leakage was half the kit's value (NAND2x1 at TT 0.85 nW in
+       LVT and 8.54 nW in SLVT), so 7,000 cells add 0.06 to 0.15 mW, and idle
+       is about 4.9% of full load, not 4.2%.
+     - low
+     - The estimate was corrected.
+     - The idle power check of the 3.0 layout.
+   * - R37
+     - The limits hold die area and aspect as goals, which a die of
+       171.0 x 121.3 um meets without fitting the 1.x slot, and the plan left
+       the floorplan utilization unbounded, so the floorplan check could not
+       fail on it.
+     - low
+     - The floorplan check holds the 3.0 die to exactly 169.506 x 122.310 um
+       (setting ``die_size``) and the utilization at the floorplan to 52%
+       within one point.
+     - ``make fast-check-floorplan`` and its bad case.
 
 The review of 1.3 also worked these through and found that they hold: a
 ``STATUS`` read in the cycle of the first clipped sample reads 0, a
@@ -360,6 +460,15 @@ rows), the budget's sums and its 6.1% growth, the macro coordinates against
 the macros' sizes, pins per edge against the edge lengths and track
 pitches, the grid's track shares, the port budgets, the spare reach of
 20.9 um and the chain balance.
+
+The review of the speed grade's plan also worked these through and found
+that they hold: the 95.2 ps loss, the failing counts per unit (357) and each
+unit's worst shortfall, the 34 banks, the actuator's nine stages with stages
+3, 4, 5 and 7 keeping 148.8, 101.0, 191.4 and 34.8 ps, SLVT's gain at SS (17%
+to 19%) and a full swap's saving of 119 to 213 ps on the five worst paths,
+every port budget, hold on the ``D`` pins of the failing endpoints (25 ps or
+more at FF), the SLVT count against the 20% stop and the 25% cap, the idle
+arithmetic, the scaled macro powers and the outline against the goals.
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

@@ -917,6 +917,229 @@ take the nearest free sites outside it, as in 1.2. Scan keeps the seven core cha
 and the ring chain, and the core flops are split into seven bands of equal
 count, so the core chains differ by one flop at most.
 
+Speed grade at 1,228.8 MHz (release 3.0)
+----------------------------------------
+
+Release 3.0 implements the 1.3 function again for a transceiver whose
+digital front end runs at 1,228.8 MHz, ten times 122.88 MHz, so that the
+block takes that clock instead of a separate 1.1 GHz one. ``core_clk`` has
+a period of 813.8 ps. The sample rate stays 983.04 Msps, and the outline,
+signal pins, macros, registers and port behaviour are those of 1.3, so the
+block drops into the 1.x slot. Uncertainty, OCV, corners, the port budgets
+in absolute time, scan shift at 100 MHz and every other target stay as in
+1.x. The speed grade runs the flow's own stages on the 1.3 sources, and the
+values below are its settings (``flow/fast.tcl``). The constraints read the
+period from the level (``DPD_CORE_PERIOD``), so no constraint file is
+copied.
+
+Endpoints short of the new period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period shrinks by 95.2 ps. Port delays are absolute, so every setup
+path, port paths included, loses the same 95.2 ps. On the 1.3 sign-off at SS,
+taking the worst path of each endpoint, 357 of 13,969 setup endpoints have
+less than 95.2 ps of slack and would fail at 813.8 ps as laid out, and 559
+would keep less than the flow's 20 ps margin. They fall into 34 register
+banks of six units, all register to register. No port, macro, crossing or
+clock-gate path fails: the least of these at the new period is ``tx_in``,
+with 39.7 ps. The table comes from ``scripts/period_budget.py --margin 0.020``
+on that run's timing at SS.
+
+=========== ========= ======= ========= ========== ==============================================
+Unit        Endpoints Failing Short of  Worst at   Classes that fail, worst at 813.8 ps
+                              margin    813.8 ps
+=========== ========= ======= ========= ========== ==============================================
+``u_act``   2,537     143     184       −49.8 ps   stage 8 carry-propagate add (26, −49.8), stage
+                                                   6 Booth rows and first 4-2 levels (85, −40.5),
+                                                   stage 2 squares (32, −34.7)
+``u_basis`` 2,358     61      117       −51.4 ps   fourth power, ``mag2_pipe`` to ``fourth_*_q``
+                                                   (50, −51.4)
+``u_solve`` 3,391     67      96        −44.6 ps   FP32 multiplier first stage (50, −44.6), adder
+                                                   alignment and leading zeros (14, −34.0),
+                                                   reciprocal, floor and pivot tests (3, −41.9)
+``u_corr``  1,169     79      133       −38.9 ps   lane product reduction (72, −38.9), accumulator
+                                                   high word (7, −32.7)
+``u_build`` 607       5       25        −8.4 ps    evaluation adder
+``u_regs``  1,468     2       4         −18.3 ps   clipped count increment
+=========== ========= ======= ========= ========== ==============================================
+
+The 1.3 layout was repaired only until it met 909 ps, with RVT and LVT
+cells, so its slacks bunch just above zero and the count above is the
+number of endpoints that need work, not a measure of logic depth. The worst
+paths hold 18 to 19 cells with about 700 ps of logic, and they need 62 to
+71 ps with the margin. At SS an SLVT cell is 15% to 19% faster than its LVT
+twin (NAND2x1 27.9 to 23.7 ps, full adder 47.4 to 38.3 ps, XOR2x2 39.8 to
+32.3 ps in the kit's tables), so swapping every cell of such a path saves
+119 to 213 ps, and about 60% of them closes it without a change of
+structure. Each class is closed in this order: SLVT on the path's cells,
+sizing and buffering, placement with timing weights, and last a useful-skew
+offset at a non-port register. An RTL change is made only for a class that
+these leave failing after placement and global route, with the report that
+shows it, as a further patch after ``eco/clipping.patch`` for 3.0 alone.
+It must keep 9 cycles of transmit latency, the function of every register
+and port and the update within 65,000 cycles.
+
+No stage has logic to spare for a neighbour. Stages 6 and 7 of the actuator
+had 54.7 and 130.0 ps at 909 ps, 5.8 ps short together at 813.8 ps, so
+moving a 4-2 level from one into the other only moves the failure. Both
+stages take SLVT instead. The fourth power's next stage (``fourth_sum_q`` to
+``mag4_q``) misses by 2.6 ps as well, so its only RTL fallback is a register
+stage of its own, with the nine basis terms and the transmit sample delayed
+to match. That adds one cycle to each of the 54 passes, about 54 cycles of
+the update.
+
+FP32 accumulate loop
+~~~~~~~~~~~~~~~~~~~~
+
+The solver's adder and multiplier are pipelined in three stages, and the
+accumulate loop spans three cycles, so no single-cycle FP32 add is needed
+at any clock. At 813.8 ps each stage must fit one period. On the 1.3 layout
+the multiplier's first stage (Booth rows and reduction of the 24-bit
+significands) misses by 44.6 ps, the adder's first stage (exponent compare
+and alignment) and second stage (leading-zero count) by 34.0 ps, and the
+reciprocal's infinity test behind the leading-zero count by 41.9 ps. These
+paths hold 18 and 19 cells with 715 and 701 ps of logic, and a full SLVT swap
+of them saves about 197 and 143 ps against 65 and 62 ps needed. The loop's
+schedule, the scoreboard and the solver's cycle count do not change with
+the period.
+
+Actuator stages
+~~~~~~~~~~~~~~~
+
+The actuator keeps its nine stages. Stages 2, 6 and 8 miss at 813.8 ps as
+laid out in 1.3, by 34.7, 40.5 and 49.8 ps, and stage 8's paths are all LVT
+already, so they need about 60% of their cells in SLVT. Stages 3, 4, 5 and
+7 keep 148.8, 101.0, 191.4 and 34.8 ps. The stage 5 register's worst path is
+the bank select, not the macro read, which keeps 396 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+=========================== ================================================ ================== ==================
+Path                        Arithmetic at SS                                 1.3 slack, 909 ps  Slack at 813.8 ps
+=========================== ================================================ ================== ==================
+``tx_in`` to stage 1        813.8 − 410 − 27 = 376.8 ps, about 335 ps after  134.9 ps           39.7 ps
+                            setup and OCV
+stage 9 to ``tx_out``       813.8 − 365 − 27 = 421.8 ps, less 18 ps of OCV   248.8 ps           153.6 ps
+                            on the launch insertion and 20 ps of skew
+``fb_in`` to first register 813.8 − 455 − 27 = 331.8 ps                      210.2 ps           115.0 ps
+register to macro           address and data into the SRAMs                  196.2 ps           101.0 ps
+macro to stage 5 register   813.8 − 27 − 240 = 546.8 ps                      491.2 ps           396.0 ps
+root gate enables           813.8 − 27 − 360 = 426.8 ps                      509.3 ps           414.1 ps
+inferred local gates        ``tx_in_valid`` to ``clockgate$_13``             257.3 ps           162.1 ps
+``ring_in``, ``ring_out``   10,000 − 4,000 − 27 = 5,973 ps                   unchanged          unchanged
+scan pins in shift          30% of 10 ns                                     unchanged          unchanged
+=========================== ================================================ ================== ==================
+
+The ``tx_in`` budget is the tightest, with 39.7 ps. A port register that
+stands the full 20 ps early that the flow allows leaves 20.7 ps, just the
+flow's margin, so these registers are held within 20 ps of the mean arrival,
+and the SLVT step may take the input buffer and the stage-1 flop's input
+cells if placement falls short. The sign-off holds the port registers within
+5% of the period, 40.7 ps. The root gates' enables come from one flop beside
+the gate on the ungated clock with no logic, and the 414 ps in hand cover a
+gate that sees its clock up to one full insertion (360 ps at SS) before the
+enable flop.
+
+Hold at FF
+~~~~~~~~~~
+
+Hold does not depend on the period. The 1.3 sign-off's worst hold at FF is
+11.6 ps, on scan links (``SI`` pins) that the flow pads with its 10 ps
+margin. The launch flops of the failing setup paths drive such links too,
+and the worst of them (``u_build.total_order[1]`` to ``u_build.total[33]``)
+would drop to about 6.6 ps if its flop went from LVT to SLVT, and fail
+outright from RVT, whose clock-to-output falls by 13 ps. So SLVT goes on
+combinational cells alone, and flops, clock gates, hold buffers and the
+clock tree stay in RVT and LVT. At FF an SLVT gate is 11% to 14% faster than
+its LVT twin and 29% to 32% faster than its RVT twin, but the setup-critical
+paths that take SLVT keep 25 ps or more of hold at their ``D`` pins. Hold is
+repaired after each SLVT step with the same 10 ps margin at FF.
+
+SLVT share
+~~~~~~~~~~
+
+The share counts SLVT cells over all placed standard cells, taps and spares
+included, about 47,000. The 25% limit is 11,750 cells. The flow admits SLVT
+only in a repair step of its own that swaps the combinational cells of
+failing setup paths, with every other step barred from SLVT, and stops the
+run above 20%, which keeps 5 points of the limit for the sign-off's own
+parasitics. The 40 register banks short of the margin have worst paths of
+about 18 cells, and about 60% of a path's cells take SLVT. With shared cones
+the expected count is 4,000 to 7,000 cells, 9% to 15%, most of them in
+``u_act``, ``u_basis``, ``u_solve`` and ``u_corr``. The final share and
+where it went, by unit, are measured on the routed layout.
+
+Update time and bench rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 983.04 Msps in a 1,228.8 MHz clock exactly 4 of 5 cycles carry a sample,
+against 0.894 of them at 1.1 GHz. The feedback capture of 1,279 samples then
+takes 1,599 cycles instead of 1,431, and the planned update 61,208 cycles,
+within 65,000. The other phases count cycles, not samples, and do not
+change. ``GAP_LIMIT`` (reset value 16 cycles) and ``CAPTURE_TIMEOUT`` (4,000
+cycles) keep their margins at that rate.
+
+The testbench streams its fixed pattern of 98,304 samples in 110,000 cycles
+at either clock, so at 813.8 ps it streams about 1,098 Msps, above
+983.04 Msps. Its figures ``tx_msps`` and ``update_cycles`` are therefore
+measured at the bench's rate, at which the update takes about 60,200
+cycles. At the product's rate the capture adds about 168 cycles, about
+60,374, still within 65,000.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The bench's activity per cycle is the same at both clocks, so the powers that
+the own check measures grow with the clock, by 909/813.8, 11.7%. 1.3
+measured 0.4668 mW idle and 12.043 mW at full load (standard cells, TT),
+3.88%. At 1,228.8 MHz that is 0.521 and 13.45 mW. SLVT leaks about ten
+times as much as LVT at TT (8.54 nW for NAND2x1 against 0.85 nW), so 7,000
+SLVT cells add about 0.06 to 0.15 mW to both. Idle is then about 4.9% of
+full load (estimate), well inside 15%. At the product's 983.04 Msps the
+actuator switches in 0.8 instead of 0.894 of the cycles, which lowers full
+load a little and raises idle's share by a fraction of a point.
+
+The macro powers for the drop are the 1.1 GHz estimates scaled to
+1,228.8 MHz (3.36, 6.71 and 5.59 mW). Macros carry most of the block's
+power, so the drop scales almost with the clock: 2.37% in 1.3 becomes about
+2.65% with the 1.x grid (estimate), 0.35 points from the limit. The M7
+straps are the block's supply pins, so the speed grade keeps every 1.x M7
+strap where it is (pitch 10.8 um, offset 2.0 um) and adds one between each
+pair, a pitch of 5.4 um. The 1.x supply pins are then a subset of the new
+ones, and a parent that feeds the 1.x straps feeds this block too. The
+straps take about 20% of the M7 tracks, under the 30% limit, and M6 stays at
+5.4 um (10.7%). In 2.0, M7 at 8.1 um took the measured drop to 2.01% in
+``release-2.0`` against a scaled estimate of 2.73% to 2.82%, so with twice
+the 1.x straps about 2% or less is expected here (estimate).
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in 1.x: LVT buffers priced on M5, the SRAM clock pins
+hung on the register tree, the trunk at double spacing and a skew bound of
+15 ps. The part of the tree ahead of the root gates runs in idle: it had 27
+buffers in 1.3 and 59 in 2.0, where denser rows put the ungated registers on
+11 leaves instead of 5 (``runs/compact-02.rst``). The speed grade has the
+1.x floorplan and density, so about 27 buffers are expected there, and the
+tree stage counts them. Useful skew is taken only at registers off the
+ports and only where a report shows a path within 20 ps of closing that the
+logic steps leave failing.
+
+Spares, scan and outline
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade carries the 1.2 plan's spares from its own flow: 45
+clusters on a grid of 8 columns and 5 rows with a pitch of 20.6 x 23.6 um,
+the grid of 1.2, whose reach measured 23.38 um against the 25 um bound. They
+are placed after placement repair and locked before the tree. Scan keeps
+seven core chains within one flop of each other and the ring chain. The die
+is that of 1.x, 169.506 x 122.310 um (20,732.3 um², aspect 1.386), with the
+1.x core, macro places and signal pin places. The limits hold the die area
+and aspect as goals, which a die of another shape could meet, so the
+floorplan check holds the die to exactly 169.506 x 122.310 um, and the
+utilization at the floorplan to the 1.x target of 52% within one point.
+
 Timing budgets and margins
 --------------------------
 
@@ -945,7 +1168,7 @@ root gate enables           909 − 27 − 360 = 522 ps, since the gate sits nea
 
 The flow closes with 20 ps of setup margin at SS and 10 ps of hold margin at FF
 over the sign-off figures. The first synthesis uses RVT and LVT only. SLVT is
-admitted path by path while its share stays at or below 25% of cells,.
+admitted path by path while its share stays at or below 25% of cells.
 
 Targets and their measurement
 -----------------------------
@@ -967,7 +1190,7 @@ load                                             run on the final netlist
 grid at most 30% of M6 and M7 tracks             own script on the routed database
 52% starting utilization (58.2% in 2.0), pin     own floorplan check in CI, with the level's settings
 sides, macro orientation, chains, routing layers
-spare cells of 1.2: the planned mix in each of    own spare check on the 1.2 layout
+spare cells of 1.2: the planned mix in each of    own spare check on the 1.2, 1.3, 2.0 and 3.0 layouts
 45 clusters, every input tied, every output
 open, reach at most 25 um, none in a halo
 ================================================ ========================================================
