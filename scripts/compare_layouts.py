@@ -39,7 +39,7 @@ def read_layout(def_file):
     kit = os.environ.get("KIT_DIR", "build/kit")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     tech.readLef(os.path.join(kit, "tech.lef"))
-    for vt in "RL":
+    for vt in ("R", "L", "SL"):
         tech.readLef(os.path.join(platform, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
     for macro in MACRO_GROUPS:
         tech.readLef(os.path.join(platform, f"{macro}.lef"))

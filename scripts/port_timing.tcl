@@ -21,8 +21,8 @@ set budgeted {
 }
 
 # Split the constraints
-# The model stands for the block's inside, so its side takes only the clocks,
-# loads and the global derates. The model's delay arcs are written without
+# The model stands for the block's inside, so its side takes only the core
+# period, the clocks, loads and the global derates. The model's delay arcs are written without
 # derate, and a parent's 5% on cell delays applies to them as to any cell.
 # The flat side takes all but the port budgets, which are set here to zero at
 # the clock port.
@@ -35,6 +35,7 @@ foreach line $lines {
     set command [lindex [regexp -inline {^\s*(\S+)} $line] 1]
     if {$side eq "model"} {
         if {$command in {create_clock set_load}
+                || ($command in {set if} && [string match "*core_period*" $line])
                 || ($command eq "set_timing_derate" && [string is double [lindex $line end]])} {
             lappend kept $line
         }

@@ -2,7 +2,8 @@
 #
 # The floorplan check must fail on this case. The script takes the placed DEF,
 # turns one gain table to MY (pins east, away from the actuator), moves
-# tx_in_valid to the east edge, and writes a routing setting that reaches M8.
+# tx_in_valid to the east edge, widens the die by seven sites, and writes a
+# routing setting that reaches M8.
 # Usage: openroad -exit tests/cases/bad_floorplan.tcl, with BAD_SOURCE_DEF and
 # BAD_DIR set; it writes BAD_DIR/2_place.def and BAD_DIR/kit.
 
@@ -44,6 +45,12 @@ set pin [odb::dbBPin_create $bterm]
 odb::dbBox_create $pin $layer [expr {[$die xMax] - $width}] [$box yMin] [$die xMax] [$box yMax]
 $pin setPlacementStatus PLACED
 puts "bad case: tx_in_valid moved to the east edge"
+
+# Widen the die past the slot
+set die [$block getDieArea]
+$die set_xhi [expr {[$die xMax] + 378}]
+$block setDieArea $die
+puts "bad case: die widened to [expr {[$die dx] / 1000.0}] um"
 
 write_def $bad/2_place.def
 
