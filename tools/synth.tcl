@@ -39,6 +39,7 @@ foreach macro {fakeram7_64x28 fakeram_256x64 fakeram7_128x64} {
 # DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in after the floorplan.
 # The x1p and xp sizes are the kit's own routability bar.
 set_dont_use {DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+if {[llength [setting dont_use {}]]} { set_dont_use [setting dont_use {}] }
 
 # Keep registers as written
 set_design_rules -same_polarity
