@@ -6,6 +6,12 @@ set settings(core_period) 813.8
 # SLVT admitted path by path in a repair step of its own, the run stopped above 20% of cells
 set settings(slvt_cap) 20
 
+# Cells barred from synthesis and repair
+# The place-and-route timer and the sign-off timer pick different arcs among
+# the 19 to 91 state-dependent arcs a pin of these cells, up to 20 ps apart,
+# so the timing model written by the one missed flat timing by the other.
+set settings(dont_use) {OA331* OA332* AO331* AO332* OA33x* AO33x*}
+
 # Outline of 1.x: die 169.506 x 122.310 um, the slot of the 1.x block
 set settings(die_size) {169.506 122.310}
 set settings(die_area_max) 20753

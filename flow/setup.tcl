@@ -52,6 +52,7 @@ foreach {corner tag} {ss SS ff FF} {
 
 # Keep repair to the synthesis cell set
 set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
+if {[llength [setting dont_use {}]]} { set_dont_use [setting dont_use {}] }
 if {$slvt_cap ne ""} { set_dont_use {*_ASAP7_75t_SL} }
 
 # Swap cells of paths that still miss setup to SLVT, under the level's cap
@@ -68,6 +69,7 @@ proc admit_slvt {margin} {
     unset_dont_use {*_ASAP7_75t_SL}
     set_dont_use {DFFHQx4_* DFFLQx4_* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*}
     set_dont_use {DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+    if {[llength [setting dont_use {}]]} { set_dont_use [setting dont_use {}] }
     repair_timing -setup -setup_margin $margin -sequence vt_swap
     set_dont_use {*_ASAP7_75t_SL}
     report_slvt_share
