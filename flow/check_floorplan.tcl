@@ -218,6 +218,31 @@ foreach bterm [$block getBTerms] {
 check [expr {![llength $misplaced]}] "every pin is on its planned edge[expr {[llength $misplaced] ? ": [lrange $misplaced 0 5]" : ""}]"
 check [expr {![llength $channel_misses]}] "feedback pins lie in the feedback channel[expr {[llength $channel_misses] ? ": [lrange $channel_misses 0 5]" : ""}]"
 
+# Check the pins against the released abstract where the level names one
+set pin_frame [setting pin_frame {}]
+if {$pin_frame ne ""} {
+    set channel [open $pin_frame]
+    set text [read $channel]
+    close $channel
+    set moved {}
+    set framed 0
+    foreach {match name layer left bottom right top} [regexp -all -inline \
+            {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text] {
+        incr framed
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            lappend moved "$name (missing)"
+            continue
+        }
+        set pin [lindex [$bterm getBPins] 0]
+        set box [$pin getBBox]
+        set here [list [[[lindex [$pin getBoxes] 0] getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set there [list $layer {*}[lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }]]
+        if {$here ne $there} { lappend moved "$name ($here, not $there)" }
+    }
+    check [expr {$framed > 0 && ![llength $moved]}] "$framed signal pins stand where $pin_frame has them[expr {[llength $moved] ? ": [lrange $moved 0 3]" : ""}]"
+}
+
 if {$stage eq "floorplan"} {
     if {$failures} {
         puts "check: $failures checks failed"

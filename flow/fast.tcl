@@ -12,6 +12,9 @@ set settings(slvt_cap) 20
 # so the timing model written by the one missed flat timing by the other.
 set settings(dont_use) {OA331* OA332* AO331* AO332* OA33x* AO33x*}
 
+# Signal pins exactly where the released 1.x abstract has them
+set settings(pin_frame) views/dpd.lef
+
 # Outline of 1.x: die 169.506 x 122.310 um, the slot of the 1.x block
 set settings(die_size) {169.506 122.310}
 set settings(die_area_max) 20753

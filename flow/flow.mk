@@ -10,6 +10,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 FLOW_SETTINGS ?=
+# Files that the level's settings name, as inputs of the stages that read them
+FLOW_INPUTS ?=
 export FLOW_DIR SYNTH_DIR KIT_DIR FLOW_SETTINGS
 
 ifndef DESIGN_FILES
@@ -71,7 +73,7 @@ $(SYNTH_DIR)/dpd.v: $(SYNTH_DIR)/synth.sum
 
 # Floorplan, pins, grid, taps and scan flops
 $(FLOW_DIR)/floorplan.sum: $(SYNTH_DIR)/dpd.v $(FUNC_SDC) $(KIT_FILES) flow/setup.tcl flow/settings.tcl flow/floorplan.tcl \
-		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SETTINGS) content-check
+		flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.sum
 	$(call run_stage,floorplan,$(PNR) flow/floorplan.tcl,$(FLOW_DIR)/1_floorplan.log)
@@ -83,7 +85,7 @@ $(FLOW_DIR)/2_1_global.odb: $(FLOW_DIR)/global.sum
 	$(call run_stage,global placement,$(PNR) flow/global_place.tcl,$(FLOW_DIR)/2_1_global.log)
 
 # Scan chains
-$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/2_1_global.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/stitch.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_SETTINGS) content-check
+$(FLOW_DIR)/stitch.sum: $(FLOW_DIR)/2_1_global.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/stitch.tcl flow/scan_stitch.tcl flow/pins.tcl $(FLOW_SETTINGS) $(FLOW_INPUTS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/2_2_stitched.odb: $(FLOW_DIR)/stitch.sum
 	$(call run_stage,scan stitching,$(PNR) flow/stitch.tcl,$(FLOW_DIR)/2_2_stitched.log)

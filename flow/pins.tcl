@@ -16,6 +16,30 @@ proc port_names {patterns} {
     return $names
 }
 
+# Take every signal pin from a released abstract where the level names one
+# A speed grade of the same outline drops into the released slot, so its pins
+# stand exactly where the abstract has them and the placer does not move them.
+set pin_frame [setting pin_frame {}]
+if {$pin_frame ne ""} {
+    set channel [open $pin_frame]
+    set text [read $channel]
+    close $channel
+    set placed 0
+    foreach {match name layer left bottom right top} [regexp -all -inline \
+            {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $text] {
+        place_pin -pin_name $name -layer $layer -location [list [expr {($left + $right) / 2.0}] [expr {($bottom + $top) / 2.0}]] \
+            -pin_size [list [expr {$right - $left}] [expr {$top - $bottom}]]
+        incr placed
+    }
+    set ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} { incr ports }
+    }
+    if {$placed != $ports} { error "pins: $pin_frame places $placed pins of $ports ports" }
+    puts "pins: $placed pins placed where $pin_frame has them"
+    return
+}
+
 # Find the feedback channel between the facing capture macros
 set channel_left $core_left
 set channel_right $core_right
