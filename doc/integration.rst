@@ -3,9 +3,9 @@ Integration of the dpd block
 
 The dpd block predistorts one transmit chain, so the transceiver holds two
 copies of it, one for each chain. It is hardened flat in ASAP7 with M1 to M7
-only, runs ``core_clk`` at 1.1 GHz and holds 11 SRAM macros. Its outline is
-frozen at 169.506 x 122.310 um in the 1.x releases and 158.544 x 113.400 um
-in release 2.0. This guide tells you how to place the two
+only, runs ``core_clk`` at 1.1 GHz (1,228.8 MHz in release 3.0) and holds 11
+SRAM macros. Its outline is frozen at 169.506 x 122.310 um in the 1.x
+releases and in 3.0, and 158.544 x 113.400 um in release 2.0. This guide tells you how to place the two
 copies, feed their supplies and clocks, meet their port budgets and reach
 them over the register ring and the scan chains. The ports and registers
 themselves are defined in the interface description (*Interface of the dpd
@@ -81,6 +81,34 @@ inside their budgets. The minimum period of ``core_clk`` is 869.5 ps at SS
 With the 2.0 outline the abstract check puts the first copy at (8.640,
 8.640) and the mirrored one at (181.656, 8.640), 14.472 um east of it, where
 its north and south pins land on the parent's M5 tracks.
+
+Release 3.0 is the 1,228.8 MHz speed grade: the function of 1.3 laid out
+anew by the flow's own stages for ``core_clk`` at 813.8 ps, ten times
+122.88 MHz, so the block runs from the digital front end's clock instead of
+a separate 1.1 GHz one (specification, Speed grade at 1,228.8 MHz). The
+outline, the 125 signal pins (each at the place, layer and size of the 1.x
+abstract), the registers with their fields and reset values, and the cycle
+behaviour of every port are those of 1.3, so a 3.0 copy drops into a 1.x
+slot and software needs no change. The port budgets are the same times in
+ps, now against the shorter period. The supply pins keep every 1.x M7 strap
+and add one between each pair (M7 pitch 5.4 um instead of 10.8 um), so a
+parent that feeds the 1.x straps feeds 3.0. The ring clock, scan shift and
+the scan chains (seven core chains of 933 and 934 flops and the ring chain
+of 178) are as in 2.0.
+
+The views of 3.0 are built by ``make fast-views`` into
+``build/views_fast/`` and committed under ``views_fast/``. Against the 1.3
+models, value by value (``scripts/compare_models.py``), the minimum period
+of ``core_clk`` falls from 874.2 to 785.5 ps at SS (471.3 to 428.3 ps at
+FF), under the new 813.8 ps. The clock to output of ``tx_out_*`` spans 721
+to 751 ps at SS against 724 to 809 ps in 1.3, the setup of ``tx_in_*`` 10
+to 128 ps against 41 to 134 ps, and their hold 132 to 166 ps against 121 to
+183 ps. Of the 195 arcs at SS, 71 move up and 113 down by more than 2 ps,
+by 8 ps down on average. The models' arcs come from the flow's timer, which
+for some cells with many state-dependent arcs takes other arcs than the
+sign-off timer, so 3.0 leaves out the ``OA33x``, ``AO33x``, ``OA331``,
+``OA332``, ``AO331`` and ``AO332`` cells, and its models then match flat
+timing within 0.67 ps at SS and FF.
 
 Figures in this guide come from the view build of the 1.3 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make

@@ -1068,7 +1068,9 @@ parasitics. The 40 register banks short of the margin have worst paths of
 about 18 cells, and about 60% of a path's cells take SLVT. With shared cones
 the expected count is 4,000 to 7,000 cells, 9% to 15%, most of them in
 ``u_act``, ``u_basis``, ``u_solve`` and ``u_corr``. The final share and
-where it went, by unit, are measured on the routed layout.
+where it went, by unit, are measured on the routed layout. In ``fast-01``
+and ``fast-02`` the repair met the margin with RVT to LVT swaps alone, and
+no cell took SLVT.
 
 Update time and bench rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1121,8 +1123,8 @@ hung on the register tree, the trunk at double spacing and a skew bound of
 15 ps. The part of the tree ahead of the root gates runs in idle: it had 27
 buffers in 1.3 and 59 in 2.0, where denser rows put the ungated registers on
 11 leaves instead of 5 (``runs/compact-02.rst``). The speed grade has the
-1.x floorplan and density, so about 27 buffers are expected there, and the
-tree stage counts them. Useful skew is taken only at registers off the
+1.x floorplan and density, so about 27 buffers are expected there. The
+layout of ``fast-02`` has 40, and idle stays at 4.77% of full load. Useful skew is taken only at registers off the
 ports and only where a report shows a path within 20 ps of closing that the
 logic steps leave failing.
 

@@ -29,4 +29,6 @@ release-1.3 9034849 sign-off     +43.8     0        +11.6    0        0     10,6
 compact-01  --      global route +35.0     0        +12.2    0        --    10,289     ``compact-01.rst``
 compact-02  8f44ff3 sign-off     +47.4     0        +10.8    0        0     10,523     ``compact-02.rst``
 release-2.0 7264224 sign-off     +47.4     0        +10.8    0        0     10,523     ``release-2.0.rst``
+fast-01     73935f6 sign-off     +52.6     0        +10.8    0        0     10,811     ``fast-01.rst``
+fast-02     d3fc0f3 sign-off     +38.0     0        +10.1    0        0     10,822     ``fast-02.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

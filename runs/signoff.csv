@@ -107,17 +107,17 @@ dpd_fast,bench_tx_msps,1097.88
 dpd_fast,bench_update_cycles,60249
 dpd_fast,bench_workload_end_ns,74879
 dpd_fast,bench_workload_start_ns,14449
-dpd_fast,cell_area_um2,6989.29
+dpd_fast,cell_area_um2,6976.19
 dpd_fast,core_area_um2,19490.3
 dpd_fast,die_area_um2,20732.3
 dpd_fast,die_aspect,1.38587
 dpd_fast,excepted_endpoints,5231
 dpd_fast,exceptions,19
-dpd_fast,hold_slack_ns,0.010093
+dpd_fast,hold_slack_ns,0.011115
 dpd_fast,max_delays_ns,13.8138
 dpd_fast,period_ns,0.8138
-dpd_fast,power_mw,85.5917
-dpd_fast,setup_slack_ns,0.037957
+dpd_fast,power_mw,85.4091
+dpd_fast,setup_slack_ns,0.03354
 dpd_fast,synth_cells,42088
 dpd_fast,timed_endpoints,27956
-dpd_fast,wire_length_um,207714
+dpd_fast,wire_length_um,207189
