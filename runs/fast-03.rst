@@ -104,3 +104,48 @@ spares                                  45 clusters of the planned mix, none use
 abstract, two copies                    2,573 checks pass
 timing models against flat timing       SS worst 0.67 ps, FF worst 0.32 ps
 ======================================= ========================================================
+
+DRC windows
+-----------
+
+The sign-off's DRC runs on 45 of the die's 221 windows of 10 um, chosen by a
+seed. Five draws were run on this layout: the whole sign-off's and
+``--only drc --seed 401`` to ``404``. Each passed, with no marker beyond a
+stock block's. ``scripts/drc_windows.py`` counts the windows that they
+reached: 121 of 221, and 46 of the 67 windows that hold spare cells. The
+100 windows that no draw reached, by the bottom edge of each row (y) and the
+left edge of each window (x), in um:
+
+======= ===============================================================================
+y       x of the windows never drawn
+======= ===============================================================================
+0.0     0.0, 19.9, 39.9, 49.9, 69.8, 79.8, 89.7, 99.7, 109.7, 139.6, 149.6, 159.5
+9.4     0.0, 19.9, 39.9, 49.9, 59.8, 69.8, 89.7, 99.7, 109.7, 129.6, 139.6, 149.6, 159.5
+18.8    49.9, 59.8, 89.7, 99.7, 109.7, 139.6, 149.6, 159.5
+28.2    29.9, 39.9, 49.9, 59.8, 89.7, 99.7, 109.7, 119.7, 139.6, 149.6, 159.5
+37.6    29.9, 39.9, 59.8, 79.8, 89.7, 109.7, 119.7, 129.6, 149.6, 159.5
+47.0    0.0, 19.9, 29.9, 39.9, 139.6, 159.5
+56.5    29.9, 59.8, 139.6, 149.6, 159.5
+65.9    0.0, 29.9, 39.9, 129.6, 149.6, 159.5
+75.3    29.9, 39.9, 59.8, 119.7, 149.6
+84.7    49.9, 109.7, 119.7
+94.1    0.0, 10.0, 19.9, 29.9, 79.8, 109.7, 159.5
+103.5   0.0, 19.9, 29.9, 39.9
+112.9   0.0, 10.0, 19.9, 29.9, 39.9, 69.8, 99.7, 129.6, 139.6, 149.6
+======= ===============================================================================
+
+Many of them lie over the capture SRAMs (y 0 to 47, x 52 to 148), which are
+black boxes in the GDS. Twenty-one of them hold spare cells. Fewer draws
+were run than for 2.0 (twelve), since the release run needed the cores.
+
+SLVT step
+---------
+
+No layout of the speed grade needed SLVT, so the flow's SLVT step
+(``admit_slvt`` in ``flow/setup.tcl``) was run once by hand on this
+layout's placement, with a margin of 90 ps and a cap of 2%, to see it act:
+it swapped 13,326 cells to a faster threshold, 2,074 of them (4.38% of
+47,369) to SLVT, setup went from +32.2 to +107.4 ps on the placement's
+estimates, and the step stopped the run, since the share passed the cap.
+The step counts SLVT cells by unit from the instance name, which the flat
+netlist keeps on registers alone, so all 2,074 counted as ``top``.
