@@ -32,4 +32,5 @@ release-2.0 7264224 sign-off     +47.4     0        +10.8    0        0     10,5
 fast-01     73935f6 sign-off     +52.6     0        +10.8    0        0     10,811     ``fast-01.rst``
 fast-02     d3fc0f3 sign-off     +38.0     0        +10.1    0        0     10,822     ``fast-02.rst``
 fast-03     935e2b5 sign-off     +33.5     0        +11.1    0        0     10,809     ``fast-03.rst``
+release-3.0 f14524e sign-off     +33.5     0        +11.1    0        0     10,809     ``release-3.0.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

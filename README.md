@@ -6,62 +6,81 @@ applies a memory polynomial of orders 1, 3 and 5 over three taps to the
 ping-pong SRAMs. An adaptation engine captures transmit and feedback
 samples, correlates the nine basis terms, solves the 9x9 system in FP32 and
 rewrites the idle tables, which are swapped in at a frame boundary. The
-block is hardened flat in ASAP7 with M1 to M7 only, at 1.1 GHz, with 11 SRAM
-macros. The transceiver holds two identical copies on one register ring.
+block is hardened flat in ASAP7 with M1 to M7 only, at 1.1 GHz (1,228.8 MHz
+in release 3.0), with 11 SRAM macros. The transceiver holds two identical
+copies on one register ring.
 
-![Routed layout of release 2.0](doc/layout.png)
+![Routed layout of release 3.0](doc/layout.png)
 
 ## Status
 
-Release 2.0 is the compact derivative of the 1.3 function: the same
-registers, ports and cycle behaviour, built anew by the flow's own stages
-from the 1.3 sources in a die of 158.544 x 113.400 um (17,978.9 um², aspect
-1.398), 13% under the 20,732 um² of the 1.x outline, with the 1.2 plan's
-spare cells placed before the clock tree (`doc/spec.rst`, Compact
-derivative). Release 2.0 is **signed off**: the release run `release-2.0`
-built all five layouts from a clean clone of commit 7264224 with an empty
-`build/` and ended SIGNOFF PASS with the release bars on `dpd` (1.0),
-`dpd_eco1` (1.1), `dpd_eco2` (1.2), `dpd_eco3` (1.3) and `dpd_compact`
-(2.0), with the project's own checks passing on the five layouts and on
-the views of 1.3 and 2.0, and nothing in `signoff/pending`
-(`runs/release-2.0.rst`). The four 1.x layouts were rebuilt with their
-released checksums, so 1.0 to 1.3 stay released as they were. Release 1.3
-is the 1.2 layout with `STATUS.clipping` made in metal (`runs/eco3.rst`).
+Release 3.0 is the 1,228.8 MHz speed grade of the 1.3 function: `core_clk`
+at 813.8 ps, ten times 122.88 MHz, in the 1.x outline with the 1.x signal
+pins, registers and port behaviour, built anew by the flow's own stages from
+the 1.3 sources (`doc/spec.rst`, Speed grade at 1,228.8 MHz). It closed
+timing with sizing and RVT to LVT swaps alone, with no SLVT cell and no RTL
+change. Release 3.0 is **not signed off**: its sign-off ends SIGNOFF OPEN,
+because the locked testbench's `+test=clipping` run fails at 813.8 ps for a
+reason of its own (its sweep of the read's cycle is sized for 11 core cycles
+a ring byte, and at the new clock a ring byte takes 12.3), which fails the
+bench, coverage, mutants and gate-level checks of `dpd_fast`. These five
+items stand in `signoff/pending`; every other check passes.
 
-## Targets of release 2.0
+The release run `release-3.0` built all six layouts from a clean clone of
+commit f14524e with an empty `build/` and ran the six sign-offs with the
+release bars: `dpd` (1.0), `dpd_eco1` (1.1), `dpd_eco2` (1.2), `dpd_eco3`
+(1.3) and `dpd_compact` (2.0) ended SIGNOFF PASS, and `dpd_fast` (3.0)
+SIGNOFF FAIL on the five pending items alone, which the release bars do not
+take (`runs/release-3.0.rst`). The own checks passed on all six layouts and
+on the views of 1.3, 2.0 and 3.0, those of 3.0 run after the make in the
+same clone. The 1.0 to 2.0 layouts were rebuilt with their released
+checksums, so they stay released as they were.
 
-Figures of `dpd_compact` in `release-2.0` (commit 7264224), and of the own
-checks in the same run; 1.3 from `release-1.3` (commit 9034849). Figures
-through the SRAMs' typical-only models are estimates.
+Release 2.0, the compact derivative of the 1.3 function in a die of
+17,978.9 um², is the latest release that is signed off (`release-2.0`,
+commit 7264224). Release 1.3 is the 1.2 layout with `STATUS.clipping` made
+in metal (`runs/eco3.rst`).
 
-| Target | Limit | 1.3 | 2.0 |
-|---|---|---|---|
-| die area | 2.0: at most 18,000 um² | 20,732.3 um² | 17,978.9 um² |
-| die aspect, width over height | 2.0: 1.38 to 1.42 | 1.386 | 1.398 |
-| utilization (cells and macros over the core) | planned 52% (2.0: 58.2%) at the floorplan | 54.7% | 61.2% |
-| setup, func, SS, 5% OCV | met | +43.8 ps | +47.4 ps |
-| hold, both modes, FF | met | +11.6 ps | +10.8 ps |
-| setup, scan_shift, SS | met | +2,370 ps | +2,337 ps |
-| SLVT share of cells | at most 25% | 0.00% of 45,449 | 0.00% of 45,240 |
-| idle standard-cell power | at most 15% of full load | 3.88% | 5.11% (0.623 of 12.20 mW, TT) |
-| static IR drop per rail | at most 3% | 2.37%, 16.6 mV (estimate) | 2.01%, 14.1 mV (estimate) |
-| grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 13.6% |
-| GDS shapes on M8, M9, V7, V8 | none | none | none |
-| top routing and supply layer | M7 | M7 | M7 |
-| DRC | no class beyond a stock block's | none in the drawn windows | none in the drawn windows (see Open) |
-| LVS, equivalence, crossings | pass | pass | pass |
-| transmit latency | at most 9 cycles | 9 | 9 |
-| update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 |
-| sample rate | at least 983.04 Msps | 983.138 | 983.138 |
-| synthesized cells | at most 100,000 | 40,615 | 40,615 |
-| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% |
-| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| spares (own check) | the 1.2 plan; reach at most 25 um | 21 used, reach 23.38 um | 45 clusters, none used, reach 22.92 um |
-| core scan chains (own check) | within one flop of each other | 933 to 947 | 933 to 934 |
+## Targets of releases 2.0 and 3.0
 
-`runs/release-2.0.rst` gives the figures of all five levels side by side,
-and `runs/compact-01.rst` and `runs/compact-02.rst` the runs that made the
-2.0 layout.
+Figures of `dpd_fast` and `dpd_compact` in `release-3.0` (commit f14524e),
+and of the own checks of the same clone; 1.3 from `release-1.3` (commit
+9034849). Figures through the SRAMs' typical-only models
+are estimates.
+
+| Target | Limit | 1.3 | 2.0 | 3.0 |
+|---|---|---|---|---|
+| core_clk period | 909 ps (3.0: 813.8 ps) | 909 ps | 909 ps | 813.8 ps |
+| die area | 2.0: at most 18,000 um²; 3.0: 20,712 to 20,753 um² | 20,732.3 um² | 17,978.9 um² | 20,732.3 um² |
+| die aspect, width over height | 2.0 and 3.0: 1.38 to 1.42 | 1.386 | 1.398 | 1.386 |
+| signal pins | 3.0: those of 1.x | -- | -- | the 125 of 1.x |
+| utilization (cells and macros over the core) | planned 52% (2.0: 58.2%) at the floorplan | 54.7% | 61.2% | 55.5% |
+| setup, func, SS, 5% OCV | met | +43.8 ps | +47.4 ps | +33.5 ps |
+| hold, both modes, FF | met | +11.6 ps | +10.8 ps | +11.1 ps |
+| setup, scan_shift, SS | met | +2,370 ps | +2,337 ps | +2,417 ps |
+| SLVT share of cells | at most 25% | 0.00% of 45,449 | 0.00% of 45,240 | 0.00% of 46,493 |
+| idle standard-cell power | at most 15% of full load | 3.88% | 5.11% (0.623 of 12.20 mW, TT) | 4.61% (0.619 of 13.44 mW, TT) |
+| static IR drop per rail | at most 3% | 2.37%, 16.6 mV (estimate) | 2.01%, 14.1 mV (estimate) | 2.06%, 14.4 mV (estimate) |
+| grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 13.6% | 10.7%, 20.3% |
+| GDS shapes on M8, M9, V7, V8 | none | none | none | none |
+| top routing and supply layer | M7 | M7 | M7 | M7 |
+| DRC | no class beyond a stock block's | none in the drawn windows | none in the drawn windows (see Open) | none in the drawn windows (see Open) |
+| LVS, equivalence, crossings | pass | pass | pass | pass |
+| transmit latency | at most 9 cycles | 9 | 9 | 9 |
+| update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 | 60,249 (bench rate) |
+| sample rate | at least 983.04 Msps | 983.138 | 983.138 | 1,097.9 (bench rate) |
+| synthesized cells | at most 100,000 | 40,615 | 40,615 | 42,088 |
+| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% | not measured (pending) |
+| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | not measured (pending) |
+| spares (own check) | the 1.2 plan; reach at most 25 um | 21 used, reach 23.38 um | 45 clusters, none used, reach 22.92 um | 45 clusters, none used, reach 23.17 um |
+| core scan chains (own check) | within one flop of each other | 933 to 947 | 933 to 934 | 933 to 934 |
+
+The bench streams its fixed pattern at either clock, so at 813.8 ps its
+update and rate figures are those of 1,098 Msps; at the product's
+983.04 Msps the capture takes about 168 cycles more, about 60,374
+(specification, Update time and bench rate). `runs/release-2.0.rst` and
+`runs/release-3.0.rst` give the figures of every level side by side, and
+`runs/fast-01.rst` to `runs/fast-03.rst` the runs that made the 3.0 layout.
 
 ## Releases
 
@@ -76,6 +95,7 @@ its layout with the released checksums.
 | 1.2 | 4e87f92 | the 1.1 layout with 45 clusters of spare cells | `runs/release-1.2.rst`, `runs/eco2.rst` |
 | 1.3 | 9034849 | the 1.2 layout with `STATUS.clipping` made in metal on 21 spares | `runs/release-1.3.rst`, `runs/eco3.rst` |
 | 2.0 | 7264224 | the 1.3 function in a compact die of 17,978.9 um², from the flow's own stages | `runs/release-2.0.rst`, `runs/compact-02.rst` |
+| 3.0 (not signed off) | f14524e | the 1.3 function at 1,228.8 MHz in the 1.x outline and pins, from the flow's own stages | `runs/release-3.0.rst`, `runs/fast-03.rst` |
 
 The RTL, bench and model of 1.0 are the files in `rtl/`, `tb/` and `model/`.
 Later releases apply `eco/clipped.patch` (1.1) and then `eco/clipping.patch`
@@ -83,8 +103,10 @@ Later releases apply `eco/clipped.patch` (1.1) and then `eco/clipping.patch`
 in `doc/` describe the latest function, that of 1.3, and give the release in
 which each register field appeared. Release 2.0 runs the flow's stages on the 1.3 sources with
 the settings in `flow/compact.tcl` (outline, macro places, scan pin span,
-grid pitch, spare grid), under `build/compact`. `doc/integration.rst` tells
-the integrator what each release changed.
+grid pitch, spare grid), under `build/compact`. Release 3.0 runs them with
+the settings in `flow/fast.tcl` (period, SLVT cap, the 1.x slot and pins,
+grid pitch, barred cells, spare grid), under `build/fast`.
+`doc/integration.rst` tells the integrator what each release changed.
 
 ## Building and testing
 
@@ -99,18 +121,20 @@ Every result goes to `build/`.
     make finish       # the 1.0 flow to the final database and GDS
     make eco1 eco2 eco3   # the 1.1, 1.2 and 1.3 layouts, each on the one before
     make compact      # the 2.0 layout: the flow's stages on the 1.3 sources, in build/compact
-    make views compact-views   # the hand-off views of 1.3 and 2.0 (build/views, build/views_compact)
-    make checks compact-checks # the project's own checks on the 1.x layouts and views, and on 2.0
-    make -j4 signoff  # the five layouts from a clean checkout, their sign-offs and the own checks
+    make fast         # the 3.0 layout: the same stages at 813.8 ps, in build/fast
+    make views compact-views fast-views   # the hand-off views of 1.3, 2.0 and 3.0
+    make checks compact-checks fast-checks # the project's own checks on the 1.x layouts and views, on 2.0 and on 3.0
+    make -j4 signoff  # the six layouts from a clean checkout, their sign-offs and the own checks
 
 `make test` builds the 1.0 flow to placement and checks its equivalence,
 runs the bench and early sign-off checks of every level, builds the 1.1 to
-1.3 layouts and the 2.0 flow to placement in the background for their early
-checks, runs the 2.0 floorplan check with its bad case and the 2.0
-equivalence proof, and runs the spare check with its bad cases. From a clean clone with an empty HOME, `.ci/run`
-passed in 658 s at commit 1ea4043, which runs the early checks of 1.1, 1.2,
-1.3 and 2.0 side by side (at 0308451, with them one after another, it took
-1,566 s).
+1.3 layouts and the 2.0 and 3.0 flows to placement in the background for
+their early checks, runs the 2.0 and 3.0 floorplan checks with their bad
+cases and their equivalence proofs, and runs the spare check with its bad
+cases. From a clean clone with an empty HOME, `.ci/run` passed in 735 s at
+commit 3334682, with the 3.0 flow to placement, its equivalence proof, its
+floorplan check and bad case, and its early check (at 1ea4043, before 3.0,
+it took 658 s).
 `SIGNOFF_ARGS=--record` writes a level's figures to `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars against them. The flow is
 deterministic at its pinned thread counts. `runs/runs.rst` is the table of
@@ -118,6 +142,35 @@ runs with a record of each.
 
 ## Open
 
+- 3.0 is not signed off. The locked bench's `+test=clipping` run fails at
+  813.8 ps for its own reason (`signoff/pending`, `runs/fast-02.rst`), so
+  the bench, coverage, mutants and gate-level checks of `dpd_fast` stay
+  open, and coverage and mutants are not measured at the new clock. The
+  RTL is that of 1.3, whose coverage and mutants were measured at 909 ps.
+  The bench is the specification's and is not changed.
+- DRC of 3.0: five draws (the sign-off's and seeds 401 to 404) reached 121
+  of the 221 windows, 46 of the 67 with spares, with no marker beyond a
+  stock block's. The 100 windows never reached are listed in
+  `runs/fast-03.rst`.
+- The router's timer and the sign-off timer take different arcs on cells
+  with many state-dependent arcs, up to 20 ps apart. 3.0 bars the worst of
+  them (`OA33x`, `AO33x`, `OA331`, `OA332`, `AO331`, `AO332`) so that its
+  timing models match flat timing. Other cells of that kind (such as
+  `AO32x1`, 19 arcs a pin) did not part on the paths checked, but no
+  census of every cell was made.
+- The part of the 3.0 clock tree ahead of the root gates, which runs in
+  idle, has 40 buffers against 27 in 1.3 (71 in the first 3.0 layout, 59 in
+  2.0). Idle is 4.61% of full load against the 15% limit, and the tree
+  builder's balancing of the ungated leaves, the likely cause, was not
+  traced further.
+- With `SIGNOFF_ARGS=--release`, `make -j4 signoff` stops with exit 2 once
+  the 3.0 sign-off fails on its pending items, so the 3.0 own checks, which
+  wait for that sign-off, run only by `make fast-checks fast-checks-fail`
+  (as in `release-3.0`).
+- The plan expected 4,000 to 7,000 SLVT cells, and none were needed. The
+  flow's SLVT step has swapped cells only in a trial by hand on the 3.0
+  placement (`runs/fast-03.rst`), and it counts SLVT by unit from instance
+  names, which the flat netlist keeps on registers alone.
 - DRC of 2.0: twelve draws (the sign-off's default and seeds 301 to 311)
   reached 134 of the die's 192 windows with no marker beyond a stock block's,
   72 of the 89 windows with spares among them. The 58 windows never reached,
