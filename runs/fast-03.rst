@@ -149,3 +149,135 @@ it swapped 13,326 cells to a faster threshold, 2,074 of them (4.38% of
 estimates, and the step stopped the run, since the share passed the cap.
 The step counts SLVT cells by unit from the instance name, which the flat
 netlist keeps on registers alone, so all 2,074 counted as ``top``.
+
+Clock tree ahead of the root gates
+----------------------------------
+
+The part of ``core_clk``'s tree ahead of the 16 root clock gates keeps
+switching in idle. In this layout it has 54 buffers, against 27 in 1.3 and
+59 in 2.0. The 40 that ``fast-02`` gives were measured on that run's layout,
+before the pins moved to their 1.x places and the block was placed anew. The
+idle figure of 4.61% above is that of this layout, with the 54. The tree
+stage sets the count. Its ``3_cts.def`` holds the same 54 (1.x: 27, 2.0:
+59), and the later stages add no buffer to this part.
+
+``scripts/ungated_tree.tcl`` walks the net from the ``core_clk`` port
+through buffers to the first clock gates, and times the pins in OpenSTA with
+the SS libraries, the functional constraints and the sign-off's SS
+parasitics. For 3.0 you run it as::
+
+    TREE_DEF=build/fast/flow/final.def \
+    TREE_SPEF=build/signoff/dpd_fast/parasitics/SS.spef \
+    TREE_PERIOD=813.8 TREE_LABEL=3.0 \
+        openroad -no_splash -exit scripts/ungated_tree.tcl
+
+Its setup slack equals the sign-off's in all three layouts (+43.8, +47.4 and
++33.5 ps). Its arrivals are the latest rising ones at SS. Like those of
+``compact-02`` they lie later than the sign-off's latency figure (223 ps for
+3.0), and this was not reconciled.
+
+============================================== ================ ================ ================
+Figure                                         1.3              2.0              3.0
+============================================== ================ ================ ================
+core_clk period                                909 ps           909 ps           813.8 ps
+buffers ahead of the root gates                27               59               54
+of them x4, x8, x12                            8, 6, 13         24, 6, 29        24, 16, 14
+levels                                         9                7                7
+root buffer: pins it drives, place (um)        1, (84.5, 119.3) 3, (80.0, 74.8)  4, (82.9, 100.4)
+solver gate: level, clock                      3, 110.0 ps      1, 78.4 ps       1, 75.4 ps
+solver gate to its latest register             166.5 ps         168.4 ps         173.2 ps
+earliest gate to last register, tree stage     163.0 ps         169.3 ps         174.7 ps
+buffers that serve one gate alone              3                16               23
+buffers that feed ungated sinks alone          7                32               20
+buffers that are the only load of a buffer     8                24               28
+wire ahead of the gates, routed                720.8 um         919.2 um         773.2 um
+leaves with ungated sinks                      6                12               7
+clock at the 11 small gates, their level       231.6 to 236.3   197.4 to 222.0   201.3 to 226.0
+                                               ps, 7            ps, 5 to 6       ps, 5 to 6
+clock at the 74 ungated registers              264.6 to 276.9   239.6 to 252.5   236.5 to 257.3
+                                               ps               ps               ps
+============================================== ================ ================ ================
+
+Besides the five unit gates, 11 gates from synthesis are root gates, each
+with 11 to 14 registers behind it, so the tree must bring them the clock
+late, only 22 to 42 ps ahead of their registers in 3.0. In 1.3 the root
+buffer sits under the port and drives one trunk, which reaches the unit
+gates at levels 3 to 5 and the 11 small gates together at level 7, with no
+buffer of their own. In 3.0 the root buffer drives the solver's gate
+directly, and every other branch is padded on its own to the delay it needs.
+Each of the two small gates at x 8 gets four buffers of its own, where 1.3
+feeds both from one leaf::
+
+    tree: 1.3: L1 clkbuf_0_core_clk BUFx12f_ASAP7_75t_L at (84.510, 119.340) 1 pins 38.4 um 38.5 um, below 16 74 1 gates and ungated
+    tree: 1.3: gate clockgate$_13 at (10.098, 80.190) L7, clock 235.1 ps, 0 buffers serve it alone, 14 registers behind it, the latest 33.9 ps later
+    tree: 3.0: L1 clkbuf_0_core_clk BUFx12f_ASAP7_75t_L at (82.944, 100.440) 4 pins 128.1 um 116.0 um, below 16 74 1 gates and ungated
+    tree: 3.0: gate u_gate_solve.u_cell at (123.336, 91.260) L1, clock 75.4 ps, 0 buffers serve it alone, 2043 registers behind it, the latest 173.2 ps later
+    tree: 3.0: gate clockgate$_13 at (7.776, 79.110) L6, clock 218.1 ps, 4 buffers serve it alone, 14 registers behind it, the latest 22.4 ps later
+    tree: 3.0: gate clockgate$_14 at (9.018, 85.590) L6, clock 218.2 ps, 4 buffers serve it alone, 14 registers behind it, the latest 24.9 ps later
+
+The delay that 1.3 builds once on its trunk is built again on each branch in
+3.0. The buffers that serve one gate alone or feed ungated registers alone
+are 43 of the 54 (1.3: 10 of 27).
+
+To find what sets this shape, the tree stage's commands up to the SRAM
+hook-up (``flow/cts.tcl``) were run again at 2 threads on the placed
+layouts, each with one input changed. The whole stage, run at 2 threads,
+rewrote this layout's ``3_cts.def`` byte for byte, although the layout was
+built at 8 threads. The results rule out the following causes:
+
+- The period. The 3.0 placement at 909 ps gave 61 buffers, and the 1.0
+  placement gave 27 at 909 ps and 17 at 813.8 ps. The period moves the count
+  by 7 to 10 either way, while the placement sets its size.
+- The places of the gates and ungated registers. With the 16 root gates
+  moved to their 1.0 places on the 3.0 placement, the tree had 65 buffers,
+  and with the 58 ungated registers that 1.0 also has moved too, 59.
+- The SRAM clock pins. Only the correlation memory's pin is ahead of the
+  gates, through a buffer of its own that is hung on after the tree, in all
+  three layouts.
+- Slew and wire limits. The builder aims at 37.5 ps at the registers in the
+  1.0 and 3.0 tree logs, and at 35.7 ps only for the 1.0 placement at 813.8
+  ps, the trial with the fewest buffers. ``flow/cts.tcl`` sets no buffer
+  distance or wire limit, and ``flow/fast.tcl`` changes none of the stage's
+  options.
+
+What follows the count is the span that the tree log gives between the
+earliest gate and the last register. It was 161.6 and 163.0 ps on the 1.0
+placement (17 and 27 buffers), 169.3 ps in 2.0 (59), and 171.1 to 180.7 ps
+on the 3.0 placement in every trial with the 15 ps bound (54 to 65). In 2.0
+and 3.0 the solver's gate is the earliest, and its subtree sets that span
+(173.2 ps from the gate to its latest register in 3.0, 166.5 ps in 1.3). The
+3.0 tree has fuller leaves behind the gates, driving up to 57 pins against
+43 in 1.0, and its slowest register edge at the tree stage is 44.9 ps against
+37.4 ps. That this deeper subtree makes the
+builder hang the solver's gate on the root buffer, and so gives up the
+shared trunk, is inferred from these numbers and not proven. Why the 3.0
+placement makes the subtree deeper was not traced. Its netlist, the spares
+placed before the tree and the barred cells all shape that placement, and
+none of them was isolated.
+
+One option of the tree builder gives a cheaper tree. With ``-max_skew 30``
+in place of 15 on the same placement, the root buffer returns under the port
+with one load, the solver's gate moves to level 2, and the part ahead of the
+gates has 35 buffers (12 serve one gate alone, 13 feed ungated sinks alone).
+A bound of 48 ps gave the same tree. It costs some skew and a little setup.
+Run through the whole tree stage at 2 threads, the builder's skew rose from
+14.4 to 17.1 ps on ``core_clk`` and from 1.6 to 6.4 ps on ``ring_clk``,
+setup after repair fell from +29.7 to +27.3 ps, hold stayed at +10.0 ps, the
+port registers moved up to 9.3 ps off the mean arrival (5.5 ps, limit 20
+ps), and repair added 1,278 hold buffers instead of 1,331. The trial was not
+taken past the tree stage, so its routed skew, idle power and sign-off are
+not known.
+
+The bound is shared by every level in ``flow/cts.tcl``, so it would have to
+become a level setting, or 1.0 to 2.0 would no longer rebuild to their
+released checksums. Even at 30 ps the 3.0 tree keeps 8 buffers more than
+1.3. The flow was not changed.
+
+The script fails on a layout that it cannot measure. On a copy of the 3.0
+tree with the clock pins of all 90 clock gates disconnected, it stopped with
+exit 1::
+
+    tree: FAIL: core_clk reaches no clock gate in build/tree/bad/no_gate.def
+
+The layouts of ``fast-01`` (71 buffers) and ``fast-02`` (40) are no longer
+on disk, so their counts were not measured again.
