@@ -159,10 +159,17 @@ runs with a record of each.
   `AO32x1`, 19 arcs a pin) did not part on the paths checked, but no
   census of every cell was made.
 - The part of the 3.0 clock tree ahead of the root gates, which runs in
-  idle, has 40 buffers against 27 in 1.3 (71 in the first 3.0 layout, 59 in
-  2.0). Idle is 4.61% of full load against the 15% limit, and the tree
-  builder's balancing of the ungated leaves, the likely cause, was not
-  traced further.
+  idle, has 54 buffers against 27 in 1.3 (59 in 2.0). The 40 given before
+  were those of the `fast-02` layout. Idle is 4.61% of full load against
+  the 15% limit. The tree builder hangs the solver's gate on the root buffer
+  and pads every other gate and ungated leaf on a branch of its own, where
+  1.3 shares one trunk. Rerunning the tree stage showed that the placement
+  sets this, not the period, the places of the gates and ungated registers
+  or the SRAM pins. Why the 3.0 placement leads the builder there was not
+  traced. The link to the solver's deeper subtree is inferred, and the
+  netlist, the early spares and the barred cells were not isolated. A skew
+  bound of 30 ps instead of 15 ps gave 35 buffers at the tree stage, but it
+  was not taken further and the flow is unchanged (`runs/fast-03.rst`).
 - With `SIGNOFF_ARGS=--release`, `make -j4 signoff` stops with exit 2 once
   the 3.0 sign-off fails on its pending items, so the 3.0 own checks, which
   wait for that sign-off, run only by `make fast-checks fast-checks-fail`
