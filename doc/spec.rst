@@ -1123,10 +1123,13 @@ hung on the register tree, the trunk at double spacing and a skew bound of
 15 ps. The part of the tree ahead of the root gates runs in idle: it had 27
 buffers in 1.3 and 59 in 2.0, where denser rows put the ungated registers on
 11 leaves instead of 5 (``runs/compact-02.rst``). The speed grade has the
-1.x floorplan and density, so about 27 buffers are expected there. The
-layout of ``fast-02`` has 40, and idle stays at 4.77% of full load. Useful skew is taken only at registers off the
-ports and only where a report shows a path within 20 ps of closing that the
-logic steps leave failing.
+1.x floorplan and density, so about 27 buffers were expected there. The
+released layout (``fast-03``) has 54 and idle is 4.61% of full load. Its
+placement, not the period, leads the tree builder to hang the solver's gate
+on the root buffer and to pad every other branch on its own
+(``runs/fast-03.rst``). Useful skew is taken only at registers off the ports
+and only where a report shows a path within 20 ps of closing that the logic
+steps leave failing.
 
 Spares, scan and outline
 ~~~~~~~~~~~~~~~~~~~~~~~~
