@@ -1,0 +1,4 @@
+# Router's timer for the timer census
+
+set_joint_inputs $::env(CENSUS_JOINT_INPUTS)
+source $::env(CENSUS_SCRIPT)
