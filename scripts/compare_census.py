@@ -280,7 +280,8 @@ def main():
             print(f"compare_census: wrote {len(probes)} probe instances to {arguments.probes}")
 
     # Compare the probes of the routed block
-    design = collections.defaultdict(lambda: {"joined": 0, "parted": 0, "joined_ps": 0.0, "free": 0, "free_ps": 0.0})
+    design = collections.defaultdict(lambda: {"joined": 0, "parted": 0, "joined_ps": 0.0, "free": 0, "free_parted": 0,
+                                              "free_ps": 0.0})
     if arguments.design:
         router_probes = read_design(arguments.design[0], "router")
         signoff_probes = read_design(arguments.design[1], "sign-off")
@@ -300,13 +301,16 @@ def main():
                 entry["joined_ps"] = max(entry["joined_ps"], difference, key=abs)
             else:
                 entry["free"] += 1
+                entry["free_parted"] += abs(difference) > 2.0
                 entry["free_ps"] = max(entry["free_ps"], difference, key=abs)
         joined_probes = sum(entry["joined"] for entry in design.values())
         parted = sum(entry["parted"] for entry in design.values())
         free = sum(entry["free"] for entry in design.values())
-        print(f"compare_census: routed block: {parted} of {joined_probes} joined probes part by more than 2 ps, largest "
-              f"{max((entry['joined_ps'] for entry in design.values()), key=abs, default=0.0):+.3f} ps; "
-              f"{free} free probes, largest {max((entry['free_ps'] for entry in design.values()), key=abs, default=0.0):+.3f} ps")
+        free_parted = sum(entry["free_parted"] for entry in design.values())
+        print(f"compare_census: routed block: {parted} of {joined_probes} joined probe edges part by more than 2 ps, "
+              f"largest {max((entry['joined_ps'] for entry in design.values()), key=abs, default=0.0):+.3f} ps; "
+              f"{free_parted} of {free} free probe edges, largest "
+              f"{max((entry['free_ps'] for entry in design.values()), key=abs, default=0.0):+.3f} ps")
 
     # Write the table
     with open(arguments.table, "w") as channel:
