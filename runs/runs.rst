@@ -1,11 +1,11 @@
 Runs
 ====
 
-Each row is one run of the flow or of synthesis alone. Slacks are at SS
-with 5% OCV and 27 ps setup uncertainty. A dash means the stage did not
-reach that measure. Area is the placed standard-cell and macro area, or the
-synthesized area for a synthesis run. Overflow is that of the final
-global-route congestion report.
+Each row is one run of the flow, of synthesis alone or of the timers
+alone. Slacks are at SS with 5% OCV and 27 ps setup uncertainty. A dash
+means the stage did not reach that measure. Area is the placed
+standard-cell and macro area, or the synthesized area for a synthesis run.
+Overflow is that of the final global-route congestion report.
 
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================
 Run         Commit  Stage        WNS (ps)  TNS (ps) Hold     Overflow DRC   Area (um²) Record
@@ -33,4 +33,5 @@ fast-01     73935f6 sign-off     +52.6     0        +10.8    0        0     10,8
 fast-02     d3fc0f3 sign-off     +38.0     0        +10.1    0        0     10,822     ``fast-02.rst``
 fast-03     935e2b5 sign-off     +33.5     0        +11.1    0        0     10,809     ``fast-03.rst``
 release-3.0 f14524e sign-off     +33.5     0        +11.1    0        0     10,809     ``release-3.0.rst``
+census-01   7476e75 timer census --        --       --       --       --    --         ``timer-census.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

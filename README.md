@@ -152,12 +152,16 @@ runs with a record of each.
   of the 221 windows, 46 of the 67 with spares, with no marker beyond a
   stock block's. The 100 windows never reached are listed in
   `runs/fast-03.rst`.
-- The router's timer and the sign-off timer take different arcs on cells
-  with many state-dependent arcs, up to 20 ps apart. 3.0 bars the worst of
-  them (`OA33x`, `AO33x`, `OA331`, `OA332`, `AO331`, `AO332`) so that its
-  timing models match flat timing. Other cells of that kind (such as
-  `AO32x1`, 19 arcs a pin) did not part on the paths checked, but no
-  census of every cell was made.
+- The router's timer times a gate slower than the sign-off timer where two
+  or more of its inputs carry one signal, since it times them as switching
+  together. The timer census of every combinational cell (run census-01)
+  found both timers alike on independent inputs and every multi-input cell
+  parting with joined ones, by 2.1 to 7.4 ps for two inputs and up to 35 ps
+  for all. 3.0 bars the worst kinds (`OA33x`, `AO33x`, `OA331`, `OA332`,
+  `AO331`, `AO332`) so that its timing models match flat timing, yet 4,760
+  of its instances, mostly `AO32x1`, still have joined inputs and part by
+  up to 15.7 ps off the critical paths. Turning the router's joint inputs
+  off matched the sign-off timer in the census, and is untried in the flow.
 - The part of the 3.0 clock tree ahead of the root gates, which runs in
   idle, has 40 buffers against 27 in 1.3 (71 in the first 3.0 layout, 59 in
   2.0). Idle is 4.61% of full load against the 15% limit, and the tree
