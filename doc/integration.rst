@@ -105,10 +105,12 @@ to 751 ps at SS against 724 to 809 ps in 1.3, the setup of ``tx_in_*`` 10
 to 128 ps against 41 to 134 ps, and their hold 132 to 166 ps against 121 to
 183 ps. Of the 195 arcs at SS, 71 move up and 113 down by more than 2 ps,
 by 8 ps down on average. The models' arcs come from the flow's timer, which
-for some cells with many state-dependent arcs takes other arcs than the
-sign-off timer, so 3.0 leaves out the ``OA33x``, ``AO33x``, ``OA331``,
-``OA332``, ``AO331`` and ``AO332`` cells, and its models then match flat
-timing within 0.67 ps at SS and FF.
+times a gate slower than the sign-off timer where two or more of its inputs
+carry one signal, because it takes them as switching together
+(``runs/timer-census.rst``). 3.0 leaves out the ``OA33x``, ``AO33x``,
+``OA331``, ``OA332``, ``AO331`` and ``AO332`` cells, where that term was
+largest on its worst paths, and its models then match flat timing within
+0.67 ps at SS and FF.
 
 Figures in this guide come from the view build of the 1.3 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make

@@ -7,9 +7,9 @@ set settings(core_period) 813.8
 set settings(slvt_cap) 20
 
 # Cells barred from synthesis and repair
-# The place-and-route timer and the sign-off timer pick different arcs among
-# the 19 to 91 state-dependent arcs a pin of these cells, up to 20 ps apart,
-# so the timing model written by the one missed flat timing by the other.
+# The place-and-route timer times inputs that carry one signal as switching
+# together, which the sign-off timer does not, and on these cells that parted
+# the two by up to 20 ps, so the timing model missed flat timing.
 set settings(dont_use) {OA331* OA332* AO331* AO332* OA33x* AO33x*}
 
 # Signal pins exactly where the released 1.x abstract has them

@@ -21,7 +21,10 @@ the same slews and loads: an ``OA332x1`` 103.81 against 83.60 ps, an
 against 74.88 ps. The Liberty gives these cells 19 to 91 arcs a pin, each
 under a ``when`` condition, and the two timers take different arcs among
 them. Arc by arc, the largest values agree within 0.5 ps
-(``report_dcalc`` on three instances of each cell kind). The fix is a
+(``report_dcalc`` on three instances of each cell kind). The timer census
+of ``census-01`` later showed that both timers take the same, largest arc,
+and that the router's timer adds a term of its own where inputs of a gate
+carry one signal, which these instances had. The fix is a
 setting of the level, ``dont_use`` in ``flow/fast.tcl``, which bars
 ``OA331``, ``OA332``, ``AO331``, ``AO332``, ``OA33x`` and ``AO33x`` from
 synthesis and repair. With only the first four barred, the ring clock's
