@@ -42,7 +42,7 @@ help:
 	@echo "make fast      release 3.0: the 1,228.8 MHz speed grade, the flow's stages on the 1.3 sources"
 	@echo "make views     hand-off views of the 1.3 layout in build/views (compact-views, fast-views: 2.0, 3.0)"
 	@echo "make checks    the project's own checks on the four 1.x layouts, and on the 1.3 views (compact-checks, fast-checks)"
-	@echo "make census    the router's timer against the sign-off timer on every combinational cell, and on the 3.0 block"
+	@echo "make census    the router's timer against the sign-off timer on every combinational cell, and on the 3.0 block (after make fast-views)"
 	@echo "make signoff   the six layouts from a clean checkout, then their sign-offs and the own checks"
 
 # Run the checks of every landing
