@@ -267,6 +267,35 @@ module dpd_corner_tb;
     fb_in_q <= feedback[23:12];
   end
 
+  // Gated clocks: every gate gate's clock pin and gated clock rise only at a rising edge of core_clk
+  // The probes stamp their edges, which are judged halfway through the high phase after each core_clk edge.
+  localparam int GATES_MIN = 4;
+
+  bit gates_checked;
+  longint gate_edges_checked;
+  realtime gate_checked_ns;
+
+  always @(posedge core_clk) begin : gate_side
+    realtime edge_ns;
+    edge_ns = $realtime;
+    #(core_high_ns / 2.0);
+    if (gates_checked) begin
+      for (int gate = 0; gate < dpd_corner_probe_pkg::gate_cells && gate < dpd_corner_probe_pkg::CELLS; gate++) begin
+        if (dpd_corner_probe_pkg::clock_rise_ns[gate] != edge_ns) begin
+          fail($sformatf("clock-gate cell %0d: clock pin last rose at %0.3f ns, not with core_clk at %0.3f ns", gate,
+                         dpd_corner_probe_pkg::clock_rise_ns[gate], edge_ns));
+        end
+        if (dpd_corner_probe_pkg::gated_rise_ns[gate] > gate_checked_ns
+            && dpd_corner_probe_pkg::gated_rise_ns[gate] != edge_ns) begin
+          fail($sformatf("clock-gate cell %0d: gated clock rose at %0.3f ns, between core_clk edges", gate,
+                         dpd_corner_probe_pkg::gated_rise_ns[gate]));
+        end
+      end
+      gate_edges_checked++;
+    end
+    gate_checked_ns = $realtime;
+  end
+
   // Queue transmit entries, from a falling edge so that the next rising edge takes the first
   task automatic queue_sample(logic [27:0] sample, bit taken);
     transmit_plan.push_back('{valid: 1'b1, frame: 1'b0, taken: taken, sample: sample, feedback: 1'b0,
@@ -408,7 +437,12 @@ module dpd_corner_tb;
     reset_reference();
     repeat (5) @(posedge ring_clk);
     outputs_checked = 1;
-    say("out of reset");
+    gates_checked = 1;
+    say($sformatf("out of reset, %0d clock-gate cells probed", dpd_corner_probe_pkg::gate_cells));
+    if (dpd_corner_probe_pkg::gate_cells < GATES_MIN) begin
+      fail($sformatf("%0d clock-gate cells probed, at least %0d expected", dpd_corner_probe_pkg::gate_cells,
+                     GATES_MIN));
+    end
   endtask
 
   // Coefficients and tables
@@ -687,6 +721,9 @@ module dpd_corner_tb;
     cycle = 0;
     error_count = 0;
     outputs_checked = 0;
+    gates_checked = 0;
+    gate_edges_checked = 0;
+    gate_checked_ns = 0.0;
     sparse_on = 0;
     sparse_shift = 0;
     table_known[0] = 0;
@@ -709,8 +746,8 @@ module dpd_corner_tb;
     endcase
 
     wait_drained();
-    say($sformatf("%0d samples taken, %0d outputs checked, %0d errors", samples_taken, outputs_seen,
-                  error_count));
+    say($sformatf("%0d samples taken, %0d outputs checked, gates judged at %0d edges, %0d errors", samples_taken,
+                  outputs_seen, gate_edges_checked, error_count));
     if (error_count == 0 && outputs_seen > 0) begin
       $display("BENCH PASS");
     end else begin
