@@ -209,9 +209,14 @@ runs with a record of each.
   dont_touch mark (the ECO stages check it in the database).
 - The sign-off's `[frozen]` layer check counts a VIA12 as an M1 shape, so M1
   is not held there; `make check-metal-only` shows its mask unchanged.
-- The mutant draws with seeds 2 and 3, run on 1.1, leave survivors outside
-  the 1.1 logic, seed 3 below the bar (`tb/README.rst` of the patched copy);
-  on 1.3 only the default draw was run, with the flag's own hand mutants.
+- The mutant draws with seeds 2 and 3 leave survivors outside the 1.1
+  logic. On 1.0, the corner bench (`tests/bench/dpd_corner_tb.sv`, an extra
+  bench of `dpd`) takes the seed-3 draw from 22 to 26 of 30 and from 19 to
+  20 of 20; survivors 0, 14, 16 and 29 stay open with their reasons in
+  `tb/README.rst`. An extra bench does not count at a release, and the
+  corner bench is not listed for 1.1 and later, whose bench package needs
+  one call changed. Seed 2 leaves 9, 15 and 101 as before. On 1.3 only the
+  default draw was run, with the flag's own hand mutants.
 - Carried over: a ring reset during a performed `CLIPPED` read loses that
   count (now stated for the flag too), stage 8 is the second setup path, and
   chain 5 of the 1.1 to 1.3 layouts holds 947 flops (2.0: 933 to 934).
