@@ -215,7 +215,7 @@ runs with a record of each.
   20 of 20; survivors 0, 14, 16 and 29 stay open with their reasons in
   `tb/README.rst`. An extra bench does not count at a release, and the
   corner bench is not listed for 1.1 and later, whose bench package needs
-  one call changed. Seed 2 leaves 9, 15 and 101 as before. On 1.3 only the
+  one call changed. Seed 2, not run again with it, left 9, 15 and 101. On 1.3 only the
   default draw was run, with the flag's own hand mutants.
 - Carried over: a ring reset during a performed `CLIPPED` read loses that
   count (now stated for the flag too), stage 8 is the second setup path, and
