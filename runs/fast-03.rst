@@ -109,34 +109,44 @@ DRC windows
 -----------
 
 The sign-off's DRC runs on 45 of the die's 221 windows of 10 um, chosen by a
-seed. Five draws were run on this layout: the whole sign-off's and
-``--only drc --seed 401`` to ``404``. Each passed, with no marker beyond a
-stock block's. ``scripts/drc_windows.py`` counts the windows that they
-reached: 121 of 221, and 46 of the 67 windows that hold spare cells. The
-100 windows that no draw reached, by the bottom edge of each row (y) and the
-left edge of each window (x), in um:
+seed. Five draws were run on this layout at first: the whole sign-off's and
+``--only drc --seed 401`` to ``404``. They reached 121 of the 221 windows.
+Twenty-eight more draws followed on the same layout, seeds 405 to 432, each
+with ``-j 3``, three side by side, 10 to 12 minutes each. All 33 passed,
+with no marker beyond a stock block's (11 to 14 such rules a draw, 23,906 to
+24,259 markers)::
+
+    PASS  drc          3 of 3 items passed, 742 s
+            note: 24003 markers lie in 14 rules that stock blocks break too, and are not judged
+
+``scripts/drc_windows.py`` counts the windows that they reached, with
+``--cells build/fast/flow/final.def spare_`` for the spares: 179 of 221, and
+63 of the 67 windows that hold spare cells. The 42 windows that no draw
+reached, by the bottom edge of each row (y) and the left edge of each window
+(x), in um:
 
 ======= ===============================================================================
 y       x of the windows never drawn
 ======= ===============================================================================
-0.0     0.0, 19.9, 39.9, 49.9, 69.8, 79.8, 89.7, 99.7, 109.7, 139.6, 149.6, 159.5
-9.4     0.0, 19.9, 39.9, 49.9, 59.8, 69.8, 89.7, 99.7, 109.7, 129.6, 139.6, 149.6, 159.5
-18.8    49.9, 59.8, 89.7, 99.7, 109.7, 139.6, 149.6, 159.5
-28.2    29.9, 39.9, 49.9, 59.8, 89.7, 99.7, 109.7, 119.7, 139.6, 149.6, 159.5
-37.6    29.9, 39.9, 59.8, 79.8, 89.7, 109.7, 119.7, 129.6, 149.6, 159.5
-47.0    0.0, 19.9, 29.9, 39.9, 139.6, 159.5
-56.5    29.9, 59.8, 139.6, 149.6, 159.5
-65.9    0.0, 29.9, 39.9, 129.6, 149.6, 159.5
-75.3    29.9, 39.9, 59.8, 119.7, 149.6
-84.7    49.9, 109.7, 119.7
-94.1    0.0, 10.0, 19.9, 29.9, 79.8, 109.7, 159.5
-103.5   0.0, 19.9, 29.9, 39.9
-112.9   0.0, 10.0, 19.9, 29.9, 39.9, 69.8, 99.7, 129.6, 139.6, 149.6
+0.0     39.9, 49.9, 69.8, 89.7, 109.7, 139.6, 149.6
+9.4     49.9, 69.8, 89.7, 99.7, 109.7, 149.6, 159.5
+18.8    49.9, 59.8, 99.7, 109.7, 139.6, 149.6, 159.5
+28.2    49.9, 59.8, 89.7, 99.7, 109.7, 139.6, 159.5
+37.6    59.8
+47.0    39.9
+56.5    159.5
+65.9    149.6, 159.5
+94.1    0.0, 19.9
+103.5   19.9
+112.9   0.0, 10.0, 19.9, 29.9, 39.9, 139.6
 ======= ===============================================================================
 
-Many of them lie over the capture SRAMs (y 0 to 47, x 52 to 148), which are
-black boxes in the GDS. Twenty-one of them hold spare cells. Fewer draws
-were run than for 2.0 (twelve), since the release run needed the cores.
+Most of them lie over the capture SRAMs (y 0 to 47, x 52 to 148), which are
+black boxes in the GDS, and the rest by the upper left corner and the right
+edge. Four hold spare cells: clusters 02, 03 and 07 at y 9.4 and cluster 10
+at y 28.2, all in the band of the capture SRAMs. The draws reached windows at a falling rate (121
+after 5, 136 after 7, 159 after 12, 179 after 33), so further draws would
+add few.
 
 SLVT step
 ---------

@@ -148,10 +148,10 @@ runs with a record of each.
   open, and coverage and mutants are not measured at the new clock. The
   RTL is that of 1.3, whose coverage and mutants were measured at 909 ps.
   The bench is the specification's and is not changed.
-- DRC of 3.0: five draws (the sign-off's and seeds 401 to 404) reached 121
-  of the 221 windows, 46 of the 67 with spares, with no marker beyond a
-  stock block's. The 100 windows never reached are listed in
-  `runs/fast-03.rst`.
+- DRC of 3.0: 33 draws (the sign-off's and seeds 401 to 432) reached 179
+  of the 221 windows, 63 of the 67 with spares, with no marker beyond a
+  stock block's. The 42 windows never reached, most of them over the
+  capture SRAMs, are listed in `runs/fast-03.rst`.
 - The router's timer times a gate slower than the sign-off timer where two
   or more of its inputs carry one signal, since it times them as switching
   together. The timer census of every combinational cell (run census-01)
