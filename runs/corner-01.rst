@@ -3,7 +3,7 @@ corner-01: the 1.0 sign-off with the corner bench
 
 The corner bench (``tests/bench/dpd_corner_tb.sv``) joins ``dpd`` as a
 second ``[[extra_bench]]``. It answers five survivors of the seed-3 mutant
-draw (``tb/README.rst``). Since the configuration of a released level
+draw (``tests/bench/README.rst``). Since the configuration of a released level
 changed, the whole sign-off of 1.0 was run again on the layout of
 ``release-1.0``, whose final DEF is still ``2d64cbda``::
 

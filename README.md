@@ -213,7 +213,7 @@ runs with a record of each.
   logic. On 1.0, the corner bench (`tests/bench/dpd_corner_tb.sv`, an extra
   bench of `dpd`) takes the seed-3 draw from 22 to 26 of 30 and from 19 to
   20 of 20; survivors 0, 14, 16 and 29 stay open with their reasons in
-  `tb/README.rst`. An extra bench does not count at a release, and the
+  `tests/bench/README.rst`. An extra bench does not count at a release, and the
   corner bench is not listed for 1.1 and later, whose bench package needs
   one call changed. Seed 2, not run again with it, left 9, 15 and 101. On 1.3 only the
   default draw was run, with the flag's own hand mutants.
