@@ -125,8 +125,29 @@ Seventeen of them hold spares (those at (39.6, 9.5), (49.5, 9.5),
 (109.0, 28.4), (138.7, 28.4), (79.3, 37.8), (109.0, 37.8), (59.5, 47.3),
 (59.5, 56.7), (118.9, 56.7), (89.2, 75.6), (0, 94.5) and (9.9, 94.5)). Most
 unreached windows lie over the SRAMs, which are black boxes in the GDS, and
-the draws seem to favour windows with standard cells; no further draw was
-run.
+the draws seem to favour windows with standard cells.
+
+Ten more draws on the same layout (``--only drc --seed 312`` to ``321``,
+each with ``-j 3``, two side by side) all passed with no marker beyond a
+stock block's (12 to 15 such rules a draw, 18,066 to 20,488 markers). With
+the 58 windows above as boxes (``scripts/drc_windows.py --boxes``) they
+reached 16 of them, among them 9 of the 17 with spares. After 22 draws, 150
+of the 192 windows and 81 of the 89 with spares are reached. These 42 are
+still never reached:
+
+- south band: (39.6, 0), (49.5, 0), (59.5, 0), (79.3, 0), (89.2, 0),
+  (109.0, 0), (128.8, 0), (138.7, 0), (148.6, 0), (89.2, 9.5), (99.1, 9.5),
+  (109.0, 9.5), (128.8, 9.5), (138.7, 9.5), (148.6, 9.5), (49.5, 18.9),
+  (59.5, 18.9), (79.3, 18.9), (89.2, 18.9), (99.1, 18.9), (109.0, 18.9),
+  (128.8, 18.9), (148.6, 18.9), (49.5, 28.4), (59.5, 28.4), (89.2, 28.4),
+  (99.1, 28.4), (109.0, 28.4), (128.8, 28.4), (138.7, 28.4), (29.7, 37.8);
+- beside the table column and the correlation memory: (29.7, 47.3),
+  (29.7, 56.7), (29.7, 66.2), (39.6, 66.2), (138.7, 66.2), (148.6, 66.2);
+- elsewhere: (89.2, 75.6), (0, 94.5), (0, 104.0), (99.1, 104.0),
+  (148.6, 104.0).
+
+The eight with spares are (109.0, 9.5), (138.7, 9.5), (148.6, 9.5),
+(49.5, 28.4), (109.0, 28.4), (138.7, 28.4), (89.2, 75.6) and (0, 94.5).
 
 Wire against 1.x
 ----------------

@@ -182,9 +182,9 @@ runs with a record of each.
   flow's SLVT step has swapped cells only in a trial by hand on the 3.0
   placement (`runs/fast-03.rst`), and it counts SLVT by unit from instance
   names, which the flat netlist keeps on registers alone.
-- DRC of 2.0: twelve draws (the sign-off's default and seeds 301 to 311)
-  reached 134 of the die's 192 windows with no marker beyond a stock block's,
-  72 of the 89 windows with spares among them. The 58 windows never reached,
+- DRC of 2.0: 22 draws (the sign-off's default and seeds 301 to 321)
+  reached 150 of the die's 192 windows with no marker beyond a stock block's,
+  81 of the 89 windows with spares among them. The 42 windows never reached,
   mostly over the capture SRAMs, are listed in `runs/compact-02.rst`.
 - A later metal ECO that kept a tapped net's released wire and routed only
   the new branch would change V1 to M3 alone. The 1.3 ECO took the wire off
