@@ -131,10 +131,11 @@ runs the bench and early sign-off checks of every level, builds the 1.1 to
 1.3 layouts and the 2.0 and 3.0 flows to placement in the background for
 their early checks, runs the 2.0 and 3.0 floorplan checks with their bad
 cases and their equivalence proofs, and runs the spare check with its bad
-cases. From a clean clone with an empty HOME, `.ci/run` passed in 735 s at
-commit 3334682, with the 3.0 flow to placement, its equivalence proof, its
-floorplan check and bad case, and its early check (at 1ea4043, before 3.0,
-it took 658 s).
+cases. From a clean clone with an empty HOME, `.ci/run` passed in 1,035 s
+at commit 077686b, beside two DRC runs of three cores each, and wrote 8.4 GB
+at most under `build/` (735 s at 3334682 on an idle machine). It stops at
+once where less than 20 GB is free there (`CI_DISK_GB`), since a full disk
+would fail every later step with a write error.
 `SIGNOFF_ARGS=--record` writes a level's figures to `runs/signoff.csv`, and
 `SIGNOFF_ARGS=--release` applies the release bars against them. The flow is
 deterministic at its pinned thread counts. `runs/runs.rst` is the table of
