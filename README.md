@@ -41,6 +41,15 @@ Release 2.0, the compact derivative of the 1.3 function in a die of
 commit 7264224). Release 1.3 is the 1.2 layout with `STATUS.clipping` made
 in metal (`runs/eco3.rst`).
 
+No layout has changed since `release-3.0`. The tree has since gained a
+second bench of the top, the corner bench, with which the whole 1.0
+sign-off passes again (`runs/corner-01.rst`, commit 390eaf0), a census of
+where the router's timer and the sign-off timer part (`runs/timer-census.rst`),
+a trace of the 3.0 tree ahead of the root gates (`runs/fast-03.rst`), more
+DRC draws on 2.0 and 3.0, and a disk check in CI. At commit 077686b the
+1.1 to 1.3 and 3.0 layouts were rebuilt in the development tree with their
+released checksums (8e49bb82, 7a2b52de, 0771257b, afe91e72).
+
 ## Targets of releases 2.0 and 3.0
 
 Figures of `dpd_fast` and `dpd_compact` in `release-3.0` (commit f14524e),
