@@ -179,6 +179,7 @@ module dpd_corner_tb;
   function automatic logic [27:0] reference_output(logic [27:0] sample);
     logic [28*3-1:0] samples;
     logic [28*3-1:0] gains;
+    bit clipped;
     if (ref_bypass) begin
       return sample;
     end
@@ -189,7 +190,12 @@ module dpd_corner_tb;
     gains = {table_entries[ref_bank][2][magnitude_bin(history[1])],
              table_entries[ref_bank][1][magnitude_bin(history[0])],
              table_entries[ref_bank][0][magnitude_bin(sample)]};
+    // Pass the clip flag's output where the package has it (1.1 and later)
+`ifdef DPD_TB_CLIP_FLAG
+    return predistort(samples, gains, clipped);
+`else
     return predistort(samples, gains);
+`endif
   endfunction
 
   task automatic reset_reference();
