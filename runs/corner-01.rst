@@ -1,5 +1,5 @@
-corner-01: the 1.0 sign-off with the corner bench
-=================================================
+corner-01: the 1.0 and 1.3 sign-offs with the corner bench
+==========================================================
 
 The corner bench (``tests/bench/dpd_corner_tb.sv``) joins ``dpd`` as a
 second ``[[extra_bench]]``. It answers five survivors of the seed-3 mutant
@@ -31,5 +31,24 @@ Branches are covered at 97.73% (689 of 705) with both extra benches and at
 97.6% by the design's own bench alone, which is what binds at a release.
 Every other figure is that of the release. Gate
 simulation does not run extra benches, and ``--release`` does not count
-them, so the release bars of 1.0 are unchanged. The corner bench is not
-listed for 1.1 to 3.0.
+them, so the release bars of 1.0 are unchanged.
+
+1.3
+---
+
+From 1.1 on the bench package's ``predistort`` also returns the clip flag,
+which the corner bench passes under ``DPD_TB_CLIP_FLAG``. With that define
+the bench joins ``dpd_eco3`` too, and the whole 1.3 sign-off was run again
+on the layout of ``release-1.3`` (final DEF ``0771257b``, rebuilt in the
+development tree) at commit b9863b6, with ``-j 10`` in 926 s and a memory
+peak of 7.7 GB, beside the seed-3 draw at four cores::
+
+    PASS  mutants      2 of 2 items passed, 915 s
+    SIGNOFF PASS dpd_eco3: 31 passed; not applicable: antenna, levels, faults
+
+Setup (+43.8 ps) and hold (+11.6 ps) are those of the release. Lines are
+covered at 98.79% and branches at 97.75% (694 of 710) with both extra
+benches, and the default mutant draw catches 30 of 30 and 20 of 20. The
+seed-3 draw on 1.3 (``--only mutants --seed 3``, run ``eco3_seed3``) catches
+26 of 30 and 20 of 20 and leaves 0, 14, 16 and 29, as on 1.0. The corner
+bench is not listed for 1.1, 1.2, 2.0 or 3.0.

@@ -35,4 +35,5 @@ fast-03     935e2b5 sign-off     +33.5     0        +11.1    0        0     10,8
 release-3.0 f14524e sign-off     +33.5     0        +11.1    0        0     10,809     ``release-3.0.rst``
 census-01   7476e75 timer census --        --       --       --       --    --         ``timer-census.rst``
 corner-01   390eaf0 sign-off     +43.8     0        +10.2    0        0     10,520     ``corner-01.rst``
+corner-02   b9863b6 sign-off     +43.8     0        +11.6    0        0     10,655     ``corner-01.rst``
 =========== ======= ============ ========= ======== ======== ======== ===== ========== ============================

@@ -42,8 +42,9 @@ commit 7264224). Release 1.3 is the 1.2 layout with `STATUS.clipping` made
 in metal (`runs/eco3.rst`).
 
 No layout has changed since `release-3.0`. The tree has since gained a
-second bench of the top, the corner bench, with which the whole 1.0
-sign-off passes again (`runs/corner-01.rst`, commit 390eaf0), a census of
+second bench of the top, the corner bench, with which the whole 1.0 and
+1.3 sign-offs pass again (`runs/corner-01.rst`, commits 390eaf0 and
+b9863b6), a census of
 where the router's timer and the sign-off timer part (`runs/timer-census.rst`),
 a trace of the 3.0 tree ahead of the root gates (`runs/fast-03.rst`), more
 DRC draws on 2.0 and 3.0, and a disk check in CI. At commit 077686b the
@@ -222,12 +223,12 @@ runs with a record of each.
   is not held there; `make check-metal-only` shows its mask unchanged.
 - The mutant draws with seeds 2 and 3 leave survivors outside the 1.1
   logic. On 1.0, the corner bench (`tests/bench/dpd_corner_tb.sv`, an extra
-  bench of `dpd`) takes the seed-3 draw from 22 to 26 of 30 and from 19 to
-  20 of 20; survivors 0, 14, 16 and 29 stay open with their reasons in
-  `tests/bench/README.rst`. An extra bench does not count at a release, and the
-  corner bench is not listed for 1.1 and later, whose bench package needs
-  one call changed. Seed 2, not run again with it, left 9, 15 and 101. On 1.3 only the
-  default draw was run, with the flag's own hand mutants.
+  bench of `dpd` and `dpd_eco3`) takes the seed-3 draw from 22 to 26 of 30
+  and from 19 to 20 of 20, and on 1.3 the same draw with it catches 26 of 30
+  and 20 of 20. Survivors 0, 14, 16 and 29 stay open with their reasons in
+  `tests/bench/README.rst`. An extra bench does not count at a release, and
+  the corner bench is not listed for 1.1, 1.2, 2.0 or 3.0. Seed 2, not run
+  again with it, left 9, 15 and 101 on 1.1.
 - Carried over: a ring reset during a performed `CLIPPED` read loses that
   count (now stated for the flag too), stage 8 is the second setup path, and
   chain 5 of the 1.1 to 1.3 layouts holds 947 flops (2.0: 933 to 934).
