@@ -229,6 +229,11 @@ runs with a record of each.
   `tests/bench/README.rst`. An extra bench does not count at a release, and
   the corner bench is not listed for 1.1, 1.2, 2.0 or 3.0. Seed 2, not run
   again with it, left 9, 15 and 101 on 1.1.
+- The corner bench repeats the locked bench's port list, instance, clocks
+  and ring host, since the locked bench cannot share a file. A control
+  mutant (100) was once counted as a survivor when its equivalence proof
+  ran out of time on a loaded machine, and was proved in unloaded runs, so
+  the control count can move with the machine's load.
 - Carried over: a ring reset during a performed `CLIPPED` read loses that
   count (now stated for the flag too), stage 8 is the second setup path, and
   chain 5 of the 1.1 to 1.3 layouts holds 947 flops (2.0: 933 to 934).
