@@ -96,33 +96,54 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 # Two sign-offs run at a time, at 6 cores each: 1.0 while the ECOs build, and
 # 1.3 once its layout is built, then 1.1 after 1.0, 1.2 after 1.3, 2.0
 # after 1.1 and 3.0 after 1.2. With make -j 4 the own checks run beside them.
+# A sign-off run keeps its exit status in build/signoff-status, so that the
+# level's own checks run whatever its verdict. make signoff then fails if any
+# sign-off failed, and make signoff-1.0 (and the others) if its own did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-.PHONY: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-3.0
-.PHONY: checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-2.0 checks-3.0
-signoff: signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-2.0 signoff-3.0
-signoff: checks-1.0 checks-1.1 checks-1.2 checks-1.3 checks-2.0 checks-3.0
-signoff-1.0: finish
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-1.1: eco1 | signoff-1.0
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-1.2: eco2 | signoff-1.3
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-signoff-1.3: eco3 eco3-synth views
-	$(SIGNOFF) run $(ECO3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+SIGNOFF_STATUS_DIR := build/signoff-status
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 2.0 3.0
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
+.PHONY: $(addprefix checks-,$(SIGNOFF_LEVELS))
+signoff: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix checks-,$(SIGNOFF_LEVELS))
+	@status=0; for level in $(SIGNOFF_LEVELS); do \
+	  code=$$(cat $(SIGNOFF_STATUS_DIR)/$$level 2>/dev/null || echo missing); \
+	  echo "signoff: $$level exit status $$code"; \
+	  [ "$$code" = 0 ] || status=1; \
+	done; exit $$status
+
+# Run one sign-off and keep its exit status
+# A missing status, as after an interrupted run, counts as a failure.
+define run_signoff
+	@mkdir -p $(SIGNOFF_STATUS_DIR)
+	@rm -f $(SIGNOFF_STATUS_DIR)/$(2)
+	$(SIGNOFF) run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS_DIR)/$(2)
+endef
+$(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: signoff-run-%
+	@code=$$(cat $(SIGNOFF_STATUS_DIR)/$* 2>/dev/null || echo missing); \
+	echo "signoff: $* exit status $$code"; [ "$$code" = 0 ]
+
+signoff-run-1.0: finish
+	$(call run_signoff,$(CONFIG),1.0)
+signoff-run-1.1: eco1 | signoff-run-1.0
+	$(call run_signoff,$(ECO1_CONFIG),1.1)
+signoff-run-1.2: eco2 | signoff-run-1.3
+	$(call run_signoff,$(ECO2_CONFIG),1.2)
+signoff-run-1.3: eco3 eco3-synth views
+	$(call run_signoff,$(ECO3_CONFIG),1.3)
 checks-1.0: finish
 	$(MAKE) layout-checks
 checks-1.1: eco1
 	$(MAKE) eco1-checks
 checks-1.2: eco2
 	$(MAKE) eco2-checks
-checks-1.3: eco3 views | signoff-1.2 signoff-1.3
+checks-1.3: eco3 views | signoff-run-1.2 signoff-run-1.3
 	$(MAKE) eco3-checks check-patch-timing
-signoff-2.0: compact compact-views | signoff-1.1
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-checks-2.0: compact compact-views | signoff-2.0
+signoff-run-2.0: compact compact-views | signoff-run-1.1
+	$(call run_signoff,$(COMPACT_CONFIG),2.0)
+checks-2.0: compact compact-views | signoff-run-2.0
 	$(MAKE) compact-checks compact-checks-fail
-signoff-3.0: fast fast-views | signoff-1.2
-	$(SIGNOFF) run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-checks-3.0: fast fast-views | signoff-3.0
+signoff-run-3.0: fast fast-views | signoff-run-1.2
+	$(call run_signoff,$(FAST_CONFIG),3.0)
+checks-3.0: fast fast-views | signoff-run-3.0
 	$(MAKE) fast-checks fast-checks-fail
