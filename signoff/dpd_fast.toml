@@ -44,6 +44,14 @@ files = ["build/eco3/src/tb/dpd_tb_pkg.sv", "build/eco3/src/tb/dpd_tb_probes.sv"
 defines = ["DPD_TB_PROBES"]
 plusargs = ["+test=workload", "+test=idle", "+test=transmit", "+test=commands", "+test=solver", "+test=capture_errors", "+test=clipping"]
 
+# Corner cases: conversion at every magnitude, pivot sign, refused swap, scan-mode reset,
+# and every clock-gate cell clocked by core_clk through a probe on the cell
+[[extra_bench]]
+top = "dpd_corner_tb"
+files = ["build/eco3/src/tb/dpd_tb_pkg.sv", "tests/bench/dpd_corner_probes.sv", "tests/bench/dpd_corner_tb.sv"]
+defines = ["DPD_TB_CLIP_FLAG"]
+plusargs = ["+test=conversion +from=0 +to=3", "+test=conversion +from=4 +to=7", "+test=pivot", "+test=swap", "+test=scan_reset"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
