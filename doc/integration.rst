@@ -112,6 +112,13 @@ carry one signal, because it takes them as switching together
 largest on its worst paths, and its models then match flat timing within
 0.67 ps at SS and FF.
 
+Release 3.0.1 signs off the 3.0 layout at 1,228.8 MHz and changes no view
+of 3.0. Its layout, GDS, netlist, abstract and timing models are those of
+3.0 (``build/fast/flow/final.def`` afe91e72), built by the same stages, and
+the committed ``views_fast/`` files are unchanged. Only the testbench's
+``clipping`` run changed, so that its sweep of the ``STATUS`` read follows
+the ratio of the core and ring clocks.
+
 Figures in this guide come from the view build of the 1.3 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make
 check-grid-tracks`` that ``make eco3-checks`` runs on the final routed
