@@ -7,60 +7,51 @@ ping-pong SRAMs. An adaptation engine captures transmit and feedback
 samples, correlates the nine basis terms, solves the 9x9 system in FP32 and
 rewrites the idle tables, which are swapped in at a frame boundary. The
 block is hardened flat in ASAP7 with M1 to M7 only, at 1.1 GHz (1,228.8 MHz
-in release 3.0), with 11 SRAM macros. The transceiver holds two identical
+in releases 3.0 and 3.0.1), with 11 SRAM macros. The transceiver holds two identical
 copies on one register ring.
 
-![Routed layout of release 3.0](doc/layout.png)
+![Routed layout of releases 3.0 and 3.0.1](doc/layout.png)
 
 ## Status
 
-Release 3.0 is the 1,228.8 MHz speed grade of the 1.3 function: `core_clk`
-at 813.8 ps, ten times 122.88 MHz, in the 1.x outline with the 1.x signal
-pins, registers and port behaviour, built anew by the flow's own stages from
-the 1.3 sources (`doc/spec.rst`, Speed grade at 1,228.8 MHz). It closed
-timing with sizing and RVT to LVT swaps alone, with no SLVT cell and no RTL
-change. Release 3.0 is **not signed off**: its sign-off ends SIGNOFF OPEN,
-because the locked testbench's `+test=clipping` run fails at 813.8 ps for a
-reason of its own (its sweep of the read's cycle is sized for 11 core cycles
-a ring byte, and at the new clock a ring byte takes 12.3), which fails the
-bench, coverage, mutants and gate-level checks of `dpd_fast`. These five
-items stand in `signoff/pending`; every other check passes.
+Release 3.0.1 is the 3.0 layout signed off at 1,228.8 MHz: `core_clk` at
+813.8 ps, ten times 122.88 MHz, in the 1.x outline with the 1.x signal
+pins, registers and port behaviour, built by the flow's own stages from the
+1.3 sources (`doc/spec.rst`, Speed grade at 1,228.8 MHz). Its layout
+(`final.def` afe91e72) and views are those of 3.0. Release 3.0 was not
+signed off, because the testbench's `+test=clipping` run, which
+`eco/clipping.patch` adds, swept the `STATUS` read over cycles sized for 11
+core cycles a ring cycle and pinned reads by a delay that holds only at that
+ratio. The run now follows the ratio of the core and ring clocks, passes at
+every period from 814 to 909 ps in 1 ps steps and at 1,000 ps, and still
+fails on RTL that takes the flag a cycle late or early
+(`runs/release-3.0.1.rst`).
 
-The release run `release-3.0` built all six layouts from a clean clone of
-commit f14524e with an empty `build/` and ran the six sign-offs with the
+The release run `release-3.0.1` built all six layouts from a clean clone of
+commit 436d06c with an empty `build/` and ran the six sign-offs with the
 release bars: `dpd` (1.0), `dpd_eco1` (1.1), `dpd_eco2` (1.2), `dpd_eco3`
-(1.3) and `dpd_compact` (2.0) ended SIGNOFF PASS, and `dpd_fast` (3.0)
-SIGNOFF FAIL on the five pending items alone, which the release bars do not
-take (`runs/release-3.0.rst`). The own checks passed on all six layouts and
-on the views of 1.3, 2.0 and 3.0, those of 3.0 run after the make in the
-same clone. The 1.0 to 2.0 layouts were rebuilt with their released
-checksums, so they stay released as they were.
+(1.3), `dpd_compact` (2.0) and `dpd_fast` (3.0.1) all ended SIGNOFF PASS,
+and the make ended with exit 0 after 4,153 s (`runs/release-3.0.1.rst`).
+The own checks passed on all six layouts and on the views of 1.3, 2.0 and
+3.0. The six layouts were rebuilt with their released checksums, and
+`signoff/pending` is empty. `make signoff` now runs each level's own checks
+whatever its sign-off's verdict, and still fails if a sign-off fails.
 
-Release 2.0, the compact derivative of the 1.3 function in a die of
-17,978.9 um², is the latest release that is signed off (`release-2.0`,
-commit 7264224). Release 1.3 is the 1.2 layout with `STATUS.clipping` made
-in metal (`runs/eco3.rst`).
+Release 1.3 is the 1.2 layout with `STATUS.clipping` made in metal
+(`runs/eco3.rst`), and release 2.0 the compact derivative of the 1.3
+function in a die of 17,978.9 um² (`release-2.0`, commit 7264224).
 
-No layout has changed since `release-3.0`. The tree has since gained a
-second bench of the top, the corner bench, with which the whole 1.0 and
-1.3 sign-offs pass again (`runs/corner-01.rst`, commits 390eaf0 and
-b9863b6), a census of
-where the router's timer and the sign-off timer part (`runs/timer-census.rst`),
-a trace of the 3.0 tree ahead of the root gates (`runs/fast-03.rst`), more
-DRC draws on 2.0 and 3.0, and a disk check in CI. At commit 077686b the
-1.1 to 1.3 and 3.0 layouts were rebuilt in the development tree with their
-released checksums (8e49bb82, 7a2b52de, 0771257b, afe91e72).
+## Targets of releases 2.0 and 3.0.1
 
-## Targets of releases 2.0 and 3.0
+Figures of `dpd_fast` and `dpd_compact` in `release-3.0.1` (commit
+436d06c), and of the own checks of the same clone; 1.3 from `release-1.3`
+(commit 9034849). 3.0.1 is the 3.0 layout, and every figure of 3.0 in
+`release-3.0` equals that of 3.0.1 but coverage and mutants, which 3.0 did
+not measure. Figures through the SRAMs' typical-only models are estimates.
 
-Figures of `dpd_fast` and `dpd_compact` in `release-3.0` (commit f14524e),
-and of the own checks of the same clone; 1.3 from `release-1.3` (commit
-9034849). Figures through the SRAMs' typical-only models
-are estimates.
-
-| Target | Limit | 1.3 | 2.0 | 3.0 |
+| Target | Limit | 1.3 | 2.0 | 3.0.1 |
 |---|---|---|---|---|
-| core_clk period | 909 ps (3.0: 813.8 ps) | 909 ps | 909 ps | 813.8 ps |
+| core_clk period | 909 ps (3.0 and 3.0.1: 813.8 ps) | 909 ps | 909 ps | 813.8 ps |
 | die area | 2.0: at most 18,000 um²; 3.0: 20,712 to 20,753 um² | 20,732.3 um² | 17,978.9 um² | 20,732.3 um² |
 | die aspect, width over height | 2.0 and 3.0: 1.38 to 1.42 | 1.386 | 1.398 | 1.386 |
 | signal pins | 3.0: those of 1.x | -- | -- | the 125 of 1.x |
@@ -80,16 +71,17 @@ are estimates.
 | update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 | 60,249 (bench rate) |
 | sample rate | at least 983.04 Msps | 983.138 | 983.138 | 1,097.9 (bench rate) |
 | synthesized cells | at most 100,000 | 40,615 | 40,615 | 42,088 |
-| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% | not measured (pending) |
-| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | not measured (pending) |
+| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% | 98.8%, 97.6% |
+| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | spares (own check) | the 1.2 plan; reach at most 25 um | 21 used, reach 23.38 um | 45 clusters, none used, reach 22.92 um | 45 clusters, none used, reach 23.17 um |
 | core scan chains (own check) | within one flop of each other | 933 to 947 | 933 to 934 | 933 to 934 |
 
 The bench streams its fixed pattern at either clock, so at 813.8 ps its
 update and rate figures are those of 1,098 Msps; at the product's
 983.04 Msps the capture takes about 168 cycles more, about 60,374
-(specification, Update time and bench rate). `runs/release-2.0.rst` and
-`runs/release-3.0.rst` give the figures of every level side by side, and
+(specification, Update time and bench rate). `runs/release-2.0.rst`,
+`runs/release-3.0.rst` and `runs/release-3.0.1.rst` give the figures of
+every level side by side, and
 `runs/fast-01.rst` to `runs/fast-03.rst` the runs that made the 3.0 layout.
 
 ## Releases
@@ -106,6 +98,7 @@ its layout with the released checksums.
 | 1.3 | 9034849 | the 1.2 layout with `STATUS.clipping` made in metal on 21 spares | `runs/release-1.3.rst`, `runs/eco3.rst` |
 | 2.0 | 7264224 | the 1.3 function in a compact die of 17,978.9 um², from the flow's own stages | `runs/release-2.0.rst`, `runs/compact-02.rst` |
 | 3.0 (not signed off) | f14524e | the 1.3 function at 1,228.8 MHz in the 1.x outline and pins, from the flow's own stages | `runs/release-3.0.rst`, `runs/fast-03.rst` |
+| 3.0.1 | 436d06c | the 3.0 layout, signed off, with the bench's clipping run following the clock ratio | `runs/release-3.0.1.rst` |
 
 The RTL, bench and model of 1.0 are the files in `rtl/`, `tb/` and `model/`.
 Later releases apply `eco/clipped.patch` (1.1) and then `eco/clipping.patch`
@@ -137,7 +130,8 @@ Every result goes to `build/`.
     make -j4 signoff  # the six layouts from a clean checkout, their sign-offs and the own checks
 
 `make test` builds the 1.0 flow to placement and checks its equivalence,
-runs the bench and early sign-off checks of every level, builds the 1.1 to
+runs the bench and early sign-off checks of every level (the 3.0 bench at
+813.8 ps among them), builds the 1.1 to
 1.3 layouts and the 2.0 and 3.0 flows to placement in the background for
 their early checks, runs the 2.0 and 3.0 floorplan checks with their bad
 cases and their equivalence proofs, and runs the spare check with its bad
@@ -154,12 +148,6 @@ runs with a record of each.
 
 ## Open
 
-- 3.0 is not signed off. The locked bench's `+test=clipping` run fails at
-  813.8 ps for its own reason (`signoff/pending`, `runs/fast-02.rst`), so
-  the bench, coverage, mutants and gate-level checks of `dpd_fast` stay
-  open, and coverage and mutants are not measured at the new clock. The
-  RTL is that of 1.3, whose coverage and mutants were measured at 909 ps.
-  The bench is the specification's and is not changed.
 - DRC of 3.0: 33 draws (the sign-off's and seeds 401 to 432) reached 179
   of the 221 windows, 63 of the 67 with spares, with no marker beyond a
   stock block's. The 42 windows never reached, most of them over the
@@ -186,10 +174,18 @@ runs with a record of each.
   netlist, the early spares and the barred cells were not isolated. A skew
   bound of 30 ps instead of 15 ps gave 35 buffers at the tree stage, but it
   was not taken further and the flow is unchanged (`runs/fast-03.rst`).
-- With `SIGNOFF_ARGS=--release`, `make -j4 signoff` stops with exit 2 once
-  the 3.0 sign-off fails on its pending items, so the 3.0 own checks, which
-  wait for that sign-off, run only by `make fast-checks fast-checks-fail`
-  (as in `release-3.0`).
+- At 813.8 ps the locked bench's stimulus is weaker in places that count
+  ring time in core cycles, though no run fails (`runs/release-3.0.1.rst`).
+  Its core resets of 34 core cycles last 27.7 ns, below the 3 ring cycles
+  (30 ns) that the interface asks for, where the design needs about
+  21.6 ns. Its sweep of a core reset over a ring write ends before the last
+  ring cycle of the handshake. It computes the margin of a ring-side reset
+  release with 0.8138 ns while the simulator runs a 0.814 ns clock. The
+  locked bench is not changed for these, and the clipping run's second pass
+  changes the ring clock's phase only by the clocks' drift.
+- The corner bench's `swap` run meets 6 of the 10 sample positions at
+  813.8 ps (all 10 at 909 ps). Mutant 95, which it answers, was not run at
+  813.8 ps.
 - The plan expected 4,000 to 7,000 SLVT cells, and none were needed. The
   flow's SLVT step has swapped cells only in a trial by hand on the 3.0
   placement (`runs/fast-03.rst`), and it counts SLVT by unit from instance
@@ -227,7 +223,7 @@ runs with a record of each.
   and from 19 to 20 of 20, and on 1.3 the same draw with it catches 26 of 30
   and 20 of 20. Survivors 0, 14, 16 and 29 stay open with their reasons in
   `tests/bench/README.rst`. An extra bench does not count at a release, and
-  the corner bench is not listed for 1.1, 1.2, 2.0 or 3.0. Seed 2, not run
+  the corner bench is not listed for 1.1, 1.2 or 2.0. Seed 2, not run
   again with it, left 9, 15 and 101 on 1.1.
 - The corner bench repeats the locked bench's port list, instance, clocks
   and ring host, since the locked bench cannot share a file. A control
