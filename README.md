@@ -135,10 +135,9 @@ runs the bench and early sign-off checks of every level (the 3.0 bench at
 1.3 layouts and the 2.0 and 3.0 flows to placement in the background for
 their early checks, runs the 2.0 and 3.0 floorplan checks with their bad
 cases and their equivalence proofs, and runs the spare check with its bad
-cases. From a clean clone with an empty HOME, `.ci/run` passed in 1,081 s
-at commit 4a9621d on an idle machine, with the corner bench in the 1.0
-mutant draw and the 1.3 bench (735 s at 3334682 without it). A run at
-411c861 wrote 8.4 GB at most under `build/`. CI stops at
+cases. From a clean clone with an empty HOME, `.ci/run` passed in 801 s
+at commit 97781ed on an idle machine, with the 3.0 bench at 813.8 ps among
+its steps, and left 8.3 GB under `build/`. CI stops at
 once where less than 20 GB is free there (`CI_DISK_GB`), since a full disk
 would fail every later step with a write error.
 `SIGNOFF_ARGS=--record` writes a level's figures to `runs/signoff.csv`, and
