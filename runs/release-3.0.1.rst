@@ -207,6 +207,25 @@ earlier run of the same sign-off on the first form of the change (fast-04,
 commit 9af9279, which mended only the centre and the read delay) also
 ended SIGNOFF PASS, with the same coverage and mutants.
 
+Own checks after a failed sign-off
+----------------------------------
+
+Each sign-off now runs as ``signoff-run-LEVEL``, which keeps the command's
+exit status in ``build/signoff-status`` and goes on, so that the level's own
+checks, which wait for it, run whatever its verdict. ``make signoff`` ends
+non-zero when any status is not 0 or is missing. To see it fail, the
+development tree, with every layout built, ran it with ``false`` in place of
+the command, so that every sign-off failed at once::
+
+    make -j4 signoff SIGNOFF=false
+
+All six sign-offs failed, the own checks of every level ran and passed
+(those of 3.0.1 among them, after its failed sign-off), and the make ended
+with exit 2 after 1,030 s::
+
+    signoff: 3.0 exit status 1
+    make: *** [Makefile:109: signoff] Error 1
+
 Release run
 -----------
 
