@@ -20,6 +20,7 @@ include flow/eco2.mk
 include flow/eco3.mk
 include flow/compact.mk
 include flow/fast.mk
+include flow/lanes2.mk
 include flow/views.mk
 include tools/equivalence.mk
 include tools/checks.mk
@@ -40,10 +41,11 @@ help:
 	@echo "make eco3      release 1.3: the clip flag in metal on the spares of the 1.2 layout"
 	@echo "make compact   release 2.0: the compact derivative, the flow's stages on the 1.3 sources"
 	@echo "make fast      release 3.0: the 1,228.8 MHz speed grade, the flow's stages on the 1.3 sources"
-	@echo "make views     hand-off views of the 1.3 layout in build/views (compact-views, fast-views: 2.0, 3.0)"
-	@echo "make checks    the project's own checks on the four 1.x layouts, and on the 1.3 views (compact-checks, fast-checks)"
+	@echo "make lanes2    release 4.0: the two-lane derivative, the flow's stages on the 1.3 sources with two lanes"
+	@echo "make views     hand-off views of the 1.3 layout in build/views (compact-views, fast-views, lanes2-views: 2.0, 3.0, 4.0)"
+	@echo "make checks    the project's own checks on the four 1.x layouts, and on the 1.3 views (compact-checks, fast-checks, lanes2-checks)"
 	@echo "make census    the router's timer against the sign-off timer on every combinational cell, and on the 3.0 block (after make fast-views)"
-	@echo "make signoff   the six layouts from a clean checkout, then their sign-offs and the own checks"
+	@echo "make signoff   the seven layouts from a clean checkout, then their sign-offs and the own checks"
 
 # Run the checks of every landing
 test:
@@ -91,18 +93,18 @@ $(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
 		$$(python3 scripts/eco_design.py files $(ECO1_DIR)/design.json),$(ECO1_DIR)/synth/synth.log)
 	@grep -h "^cells\|^registers\|^area" $(ECO1_DIR)/synth/synth.log | sort -u
 
-# Build the six layouts to GDS and the views, then run the sign-offs and the own checks
-# The views are those of 1.3, 2.0 and 3.0, which their sign-offs hold to the committed ones.
+# Build the seven layouts to GDS and the views, then run the sign-offs and the own checks
+# The views are those of 1.3, 2.0, 3.0 and 4.0, which their sign-offs hold to the committed ones.
 # Two sign-offs run at a time, at 6 cores each: 1.0 while the ECOs build, and
 # 1.3 once its layout is built, then 1.1 after 1.0, 1.2 after 1.3, 2.0
-# after 1.1 and 3.0 after 1.2. With make -j 4 the own checks run beside them.
+# after 1.1, 3.0 after 1.2 and 4.0 after 2.0. With make -j 4 the own checks run beside them.
 # A sign-off run keeps its exit status in build/signoff-status, so that the
 # level's own checks run whatever its verdict. make signoff then fails if any
 # sign-off failed, and make signoff-1.0 (and the others) if its own did.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS_DIR := build/signoff-status
-SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 2.0 3.0
+SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 2.0 3.0 4.0
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 .PHONY: $(addprefix checks-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix checks-,$(SIGNOFF_LEVELS))
@@ -147,3 +149,7 @@ signoff-run-3.0: fast fast-views | signoff-run-1.2
 	$(call run_signoff,$(FAST_CONFIG),3.0)
 checks-3.0: fast fast-views | signoff-run-3.0
 	$(MAKE) fast-checks fast-checks-fail
+signoff-run-4.0: lanes2 lanes2-views | signoff-run-2.0
+	$(call run_signoff,$(LANES2_CONFIG),4.0)
+checks-4.0: lanes2 lanes2-views | signoff-run-4.0
+	$(MAKE) lanes2-checks lanes2-checks-fail

@@ -33,6 +33,8 @@ set classes {
     "solver reciprocal and tests"       {u_solve.u_recip.inf* u_solve.floor_fail* u_solve.pivot_fail*}
     "lane product reduction"            {u_corr.g_lane*.u_lane.product_*}
     "lane accumulator high word"        {u_corr.g_lane*.u_lane.real_high* u_corr.g_lane*.u_lane.imag_high*}
+    "lane operands from the basis"      {u_corr.g_lane*.u_lane.factor_* u_corr.g_lane*.u_lane.a_difference* u_corr.g_lane*.u_lane.b_difference* u_corr.g_lane*.u_lane.b_sum*}
+    "correlation write data"            {u_corr.write_data* u_corr.corr_mem_addr*}
     "builder evaluation"                {u_build.total* u_build.product_*}
     "clipped count"                     {u_regs.clipped_count*}
     "transmit input registers"          {u_act.stage1_*}
@@ -53,6 +55,14 @@ foreach {name patterns} $classes {
     }
     set worst [worst_of [find_timing_paths -to $pins -path_delay max]]
     puts [format "class_slack: %-34s %5d endpoints, worst %7.1f ps" $name [llength $pins] $worst]
+
+    # Write the class's worst path in full where a report is asked for
+    if {[info exists ::env(CLASS_REPORT)]} {
+        set channel [open $::env(CLASS_REPORT) a]
+        puts $channel "class: $name"
+        close $channel
+        report_checks -to $pins -path_delay max -fields {fanout cap slew} -digits 1 >> $::env(CLASS_REPORT)
+    }
 }
 
 # Port paths against their budgets
