@@ -241,6 +241,107 @@ if {$pin_frame ne ""} {
         if {$here ne $there} { lappend moved "$name ($here, not $there)" }
     }
     check [expr {$framed > 0 && ![llength $moved]}] "$framed signal pins stand where $pin_frame has them[expr {[llength $moved] ? ": [lrange $moved 0 3]" : ""}]"
+
+    # Read the abstract's M7 supply rectangles
+    set supply_rects {}
+    set supply_uses {}
+    set unparsed {}
+    set pin ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^PIN (\S+)$} $line -> name]} {
+            set pin $name
+            set use ""
+            set layer ""
+            continue
+        }
+        if {$pin eq ""} continue
+        if {$line eq "END $pin"} {
+            set pin ""
+            continue
+        }
+        if {[regexp {^USE (\S+) ;$} $line -> use]} continue
+        if {[regexp {^LAYER (\S+) ;$} $line -> layer]} continue
+        if {$use ni {POWER GROUND} || $layer ne "M7" || ![regexp {^(RECT|POLYGON)\M} $line]} continue
+        set numeric [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> left bottom right top]
+        if {$numeric} {
+            foreach value [list $left $bottom $right $top] {
+                if {![string is double -strict $value]} { set numeric 0 }
+            }
+        }
+        if {!$numeric} {
+            lappend unparsed "$pin: $line"
+            continue
+        }
+        lassign [lmap value [list $left $bottom $right $top] { expr {round($value * $dbu)} }] left bottom right top
+        lappend supply_rects [list $pin [expr {$left + $die_left}] [expr {$bottom + $die_bottom}] [expr {$right + $die_left}] [expr {$top + $die_bottom}]]
+        lappend supply_uses $use
+    }
+
+    # Gather the layout's M7 supply straps by net
+    set straps [dict create]
+    foreach net_name [lsort -unique [lmap rect $supply_rects { lindex $rect 0 }]] {
+        dict set straps $net_name {}
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+                dict lappend straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+
+    # Check that each 1.x strap stands at its x and width over at least its y span
+    # Straps between the 1.x straps are allowed, so the abstract's pins need only
+    # be a subset. Segments of one strap at the same x count together.
+    proc microns {value} { format %.3f [expr {$value / $::dbu}] }
+    set missing {}
+    foreach rect $supply_rects {
+        lassign $rect net_name left bottom right top
+        set spans {}
+        set nearest {}
+        set nearest_distance {}
+        foreach strap [dict get $straps $net_name] {
+            lassign $strap strap_left strap_bottom strap_right strap_top
+            if {$strap_left == $left && $strap_right == $right} { lappend spans [list $strap_bottom $strap_top] }
+            set distance [expr {abs(($strap_left + $strap_right) - ($left + $right))}]
+            if {$nearest_distance eq "" || $distance < $nearest_distance} {
+                set nearest $strap
+                set nearest_distance $distance
+            }
+        }
+        set reach $bottom
+        foreach span [lsort -integer -index 0 $spans] {
+            lassign $span span_bottom span_top
+            if {$span_bottom > $reach} break
+            if {$span_top > $reach} { set reach $span_top }
+        }
+        if {$reach >= $top} continue
+        set wanted "$net_name x [microns $left] to [microns $right] y [microns $bottom] to [microns $top]"
+        if {[llength $nearest]} {
+            lassign $nearest strap_left strap_bottom strap_right strap_top
+            lappend missing "$wanted (nearest x [microns $strap_left] to [microns $strap_right] y [microns $strap_bottom] to [microns $strap_top])"
+        } elseif {[$block findNet $net_name] eq "NULL"} {
+            lappend missing "$wanted (no net $net_name)"
+        } else {
+            lappend missing "$wanted (no M7 strap of $net_name)"
+        }
+    }
+    set straps_framed [llength $supply_rects]
+    set supply_problems {}
+    foreach use {POWER GROUND} {
+        if {$use ni $supply_uses} { lappend supply_problems "no M7 rectangle of a USE $use pin in $pin_frame" }
+    }
+    if {[llength $unparsed]} { lappend supply_problems "[llength $unparsed] unparsed lines in $pin_frame, first '[lindex $unparsed 0]'" }
+    if {[llength $missing]} {
+        set supply_text "[expr {$straps_framed - [llength $missing]}] of $straps_framed supply straps stand where $pin_frame has them"
+        lappend supply_problems {*}[lrange $missing 0 3]
+        if {[llength $missing] > 4} { lappend supply_problems "and [expr {[llength $missing] - 4}] more" }
+    } else {
+        set supply_text "$straps_framed supply straps stand where $pin_frame has them"
+    }
+    check [expr {![llength $supply_problems]}] "$supply_text[expr {[llength $supply_problems] ? ": $supply_problems" : ""}]"
 }
 
 if {$stage eq "floorplan"} {

@@ -21,7 +21,7 @@ $(FAST_DIR)/design.json: $(FAST_DIR)/design.sum
 	mv $@.new $@
 
 .PHONY: fast fast-sources fast-synth fast-floorplan fast-global fast-place fast-cts fast-groute fast-equivalence \
-	fast-check-floorplan fast-check-floorplan-fails
+	fast-check-floorplan fast-check-floorplan-fails fast-check-floorplan-supply-fails
 fast-sources: $(FAST_DIR)/design.json
 fast: $(FAST_DIR)/design.json
 	+$(FAST_MAKE) finish
@@ -43,6 +43,8 @@ fast-check-floorplan: $(FAST_DIR)/design.json
 	+$(FAST_MAKE) check-floorplan
 fast-check-floorplan-fails: $(FAST_DIR)/design.json
 	+$(FAST_MAKE) check-floorplan-fails
+fast-check-floorplan-supply-fails: $(FAST_DIR)/design.json
+	+$(FAST_MAKE) check-floorplan-supply-fails
 
 # Hand-off views of 3.0 beside those of 1.3 and 2.0
 FAST_VIEWS_DIR ?= build/views_fast
@@ -69,6 +71,7 @@ fast-checks: fast
 fast-checks-fail: fast
 	+$(MAKE) --no-print-directory check-spares-fails check-slvt-fails $(FAST_CHECK_ARGS)
 	+$(FAST_MAKE) check-floorplan-fails
+	+$(FAST_MAKE) check-floorplan-supply-fails
 
 # Picture of the 3.0 layout for the README
 .PHONY: doc-picture-fast

@@ -118,6 +118,12 @@ check-floorplan-fails: $(FLOW_DIR)/2_place.def
 		echo "check: the bad case failed the floorplan check, as it must"; \
 	fi
 
+# Supply strap bad case, for a level that names a pin_frame
+.PHONY: check-floorplan-supply-fails
+check-floorplan-supply-fails: $(FLOW_DIR)/2_place.def
+	BAD_SOURCE_DEF=$(FLOW_DIR)/2_place.def BAD_DIR=$(FLOW_DIR)/bad $(OPENROAD) -exit tests/cases/bad_floorplan.tcl
+	$(call expect_failure,CHECK_DEF=$(FLOW_DIR)/bad/supply.def CHECK_STAGE=placed $(OPENROAD) -exit flow/check_floorplan.tcl,$(FLOW_DIR)/bad/supply.log,^check: FAIL: 29 of 32 supply straps stand where views/dpd.lef has them)
+
 # Clock trees and repair
 $(FLOW_DIR)/cts.sum: $(FLOW_DIR)/2_place.odb $(FUNC_SDC) $(KIT_DIR)/setRC.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/cts.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)

@@ -25,7 +25,7 @@ $(LANES2_DIR)/design.json: $(LANES2_DIR)/sources.sum
 	mv $@.new $@
 
 .PHONY: lanes2 lanes2-sources lanes2-synth lanes2-floorplan lanes2-global lanes2-place lanes2-cts lanes2-groute \
-	lanes2-route lanes2-equivalence lanes2-check-floorplan lanes2-check-floorplan-fails
+	lanes2-route lanes2-equivalence lanes2-check-floorplan lanes2-check-floorplan-fails lanes2-check-floorplan-supply-fails
 lanes2-sources: $(LANES2_DIR)/design.json
 lanes2: $(LANES2_DIR)/design.json
 	+$(LANES2_MAKE) finish
@@ -49,6 +49,8 @@ lanes2-check-floorplan: $(LANES2_DIR)/design.json
 	+$(LANES2_MAKE) check-floorplan
 lanes2-check-floorplan-fails: $(LANES2_DIR)/design.json
 	+$(LANES2_MAKE) check-floorplan-fails
+lanes2-check-floorplan-supply-fails: $(LANES2_DIR)/design.json
+	+$(LANES2_MAKE) check-floorplan-supply-fails
 
 # Hand-off views of 4.0 beside those of 1.3, 2.0 and 3.0
 LANES2_VIEWS_DIR ?= build/views_lanes2
@@ -75,6 +77,7 @@ lanes2-checks: lanes2
 lanes2-checks-fail: lanes2
 	+$(MAKE) --no-print-directory check-spares-fails check-slvt-fails $(LANES2_CHECK_ARGS)
 	+$(LANES2_MAKE) check-floorplan-fails
+	+$(LANES2_MAKE) check-floorplan-supply-fails
 
 # Picture of the 4.0 layout beside its run record
 .PHONY: doc-picture-lanes2
