@@ -24,7 +24,7 @@ repair_design
 repair_timing -setup -setup_margin 20
 admit_slvt 20
 # Hold aims 2 ps past the flow's margin, since detailed routing took up to 2 ps of it.
-repair_timing -hold -hold_margin 12
+repair_timing -hold -hold_margin [setting groute_hold_margin 12]
 detailed_placement
 global_route -end_incremental
 check_placement

@@ -12,6 +12,13 @@ set settings(die_aspect) {1.38 1.42}
 # The second lane raises it from the 1.x plan's 52% to 56.5%.
 set settings(floorplan_utilization) 56.5
 
+# Hold on global routes aims 4 ps past the flow's margin instead of 2
+# On the first layout sign-off's extraction read hold 0.8 ps worse at FF
+# than the flow's (9.3 against 10.1 ps), under the 10 ps that the ECO stage
+# keeps, so that stage would have changed the layout once sign-off's
+# parasitics were there.
+set settings(groute_hold_margin) 14
+
 # Core scan chains within one flop of each other
 set settings(chain_spread) 1
 
