@@ -121,3 +121,24 @@ dpd_fast,setup_slack_ns,0.03354
 dpd_fast,synth_cells,42088
 dpd_fast,timed_endpoints,27956
 dpd_fast,wire_length_um,207189
+dpd_lanes2,bench_idle_end_ns,5294
+dpd_lanes2,bench_idle_start_ns,294
+dpd_lanes2,bench_tx_latency_cycles,9
+dpd_lanes2,bench_tx_msps,983.138
+dpd_lanes2,bench_update_cycles,32560
+dpd_lanes2,bench_workload_end_ns,76009
+dpd_lanes2,bench_workload_start_ns,14729
+dpd_lanes2,cell_area_um2,7755.42
+dpd_lanes2,core_area_um2,19490.3
+dpd_lanes2,die_area_um2,20732.3
+dpd_lanes2,die_aspect,1.38587
+dpd_lanes2,excepted_endpoints,5267
+dpd_lanes2,exceptions,19
+dpd_lanes2,hold_slack_ns,0.011641
+dpd_lanes2,max_delays_ns,13.909
+dpd_lanes2,period_ns,0.909
+dpd_lanes2,power_mw,75.9704
+dpd_lanes2,setup_slack_ns,0.038823
+dpd_lanes2,synth_cells,46621
+dpd_lanes2,timed_endpoints,30404
+dpd_lanes2,wire_length_um,251122
