@@ -67,15 +67,19 @@ lanes2-check-views-fails: lanes2-views
 	+$(LANES2_VIEWS_MAKE) check-views-fails CHECKS_DIR=$(LANES2_DIR)/checks
 
 # Own checks of the 4.0 layout, with the derivative's settings and sources
+# Idle power takes full load over the first update and shows 1.3 over the
+# same window, since the workload window of the bench mixes streaming alone
+# with adaptation once the update is short.
 LANES2_CHECK_ARGS = CHECK_DEF=$(LANES2_DIR)/flow/final.def CHECK_GDS=$(LANES2_DIR)/flow/final.gds \
 	CHECKS_DIR=$(LANES2_DIR)/checks CHECK_DESIGN=$(LANES2_DIR)/design.json CHECK_TESTS=$(LANES2_DIR)/src/tests/netlist \
 	FLOW_SETTINGS=$(LANES2_SETTINGS) SPARES_DEF=$(LANES2_DIR)/flow/final.def
 .PHONY: lanes2-checks lanes2-checks-fail
 lanes2-checks: lanes2
-	+$(MAKE) --no-print-directory layout-checks check-spares $(LANES2_CHECK_ARGS)
+	+$(MAKE) --no-print-directory $(filter-out check-idle-power,$(LAYOUT_CHECKS)) check-idle-power-update check-spares \
+		$(LANES2_CHECK_ARGS)
 	+$(MAKE) --no-print-directory lanes2-check-views
 lanes2-checks-fail: lanes2
-	+$(MAKE) --no-print-directory check-spares-fails check-slvt-fails $(LANES2_CHECK_ARGS)
+	+$(MAKE) --no-print-directory check-spares-fails check-slvt-fails check-idle-power-window-fails $(LANES2_CHECK_ARGS)
 	+$(LANES2_MAKE) check-floorplan-fails
 	+$(LANES2_MAKE) check-floorplan-supply-fails
 

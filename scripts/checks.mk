@@ -127,9 +127,57 @@ check-slvt-fails:
 check-idle-power:
 	scripts/idle_power.sh $(CHECK_DEF) $(CHECKS_DIR)/idle_power
 
-check-idle-power-fails:
+check-idle-power-fails: check-idle-power-window-fails
 	BAD_SOURCE_DEF=$(CHECK_DEF) BAD_CASE=power BAD_DEF=$(BAD_DIR)/power.def $(CHECK_OPENROAD) tests/cases/bad_netlist.tcl
 	$(call expect_failure,scripts/idle_power.sh $(BAD_DIR)/power.def $(BAD_DIR)/idle_power,$(BAD_DIR)/idle_power.log,^idle_power: FAIL: idle [0-9.]+ mW is (1[5-9]|[2-9][0-9]|[0-9]{3})[.])
+
+# Idle power over the first update, beside a second layout over the same window
+# The second layout is that of 1.3, whose update of 60,206 cycles outlasts the
+# window of a shorter update. A first layout over the limit still hands its
+# window on, so that both shares are seen.
+IDLE_UPDATE_DIR = $(CHECKS_DIR)/idle_power_update
+IDLE_REFERENCE_DEF ?= $(ECO3_DIR)/flow/final.def
+IDLE_REFERENCE_DESIGN ?= $(ECO3_DIR)/design.json
+IDLE_REFERENCE_TESTS ?= $(ECO3_DIR)/src/tests/netlist
+IDLE_REFERENCE_DIR = $(CHECKS_DIR)/idle_power_reference
+.PHONY: check-idle-power-update lanes2-check-idle-power check-idle-power-window-fails
+check-idle-power-update:
+	@rm -f $(IDLE_UPDATE_DIR)/share.txt $(IDLE_REFERENCE_DIR)/share.txt
+	-FULL_LOAD_WINDOW=update scripts/idle_power.sh $(CHECK_DEF) $(IDLE_UPDATE_DIR)
+	-window=$$(sed -n 's/.* from_ns=\([0-9]*\) to_ns=\([0-9]*\) .*/\1,\2/p' $(IDLE_UPDATE_DIR)/share.txt) && \
+		test -n "$$window" && DESIGN_JSON=$(IDLE_REFERENCE_DESIGN) NETLIST_TESTS=$(IDLE_REFERENCE_TESTS) \
+		FULL_LOAD_WINDOW=fixed FULL_LOAD_WINDOW_NS=$$window scripts/idle_power.sh $(IDLE_REFERENCE_DEF) $(IDLE_REFERENCE_DIR)
+	@status=0; for result in $(IDLE_UPDATE_DIR)/share.txt $(IDLE_REFERENCE_DIR)/share.txt; do \
+		if [ -s $$result ]; then \
+			awk '{ for (i = 1; i <= NF; i++) { split($$i, pair, "="); field[pair[1]] = pair[2] } \
+				printf "idle_power: %-30s idle %s of %s mW, %6s%%, over the %-8s window from %s to %s ns, %s\n", \
+				field["layout"], field["idle_mw"], field["full_load_mw"], field["share_pct"], field["window"], \
+				field["from_ns"], field["to_ns"], field["verdict"] }' $$result; \
+			grep -q ' verdict=PASS$$' $$result || status=1; \
+		else \
+			echo "idle_power: FAIL: no share in $$result"; status=1; \
+		fi; \
+	done; exit $$status
+
+# The 4.0 layout over its update window, beside 1.3 over the same window
+lanes2-check-idle-power: lanes2
+	+$(MAKE) --no-print-directory check-idle-power-update $(LANES2_CHECK_ARGS)
+
+# Full-load windows of made workload logs, with the stream's activity
+# The good log must give its update window, and the bad ones fail on the
+# missing trigger, the unparsed cycle count, a fixed window outside the
+# update and a stream that stops inside the window.
+WINDOW_CASES := $(BAD_DIR)/window
+check-idle-power-window-fails:
+	tests/cases/window_logs.sh $(WINDOW_CASES)
+	FULL_LOAD_WINDOW=update scripts/idle_power.sh --window $(WINDOW_CASES)/good.log 0.909 $(WINDOW_CASES)/streaming.tsv \
+		> $(WINDOW_CASES)/good.txt
+	@cat $(WINDOW_CASES)/good.txt; grep -q '^idle_power: workload: full load over the update window from 17659 to 46805 ns' \
+		$(WINDOW_CASES)/good.txt || { echo "check: the good log gave another window"; exit 1; }
+	$(call expect_failure,FULL_LOAD_WINDOW=update scripts/idle_power.sh --window $(WINDOW_CASES)/no_trigger.log 0.909,$(WINDOW_CASES)/no_trigger.txt,^idle_power: FAIL: no update 0 trigger line)
+	$(call expect_failure,FULL_LOAD_WINDOW=update scripts/idle_power.sh --window $(WINDOW_CASES)/unparsed.log 0.909,$(WINDOW_CASES)/unparsed.txt,^idle_power: FAIL: unparsed UPDATE_CYCLES line of update 0)
+	$(call expect_failure,FULL_LOAD_WINDOW=fixed FULL_LOAD_WINDOW_NS=17168$(comma)65749 scripts/idle_power.sh --window $(WINDOW_CASES)/good.log 0.909,$(WINDOW_CASES)/outside.txt,^idle_power: FAIL: the fixed window from 17168 to 65749 ns is not inside)
+	$(call expect_failure,FULL_LOAD_WINDOW=update scripts/idle_power.sh --window $(WINDOW_CASES)/good.log 0.909 $(WINDOW_CASES)/short_stream.tsv,$(WINDOW_CASES)/short_stream.txt,^idle_power: FAIL: tx_in_valid is 440 cycles off)
 
 # Power grid share of the M6 and M7 tracks
 check-grid-tracks:
