@@ -9,19 +9,23 @@ closure review of the frozen layout, R14 to R18 from a review of the
 spare-cell plan of release 1.2 (specification, Floorplan, Spare cells) before
 its first placement run, and R19 to R22 from a review of the 1.3 clip flag
 (``STATUS.clipping``) and its plan to make it on the 1.2 spares, before the
-change was made, R23 to R28 from a review of the compact derivative's
+change was made. R23 to R28 come from a review of the compact derivative's
 floorplan plan (specification, Compact derivative) before its layout was
-built, and R29 to R37 from a review of the speed grade's plan
-(specification, Speed grade at 1,228.8 MHz) before its first layout run. Its
-trial synthesis had run before that review, and no floorplan or placement. The trial placement ``compact-01`` had run before that review to
-measure the plan's density. That review worked three fixes through the plan on
-the 1.1 netlist and placement: the reset value of ``u_regs.gap_limit[4]``
-flipped (one NOR2, 32 um of wire), a new address 0x0B read into
-``access_rdata[0]`` (8 spares of one cluster, about 140 um of wire) and an
-AND term on the enable of the ``u_solve.load_value`` clock gates (a NAND2 and
-an inverter, about 49 um). All three fit, with the spares of each kind within
-the reach and with 48 to 92 ps of added delay on paths of 240 ps or more
-slack. Each fix below is now
+built, and the trial placement ``compact-01`` had run before that review to
+measure the plan's density. R29 to R37 come from a review of the speed
+grade's plan (specification, Speed grade at 1,228.8 MHz) before its first
+layout run, when its trial synthesis had run and no floorplan or placement.
+D1 to D4 come from a review of the two-lane derivative's plan
+(specification, Two-lane derivative) before its first layout run, with its
+first synthesis run before the review, and D5 was found when the 4.0
+sources were measured against that plan. The review of the spare-cell plan
+worked three fixes through the plan on the 1.1 netlist and placement: the
+reset value of ``u_regs.gap_limit[4]`` flipped (one NOR2, 32 um of wire), a
+new address 0x0B read into ``access_rdata[0]`` (8 spares of one cluster,
+about 140 um of wire) and an AND term on the enable of the
+``u_solve.load_value`` clock gates (a NAND2 and an inverter, about 49 um).
+All three fit, with the spares of each kind within the reach and with 48 to
+92 ps of added delay on paths of 240 ps or more slack. Each fix below is now
 in the specification or the interface description. The last column names the
 test or run that covers the case, and says plainly where one is still
 planned.
@@ -446,6 +450,57 @@ planned.
        (setting ``die_size``) and the utilization at the floorplan to 52%
        within one point.
      - ``make fast-check-floorplan`` and its bad case.
+   * - D1
+     - The update budget's sum was wrong: 1,440 + 27 × 1,024 + 100 + 3,000 +
+       1,200 is 33,388, not 33,340, so the margin to 35,000 is 1,612 cycles
+       (4.6%), not 5%. The specification's two-lane row (27,700 for
+       correlation, 33,340 in all) allowed only about 50 cycles for the
+       pipelines and writes.
+     - low
+     - The budget is 33,388 cycles and the row is corrected. About 32,560
+       cycles are expected from 1.3's measured 60,206.
+     - Bench figure ``update_cycles`` against the goal of 35,000: 32,560 on
+       the 4.0 sources in the sign-off's bench check.
+   * - D2
+     - The centre's growth was taken as the whole one-lane ``u_corr``
+       (830 um²), not the 6,172 cells between the two first syntheses, which
+       give about 960 um² after growth, about 60% utilization and about
+       52,300 placed instances. The plan used both 52,000 and 53,000.
+     - low
+     - The growth comes from the measured difference, and one placed
+       estimate (52,500) serves the table and the cells ceiling (105,000).
+     - First synthesis and placement of ``dpd_lanes2``: 46,632 cells, 56.47%
+       by the project's own floorplan check, placed setup slack +30.9 ps at
+       SS.
+   * - D3
+     - "Full load rises, so the idle share falls" does not follow as
+       measured. The bench's workload window mixes streaming alone with
+       adaptation, so it does not measure full load (the actuator streaming
+       while adaptation runs), and the second lane's leakage raises idle.
+     - low
+     - Full load is measured over a window in which adaptation runs
+       throughout, and the plan says that the idle share may rise slightly.
+     - The project's idle power check on 4.0 with that window, and on 1.3 in
+       the same window for comparison.
+   * - D4
+     - Tightening the grid pitch in the centre would move M7 straps, which
+       are the block's supply pins, while the centre's cell area grows by
+       about 44% (41% by the first synthesis).
+     - low
+     - Every 1.x M7 strap is kept. Straps are added on M6, or on M7 only
+       midway between 1.x straps, so the 1.x supply pins stay a subset.
+     - The floorplan check's slot and pin comparison with 1.x, supply pins
+       included, the grid share of M6 and M7, and static IR drop.
+   * - D5
+     - Found by measurement against the plan. The plan and D3 expected the
+       bench's workload window to shrink with the update to about 45,000
+       cycles, 72% of them in the update. On the 4.0 sources it runs from
+       14,729 to 76,009 ns, 67,415 cycles, of which the update's 32,560 are
+       48% (1.3: 72,630 cycles, 83%), since the window ends a fixed stretch
+       of samples after the first update's trigger, not at the update's end.
+     - low
+     - As for D3, full load is measured over the update's own window.
+     - The window line of the idle power check.
 
 The review of 1.3 also worked these through and found that they hold: a
 ``STATUS`` read in the cycle of the first clipped sample reads 0, a
@@ -469,6 +524,19 @@ to 19%) and a full swap's saving of 119 to 213 ps on the five worst paths,
 every port budget, hold on the ``D`` pins of the failing endpoints (25 ps or
 more at FF), the SLVT count against the 20% stop and the 25% cap, the idle
 arithmetic, the scaled macro powers and the outline against the goals.
+
+The review of the two-lane plan also worked these through and found that
+they hold: the four pass-end writes against a pass of 1,024 cycles, the last
+pass's words 104 to 107 with 54 entries even, the entry map e = 2p + lane
+against the 1.3 memory layout, the counter widths, bit-identical entries,
+aborts before correlation, a core reset in mid-pass, the ``corr`` gate
+closing after the last write, the 125 pins, seven core chains within one
+flop of each other, latency, rate, SLVT and the M8 and M9 rule. It did not
+check placed timing of the doubled basis fanout, the drop map or the spare
+reach on a 4.0 placement. All three are now measured on the 4.0 layout: the
+operand class keeps +92.8 ps at placement (specification, Two-lane
+derivative, New paths), the static drop peaks at 2.55% beside a gain table,
+and the spares reach at most 23.09 um (run record ``lanes2-02``).
 
 The first review also worked these through and found that they hold: the 9-cycle count with valid
 gaps, the capture packing, the accumulator width (46 bits needed, 48 given),

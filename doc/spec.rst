@@ -172,10 +172,10 @@ Cycle budget
 Phase                                              1 lane       2 lanes
 ================================================== ============ ============
 capture at 983.04 Msps, offset 255                 1,440        1,440
-correlation, 54 or 27 passes of 1,024 samples      55,400       27,700
+correlation, 54 or 27 passes of 1,024 samples      55,400       27,748
 conversion, factorization and substitution         3,000        3,000
 table build, 192 entries                           1,200        1,200
-total, from the trigger to the swap being armed    61,040       33,340
+total, from the trigger to the swap being armed    61,040       33,388
 ================================================== ============ ============
 
 The feedback capture is the longer of the two, 255 + 1,024 = 1,279 valid
@@ -183,17 +183,20 @@ samples. At 983.04 Msps a valid sample comes in 983.04/1100 of the cycles, so
 it takes 1,279 × 1100 / 983.04 = 1,431 cycles, and about 9 more are allowed
 for starting and ending the capture. A correlation pass streams 1,024 samples
 back to back, so 54 passes take 54 × 1,024 = 55,296 cycles and 27 take
-27,648, and about 100 cycles are allowed for the basis and lane pipelines and
-the last pass's writes. The solution and build figures are allowances that
-the solver and the builder must meet. One lane ends 3,960 cycles (6%) inside
-the 65,000-cycle bound, and two lanes end 1,660 cycles (5%) inside the bound
-of about 35,000.
+27,648. The budget allows 100 cycles for the basis and lane pipelines and
+the last pass's writes, which gives 27,748 with two lanes, and 55,396 with
+one, rounded up to 55,400. The solution and build figures are allowances
+that the solver and the builder must meet. One lane ends 3,960 cycles (6%)
+inside the 65,000-cycle bound, and two lanes end 1,612 cycles (4.6%) inside
+the 35,000-cycle bound of release 4.0.
 
 ``CORR_LANES`` moves the size most. The units are estimated at 42,000
 synthesized cells with one lane (5,000 cells a lane), or about 50,000 placed
 instances after buffering, the clock trees and hold repair. Two lanes would
 give 47,000 cells, about 56,000 placed, so one lane is planned. The parameter
 is set after the first synthesis to come nearest 50,000 placed instances.
+Release 4.0 takes two lanes for the shorter update, and its measured sizes
+are given in `Two-lane derivative (release 4.0)`_.
 
 Memories
 --------
@@ -1145,6 +1148,239 @@ and aspect as goals, which a die of another shape could meet, so the
 floorplan check holds the die to exactly 169.506 x 122.310 um, and the
 utilization at the floorplan to the 1.x target of 52% within one point.
 
+Two-lane derivative (release 4.0)
+---------------------------------
+
+Release 4.0 implements the 1.3 function again with two correlation lanes
+(``CORR_LANES`` = 2), so that an update ends within 35,000 cycles of its
+trigger instead of 65,000. Clocks, modes, port budgets, registers and port
+behaviour are those of 1.3, with ``core_clk`` at 909 ps. The die
+(169.506 x 122.310 um), the 125 signal pins, the 11 macros with their places
+and orientations, and every 1.x M7 supply strap at its place and width stay
+as in 1.x, so the block drops into the 1.x slot, and the host can tell it
+from 1.3 only by the update time. ``make lanes2-sources`` sets the lane
+count on a copy of the 1.3 sources, and the RTL needed no other change. The
+derivative runs the flow's own stages on that copy, and the values below are
+its settings (``flow/lanes2.tcl``).
+
+Area and instance count
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget starts from the first synthesis of the 4.0 sources, counted as
+the 2.0 budget counts 1.3: each flop at the size of its scan twin, and each
+gate in the unit of the first register whose input cone holds it. The count
+comes from ``scripts/unit_area.py``, which walks back from every register at
+once and gives the units of the 1.3 synthesis within 8 cells of the 2.0
+budget. The synthesis has 46,632 cells, 7,338 of them registers, and
+10,185.3 um² with the SRAMs' 3,696.8 um². The 1.3 synthesis has 40,626
+cells, 6,720 registers and 9,366.3 um², so 4.0 has 6,006 cells, 618
+registers and 864.1 um² (with scan twins) more. The plan took 6,172 cells from the first two
+syntheses of the 1.0 RTL, with one lane and with two (40,281 and 46,453
+cells).
+
+=============================================== ============ ==========
+Item                                            Cells        Area (um²)
+=============================================== ============ ==========
+actuator (``u_act``)                            11,297       1,703.0
+solver (``u_solve``)                            7,845        1,278.5
+basis generator (``u_basis``)                   8,276        1,256.6
+correlation lane 1 (``u_corr.g_lane[1]``)       5,563        814.7
+correlation lane 0 (``u_corr.g_lane[0]``)       5,345        773.2
+pass count, write select, memory port           324          56.2
+register file (``u_regs``)                      2,802        481.3
+table builder (``u_build``)                     2,811        408.8
+capture (``u_cap``)                             1,345        231.5
+handshake, ring node (``u_xing``, ``u_ring``)   812          139.9
+update control (``u_seq``)                      147          21.5
+root gates, synchronizers, top                  54           6.9
+standard cells of the 4.0 synthesis             46,621       7,172.3
+tree, repair and port buffers at 6.1%                        438
+tap cells, counted at the floorplan                          136.2
+spare cells, 45 clusters of 18                  810          103.7
+macros                                          11           3,696.8
+total                                                        11,547
+=============================================== ============ ==========
+
+Lane 0 matches the 1.3 lane (5,355 cells there), and lane 1 is 218 cells
+larger by the registers that hold its entry until it is written. The
+correlation unit as a whole grows from 5,665 to 11,232 cells. The other
+units differ from 1.3 by at most 193 cells (the basis generator, 2.4%),
+because the synthesis maps their unchanged logic to a slightly different mix
+of cells. Growth from synthesis to layout is taken at 1.0's 6.1%, as in the
+2.0 budget.
+
+The plan estimated about 52,500 placed instances. After the clock tree the
+layout holds 54,888 instances without fill, of which 3,113 are taps, 810
+spares and 11 macros. Its 50,954 logic cells are 4,333 (9.3%) more than
+synthesized, in repair, port, tie, hold, clock-tree and scan-enable buffers,
+so the count grows faster than the area and ends 4.5% above the plan. The
+cells, taps, spares and macros then take 11,564 um², against the budget's
+11,547 um² for the routed layout. The synthesized 46,632 cells stay far
+inside the specification's ceiling of 105,000, twice the planned count.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, core and macro places are those of 1.x, with the core 2.16 um
+inside the die.
+
+========================== ===================================================
+Item                       Value
+========================== ===================================================
+die                        169.506 x 122.310 um, 20,732.3 um², aspect 1.386
+core                       165.186 x 117.990 um (3,059 sites, 437 rows),
+                           19,490.3 um²
+utilization at floorplan   56.47% (cells with scan twins 7,172.3 um², taps
+                           136.2 um², macros 3,696.8 um²), against 52% in 1.x
+utilization, placed        59% (placement's report after repair)
+utilization, expected      59.2% (the budget's 11,547 um²)
+========================== ===================================================
+
+The utilization at the floorplan is the project's own floorplan check, and
+the level's target of 56.5% holds it within one point, as 52% does for 1.x.
+
+Regions of the lanes
+~~~~~~~~~~~~~~~~~~~~
+
+Correlation data flows from the capture macros through the basis generator
+and the lanes to the correlation memory ``u_corr_mem`` on the east edge. The
+plan puts both lanes side by side in the centre above the capture macros,
+with ``u_basis`` between the capture channels and the lanes so that the
+basis buses are short to both, and each lane's accumulators next to its
+product reduction, towards the memory. The actuator strip, table column,
+capture strip, ring corner and solver corner keep their 1.x places. Both
+lanes are behind the existing ``corr`` root gate, and no gate is added.
+
+Pass p gives entries e = 2p + lane, so its four result words 4p to 4p + 3
+are those of the 1.3 memory layout. The single-port 128x64 memory takes them
+in four consecutive cycles while the next pass streams, and a pass lasts
+1,024 cycles, so the writes of two passes never overlap. Lane 0's
+accumulators keep its entry for the two cycles of its words, since the lane
+clears them only after that, and lane 1's result registers hold its entry
+until its words follow in the third and fourth cycles. The 54 entries fill
+all 27 passes, the last pass writes words 104 to 107, and ``corr_done``
+rises with word 107 as in 1.3.
+
+The placer is not fenced. The first placement gives these places, as area
+centroids of each unit's cells counted as in the budget above, with the
+middle half of the cells in each direction, in um from the core's lower left
+corner:
+
+======================== ============= ================================================
+Unit                     Centroid      Middle half, and where it stands
+======================== ============= ================================================
+basis generator          68.8, 39.8    x 51 to 76, y 18 to 60. Over the transmit pair,
+                                       with a fifth of its area in the gap between the
+                                       table column and that pair and about a tenth in
+                                       each pin channel
+lane 1                   102.9, 70.8   x 91 to 112, y 64 to 78. Centre, above the
+                                       junction of the two pairs
+lane 0                   139.3, 45.7   x 127 to 156, y 39 to 54. Over the feedback pair
+                                       and in the strip east of it, under the memory
+pass count, write select 140.4, 69.0   x 140 to 146, y 64 to 74. Beside the memory's
+                                       west pins
+======================== ============= ================================================
+
+The lanes stand side by side above the capture macros as planned, lane 0
+nearest the memory, and each runs from its operand registers in the west to
+its accumulators in the east. The basis generator stands over the transmit
+pair, west of both lanes, so its buses run about 65 um to lane 1 and 76 um
+to lane 0, centroid to centroid, rather than being short to both. The
+timing below shows that they still close with margin.
+
+New paths
+~~~~~~~~~
+
+Each lane repeats the 1.3 lane, so its product reduction and accumulators
+keep their 1.3 paths. The new paths are the basis registers' doubled fanout
+to both lanes' term selectors, and the wider result select into the
+memory's write data. The plan fixes them in the RTL, with a register per
+lane at the basis outputs or a registered write select, only if placed
+timing at SS misses by more than 5% of the period (45 ps). Placed timing at
+SS with scan flops, clock gates, 5% OCV and 27 ps of uncertainty
+(``scripts/class_slack.tcl`` on the placement) gives:
+
+==================================== ========= ==================
+Class                                Endpoints Worst setup slack
+==================================== ========= ==================
+lane operands from the basis         222       +92.8 ps
+correlation write data               55        +290.5 ps
+lane product reduction               448       +33.8 ps
+lane accumulator high word           96        +92.8 ps
+whole block                                    +30.9 ps
+==================================== ========= ==================
+
+The worst operand path starts not at the basis bus but at a lane's
+registered term select (``select_b``), which reaches ``b_sum`` through a
+fanout of 31. So no RTL change was made. After the clock tree the block has
++27.6 ps of setup slack and +10.1 ps of hold slack.
+
+Update time
+~~~~~~~~~~~
+
+The corrected budget (`Cycle budget`_) gives 33,388 cycles, 1,612 (4.6%)
+inside 35,000. 1.3 measured 60,206 cycles, and 27 fewer passes of 1,024
+cycles leave 60,206 − 27 × 1,024 = 32,558. The last pass writes two more
+words than in 1.3, so about 32,560 are expected. The locked bench measures
+``update_cycles`` 32,560 on the 4.0 sources (the sign-off's bench check),
+2,440 cycles (7%) inside the bound.
+
+Grid and drop
+~~~~~~~~~~~~~
+
+The M7 straps are the block's supply pins, so every 1.x M7 strap stays at
+its place and width (pitch 10.8 um, offset 2.0 um, 0.544 um wide). The grid
+is that of 1.x, with M5 and M6 straps at 5.4 um and M7 straps at 10.8 um,
+10.7% of the M6 and 10.4% of the M7 tracks. If the drop needs more, straps
+are added on M6, or on M7 midway between 1.x straps only, so that the 1.x
+supply pins stay a subset of the new ones.
+
+The macros carry 47 mW. In 1.3 the cells drew 12.0 mW at full load, and
+14% more cell area adds about 1.7 mW, so the whole-block drop scales only
+from 2.37% to about 2.4% (estimate). The centre's cell area (basis generator
+and correlation) grows by about 41%, from 2,064 to 2,901 um², and its cell
+current with it, so the drop rises most there. The measured drop and its
+map are left to the run record of the 4.0 layout.
+
+Idle power
+~~~~~~~~~~
+
+In idle every root gate is shut, so the second lane adds only its leakage,
+which raises idle. Full load is the actuator streaming while an update runs,
+so for 4.0 it is measured over a window in which adaptation runs
+throughout, from the first update's trigger to its end in the bench's
+workload run, and 1.3 is measured in the same window for comparison. The
+bench's workload window does not serve, because it closes only after the
+bench's rate measurement, a fixed stretch of samples after the trigger, has
+ended too. With two lanes that is long after the update: the window runs
+from 14,729 to 76,009 ns, 67,415 cycles, of which the update's 32,560 are
+48%, against 72,630 cycles and 83% in 1.3. The idle share may then rise
+slightly against 1.3's in the same window, and stays far inside the 15%
+limit (estimate). Over its workload window 1.3 measured 3.88%.
+
+Spares and chains
+~~~~~~~~~~~~~~~~~
+
+The derivative carries the 1.2 plan's spares from its own flow: 45
+clusters, 40 on the grid of 8 columns and 5 rows with a pitch of
+20.65 x 23.6 um, the grid of 1.2, and five at the control registers. They
+are placed after placement repair and locked before the tree. Scan keeps
+seven core chains within one flop of each other and the ring chain. After
+the tree the chains hold 7,330 flops, 7,152 on the core chains (1,021 or
+1,022 each) and 178 on the ring chain, with the 90 spare flops outside
+them.
+
+Verification
+~~~~~~~~~~~~
+
+The locked 1.3 bench runs unchanged on the 4.0 sources, and its eleven runs
+pass there (the sign-off's bench check). The correlation accumulators are
+exact integers, and the solver's order of operations does not depend on the
+lane count, so every correlation entry, coefficient and table word is
+bit-identical to 1.3's. A unit bench runs ``dpd_corr`` with two lanes
+against the model's entries word by word. Equivalence, coverage and mutants
+are measured at ``CORR_LANES`` = 2.
+
 Timing budgets and margins
 --------------------------
 
@@ -1186,16 +1422,18 @@ SS with 5% OCV, hold also at FF
 latency at most 9 cycles                         bench figure ``tx_latency_cycles`` (workload run)
 sample rate at least 983.04 Msps                 bench figure ``tx_msps``, output samples per microsecond
                                                  of simulated time while streaming at 983.04 Msps
-update at most 65,000 cycles with one lane       bench figure ``update_cycles``
+update at most 65,000 cycles with one lane,      bench figure ``update_cycles``
+35,000 with two (4.0)
 static IR drop at most 3% per rail               sign-off, with the macro powers above
 M7 top layer, nothing above it                   sign-off routing, and an own check of the GDS layers
 SLVT at most 25% of cells                        own script on the final netlist
 idle standard-cell power at most 15% of full     own script, the bench's idle run against its workload
-load                                             run on the final netlist
+load                                             run on the final netlist, in 4.0 over the first update
 grid at most 30% of M6 and M7 tracks             own script on the routed database
-52% starting utilization (58.2% in 2.0), pin     own floorplan check in CI, with the level's settings
-sides, macro orientation, chains, routing layers
-spare cells of 1.2: the planned mix in each of    own spare check on the 1.2, 1.3, 2.0 and 3.0 layouts
+52% starting utilization (58.2% in 2.0, 56.5%    own floorplan check in CI, with the level's settings
+in 4.0), pin sides, macro orientation, chains,
+routing layers
+spare cells of 1.2: the planned mix in each of    own spare check on the 1.2, 1.3, 2.0, 3.0 and 4.0 layouts
 45 clusters, every input tied, every output
 open, reach at most 25 um, none in a halo
 ================================================ ========================================================
