@@ -119,6 +119,33 @@ the committed ``views_fast/`` files are unchanged. Only the testbench's
 ``clipping`` run changed, so that its sweep of the ``STATUS`` read follows
 the ratio of the core and ring clocks.
 
+Release 4.0 is the two-lane derivative: the function of 1.3 with two
+correlation lanes (``CORR_LANES`` = 2), laid out anew by the flow's own
+stages at 909 ps, so that an update ends within 35,000 cycles of its
+trigger instead of 65,000 (specification, Two-lane derivative). The bench
+measures 32,560 cycles from the trigger to the armed swap, against 60,206
+in 1.3. Every correlation entry, coefficient and table word is the same as
+in 1.3, and the outline, the registers with their fields and reset values
+and the cycle behaviour of every port are those of 1.3, so software sees
+only the shorter update and a 4.0 copy drops into a 1.x slot. The abstract
+``views_lanes2/dpd.lef`` is byte for byte that of 1.3 (``views/dpd.lef``):
+the 125 signal pins and the 16 VDD and 16 VSS M7 straps have the same
+places, layers and sizes, so a parent that feeds the 1.x straps feeds 4.0.
+The scan chains are longer, seven core chains of 1,021 and 1,022 flops and
+the ring chain of 178.
+
+The views of 4.0 are built by ``make lanes2-views`` into
+``build/views_lanes2/`` and committed under ``views_lanes2/``. Only the
+timing models differ from 1.3. Against the 1.3 models value by value
+(``scripts/compare_models.py``), the minimum period of ``core_clk`` rises
+from 874.2 to 879.3 ps at SS (471.3 to 475.3 ps at FF), still under
+909 ps. Of the 195 arcs at SS, 45 move up and 137 down by more than 2 ps,
+by 11 ps down on average. The clock to output of ``tx_out_*`` falls by up to
+66 ps at SS, and the clock tree paths by 7 to 24 ps, so a parent that
+balances its tree against a 1.3 copy must take the 4.0 model's latency.
+The models match flat timing within 0.90 ps at SS and 0.38 ps at FF
+(``make lanes2-check-views``).
+
 Figures in this guide come from the view build of the 1.3 layout (``make
 views``, and the checks ``make check-views``, ``make check-scan`` and ``make
 check-grid-tracks`` that ``make eco3-checks`` runs on the final routed
