@@ -18,6 +18,7 @@ include flow/flow.mk
 include flow/eco1.mk
 include flow/eco2.mk
 include flow/eco3.mk
+include flow/levels.mk
 include flow/compact.mk
 include flow/fast.mk
 include flow/lanes2.mk

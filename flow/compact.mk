@@ -11,38 +11,12 @@ COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR)/flow SYNTH_D
 	EQUIV_DIR=$(COMPACT_DIR)/equivalence EQUIV_DESIGN=$(ECO3_DIR)/design.json \
 	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(ECO3_DIR)/design.json)"
 
-.PHONY: compact compact-floorplan compact-global compact-place compact-groute compact-equivalence \
-	compact-check-floorplan compact-check-floorplan-fails
-compact: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) finish
-compact-floorplan: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) floorplan
-compact-global: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) $(COMPACT_DIR)/flow/2_1_global.odb
-compact-place: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) place
-compact-groute: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) groute
-compact-equivalence: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) equivalence
-compact-check-floorplan: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) check-floorplan
-compact-check-floorplan-fails: $(ECO3_DIR)/design.json
-	+$(COMPACT_MAKE) check-floorplan-fails
+$(eval $(call level_targets,compact,COMPACT,$(ECO3_DIR)/design.json))
 
 # Hand-off views of 2.0 beside those of 1.3
 COMPACT_VIEWS_DIR ?= build/views_compact
 COMPACT_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(COMPACT_VIEWS_DIR) VIEWS_FLOW_DIR=$(COMPACT_DIR)/flow \
 	COMMITTED_VIEWS_DIR=views_compact
-.PHONY: compact-views compact-update-views compact-check-views compact-check-views-fails
-compact-views: compact
-	+$(COMPACT_VIEWS_MAKE) views
-compact-update-views: compact
-	+$(COMPACT_VIEWS_MAKE) update-views
-compact-check-views: compact-views
-	+$(COMPACT_VIEWS_MAKE) check-views CHECKS_DIR=$(COMPACT_DIR)/checks
-compact-check-views-fails: compact-views
-	+$(COMPACT_VIEWS_MAKE) check-views-fails CHECKS_DIR=$(COMPACT_DIR)/checks
 
 # Own checks of the 2.0 layout, with the derivative's settings
 COMPACT_CHECK_ARGS = CHECK_DEF=$(COMPACT_DIR)/flow/final.def CHECK_GDS=$(COMPACT_DIR)/flow/final.gds \

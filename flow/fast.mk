@@ -20,45 +20,14 @@ $(FAST_DIR)/design.json: $(FAST_DIR)/design.sum
 	python3 scripts/eco_design.py period $(ECO3_DIR)/design.json core_clk $(FAST_PERIOD_NS) > $@.new
 	mv $@.new $@
 
-.PHONY: fast fast-sources fast-synth fast-floorplan fast-global fast-place fast-cts fast-groute fast-equivalence \
-	fast-check-floorplan fast-check-floorplan-fails fast-check-floorplan-supply-fails
+.PHONY: fast-sources
 fast-sources: $(FAST_DIR)/design.json
-fast: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) finish
-fast-synth: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) synth
-fast-floorplan: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) floorplan
-fast-global: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) $(FAST_DIR)/flow/2_1_global.odb
-fast-place: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) place
-fast-cts: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) cts
-fast-groute: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) groute
-fast-equivalence: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) equivalence
-fast-check-floorplan: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) check-floorplan
-fast-check-floorplan-fails: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) check-floorplan-fails
-fast-check-floorplan-supply-fails: $(FAST_DIR)/design.json
-	+$(FAST_MAKE) check-floorplan-supply-fails
+$(eval $(call level_targets,fast,FAST,$(FAST_DIR)/design.json))
 
 # Hand-off views of 3.0 beside those of 1.3 and 2.0
 FAST_VIEWS_DIR ?= build/views_fast
 FAST_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_FLOW_DIR=$(FAST_DIR)/flow \
 	COMMITTED_VIEWS_DIR=views_fast FLOW_SETTINGS=$(FAST_SETTINGS) DPD_CORE_PERIOD=$(FAST_PERIOD_PS)
-.PHONY: fast-views fast-update-views fast-check-views fast-check-views-fails
-fast-views: fast
-	+$(FAST_VIEWS_MAKE) views
-fast-update-views: fast
-	+$(FAST_VIEWS_MAKE) update-views
-fast-check-views: fast-views
-	+$(FAST_VIEWS_MAKE) check-views CHECKS_DIR=$(FAST_DIR)/checks
-fast-check-views-fails: fast-views
-	+$(FAST_VIEWS_MAKE) check-views-fails CHECKS_DIR=$(FAST_DIR)/checks
 
 # Own checks of the 3.0 layout, with the speed grade's settings and clock
 FAST_CHECK_ARGS = CHECK_DEF=$(FAST_DIR)/flow/final.def CHECK_GDS=$(FAST_DIR)/flow/final.gds \

@@ -24,47 +24,14 @@ $(LANES2_DIR)/design.json: $(LANES2_DIR)/sources.sum
 	python3 scripts/eco_design.py move $(LANES2_DIR)/src/design.json $(LANES2_DIR)/src > $@.new
 	mv $@.new $@
 
-.PHONY: lanes2 lanes2-sources lanes2-synth lanes2-floorplan lanes2-global lanes2-place lanes2-cts lanes2-groute \
-	lanes2-route lanes2-equivalence lanes2-check-floorplan lanes2-check-floorplan-fails lanes2-check-floorplan-supply-fails
+.PHONY: lanes2-sources
 lanes2-sources: $(LANES2_DIR)/design.json
-lanes2: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) finish
-lanes2-synth: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) synth
-lanes2-floorplan: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) floorplan
-lanes2-global: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) $(LANES2_DIR)/flow/2_1_global.odb
-lanes2-place: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) place
-lanes2-cts: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) cts
-lanes2-groute: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) groute
-lanes2-route: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) route
-lanes2-equivalence: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) equivalence
-lanes2-check-floorplan: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) check-floorplan
-lanes2-check-floorplan-fails: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) check-floorplan-fails
-lanes2-check-floorplan-supply-fails: $(LANES2_DIR)/design.json
-	+$(LANES2_MAKE) check-floorplan-supply-fails
+$(eval $(call level_targets,lanes2,LANES2,$(LANES2_DIR)/design.json))
 
 # Hand-off views of 4.0 beside those of 1.3, 2.0 and 3.0
 LANES2_VIEWS_DIR ?= build/views_lanes2
 LANES2_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(LANES2_VIEWS_DIR) VIEWS_FLOW_DIR=$(LANES2_DIR)/flow \
 	COMMITTED_VIEWS_DIR=views_lanes2 FLOW_SETTINGS=$(LANES2_SETTINGS)
-.PHONY: lanes2-views lanes2-update-views lanes2-check-views lanes2-check-views-fails
-lanes2-views: lanes2
-	+$(LANES2_VIEWS_MAKE) views
-lanes2-update-views: lanes2
-	+$(LANES2_VIEWS_MAKE) update-views
-lanes2-check-views: lanes2-views
-	+$(LANES2_VIEWS_MAKE) check-views CHECKS_DIR=$(LANES2_DIR)/checks
-lanes2-check-views-fails: lanes2-views
-	+$(LANES2_VIEWS_MAKE) check-views-fails CHECKS_DIR=$(LANES2_DIR)/checks
 
 # Own checks of the 4.0 layout, with the derivative's settings and sources
 # Idle power takes full load over the first update and shows 1.3 over the
