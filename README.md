@@ -7,8 +7,9 @@ ping-pong SRAMs. An adaptation engine captures transmit and feedback
 samples, correlates the nine basis terms, solves the 9x9 system in FP32 and
 rewrites the idle tables, which are swapped in at a frame boundary. The
 block is hardened flat in ASAP7 with M1 to M7 only, at 1.1 GHz (1,228.8 MHz
-in releases 3.0 and 3.0.1), with 11 SRAM macros. The transceiver holds two identical
-copies on one register ring.
+in releases 3.0 and 3.0.1), with 11 SRAM macros. Release 4.0 correlates with
+two lanes and ends an update in about half the time. The transceiver holds
+two identical copies on one register ring.
 
 ![Routed layout of releases 3.0 and 3.0.1](doc/layout.png)
 
@@ -108,8 +109,12 @@ which each register field appeared. Release 2.0 runs the flow's stages on the 1.
 the settings in `flow/compact.tcl` (outline, macro places, scan pin span,
 grid pitch, spare grid), under `build/compact`. Release 3.0 runs them with
 the settings in `flow/fast.tcl` (period, SLVT cap, the 1.x slot and pins,
-grid pitch, barred cells, spare grid), under `build/fast`.
-`doc/integration.rst` tells the integrator what each release changed.
+grid pitch, barred cells, spare grid), under `build/fast`. Release 4.0
+sets `CORR_LANES` to 2 on a copy of the 1.3 sources and runs the stages
+with the settings in `flow/lanes2.tcl` (the 1.x slot, pins and grid, the
+utilization target, the hold target on global routes, spare grid), under
+`build/lanes2`. `doc/integration.rst` tells the integrator what each release
+changed.
 
 ## Building and testing
 
@@ -125,17 +130,18 @@ Every result goes to `build/`.
     make eco1 eco2 eco3   # the 1.1, 1.2 and 1.3 layouts, each on the one before
     make compact      # the 2.0 layout: the flow's stages on the 1.3 sources, in build/compact
     make fast         # the 3.0 layout: the same stages at 813.8 ps, in build/fast
-    make views compact-views fast-views   # the hand-off views of 1.3, 2.0 and 3.0
-    make checks compact-checks fast-checks # the project's own checks on the 1.x layouts and views, on 2.0 and on 3.0
-    make -j4 signoff  # the six layouts from a clean checkout, their sign-offs and the own checks
+    make lanes2       # the 4.0 layout: the same stages with two lanes, in build/lanes2
+    make views compact-views fast-views lanes2-views   # the hand-off views of 1.3, 2.0, 3.0 and 4.0
+    make checks compact-checks fast-checks lanes2-checks # the own checks on the 1.x layouts and views, on 2.0, 3.0 and 4.0
+    make -j4 signoff  # the seven layouts from a clean checkout, their sign-offs and the own checks
 
 `make test` builds the 1.0 flow to placement and checks its equivalence,
 runs the bench and early sign-off checks of every level (the 3.0 bench at
-813.8 ps among them), builds the 1.1 to
-1.3 layouts and the 2.0 and 3.0 flows to placement in the background for
-their early checks, runs the 2.0 and 3.0 floorplan checks with their bad
-cases and their equivalence proofs, and runs the spare check with its bad
-cases. From a clean clone with an empty HOME, `.ci/run` passed in 801 s
+813.8 ps and the 4.0 bench with two lanes among them), builds the 1.1 to
+1.3 layouts and the 2.0, 3.0 and 4.0 flows to placement in the background
+for their early checks, runs the 2.0, 3.0 and 4.0 floorplan checks with
+their bad cases (for 4.0 also one with moved 1.x supply straps) and their
+equivalence proofs, and runs the spare check with its bad cases. From a clean clone with an empty HOME, `.ci/run` passed in 801 s
 at commit 97781ed on an idle machine, with the 3.0 bench at 813.8 ps among
 its steps, and left 8.3 GB under `build/`. CI stops at
 once where less than 20 GB is free there (`CI_DISK_GB`), since a full disk
