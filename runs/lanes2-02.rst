@@ -109,3 +109,46 @@ the shut gate, and 1.84 mW to full load, so the share falls
 slightly against 1.3 in the same window. The released figures of 1.0 to
 3.0.1 used the bench's workload window, which for a one-lane update holds
 adaptation in 83% of its length.
+
+DRC windows
+-----------
+
+The sign-off's DRC runs on 45 of the die's 221 windows of 10 um, chosen by a
+seed. Beside the sign-off's own draw, 29 draws ran on this layout with
+``signoff run signoff/dpd_lanes2.toml --only drc --seed N -j 3``, seeds 601
+to 628 and 632, four side by side, 523 to 678 s each. All 30 passed, with no
+marker beyond a stock block's (11 to 15 such rules a draw, 19,180 to 21,463
+markers). ``scripts/drc_windows.py`` counts the windows that they reached:
+134 after 5 draws, 165 after 9, 172 after 13, 183 after 21 and 189 of 221
+after 30, so the last nine draws added six windows, and the draws were
+stopped there. 200 windows hold an instance of the DEF, filler and taps
+included, and 184 of those were reached, with 61 of the 63 windows that hold
+spare cells.
+
+The 16 windows that hold instances and that no draw reached, by the lower
+left corner of each window in um, with the logic cells whose origin lies in
+the window:
+
+=============== ============================================================
+Window (x, y)   Content
+=============== ============================================================
+0.0, 0.0        4 cells, taps and filler, south-west corner
+10.0, 0.0       29 cells and filler, south edge
+29.9, 0.0       filler only, below the table column
+99.7, 0.0       the feedback capture macro ``u_mem_fb0`` only
+149.6, 0.0      taps and filler, east of the feedback pair
+159.5, 0.0      taps and filler, south-east corner
+159.5, 9.4      4 cells, taps and filler, east edge
+109.7, 37.6     61 cells, above the feedback pair (spare cluster 13)
+39.9, 56.5      41 cells, by the table column
+149.6, 56.5     6 cells beside the correlation memory (spare cluster 23)
+159.5, 56.5     1 cell beside the correlation memory
+159.5, 75.3     20 cells above the correlation memory
+39.9, 84.7      43 cells, north of the table column
+159.5, 103.5    34 cells, east edge by the scan pins
+0.0, 112.9      taps and filler, north-west corner
+10.0, 112.9     filler only, north edge
+=============== ============================================================
+
+The other 16 windows never reached lie over the capture macros, and two of
+them over the correlation memory, and hold no instance of their own.
