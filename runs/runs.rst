@@ -41,5 +41,6 @@ fast-05       2d7af04 sign-off     +33.5     0        +11.1    0        0     10
 synth-03      34347d3 synthesis    --        --       --       --       --    10,185     ``lanes2-01.rst``
 lanes2-01     34347d3 sign-off     +39.0     0        +9.3     6        0     11,450     ``lanes2-01.rst``
 lanes2-02     743c05e sign-off     +38.8     0        +11.6    1        0     11,452     ``lanes2-02.rst``
+release-4.0   cf48dda sign-off     +38.8     0        +11.6    1        0     11,452     ``release-4.0.rst``
 release-3.0.1 436d06c sign-off     +33.5     0        +11.1    0        0     10,809     ``release-3.0.1.rst``
 ============= ======= ============ ========= ======== ======== ======== ===== ========== ============================

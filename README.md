@@ -11,79 +11,83 @@ in releases 3.0 and 3.0.1), with 11 SRAM macros. Release 4.0 correlates with
 two lanes and ends an update in about half the time. The transceiver holds
 two identical copies on one register ring.
 
-![Routed layout of releases 3.0 and 3.0.1](doc/layout.png)
+![Routed layout of release 4.0](runs/lanes2.png)
 
 ## Status
 
-Release 3.0.1 is the 3.0 layout signed off at 1,228.8 MHz: `core_clk` at
-813.8 ps, ten times 122.88 MHz, in the 1.x outline with the 1.x signal
-pins, registers and port behaviour, built by the flow's own stages from the
-1.3 sources (`doc/spec.rst`, Speed grade at 1,228.8 MHz). Its layout
-(`final.def` afe91e72) and views are those of 3.0. Release 3.0 was not
-signed off, because the testbench's `+test=clipping` run, which
-`eco/clipping.patch` adds, swept the `STATUS` read over cycles sized for 11
-core cycles a ring cycle and pinned reads by a delay that holds only at that
-ratio. The run now follows the ratio of the core and ring clocks, passes at
-every period from 814 to 909 ps in 1 ps steps and at 1,000 ps, and still
-fails on RTL that takes the flag a cycle late or early
-(`runs/release-3.0.1.rst`).
+Release 4.0 is the two-lane derivative, signed off: the 1.3 function with
+`CORR_LANES` = 2, laid out by the flow's own stages in the 1.x slot at
+1.1 GHz, with the 1.x outline, signal pins, M7 supply straps, registers and
+port behaviour (`doc/spec.rst`, Two-lane derivative). An update ends
+32,560 cycles after its trigger, against 60,206 in 1.3 and the
+specification's bound of 35,000. The RTL needed no change beyond the
+parameter, since both new path kinds met with margin at placement. Its
+layout (`build/lanes2/flow/final.def` 4229d48a, `runs/lanes2-02.rst`) has
++38.8 ps of setup and +11.6 ps of hold, and its abstract is byte for byte
+that of 1.3.
 
-The release run `release-3.0.1` built all six layouts from a clean clone of
-commit 436d06c with an empty `build/` and ran the six sign-offs with the
+The release run `release-4.0` built all seven layouts from a clean clone of
+commit cf48dda with an empty `build/` and ran the seven sign-offs with the
 release bars: `dpd` (1.0), `dpd_eco1` (1.1), `dpd_eco2` (1.2), `dpd_eco3`
-(1.3), `dpd_compact` (2.0) and `dpd_fast` (3.0.1) all ended SIGNOFF PASS,
-and the make ended with exit 0 after 4,153 s (`runs/release-3.0.1.rst`).
-The own checks passed on all six layouts and on the views of 1.3, 2.0 and
-3.0. The six layouts were rebuilt with their released checksums, and
-`signoff/pending` is empty. `make signoff` now runs each level's own checks
-whatever its sign-off's verdict, and still fails if a sign-off fails.
+(1.3), `dpd_compact` (2.0), `dpd_fast` (3.0.1) and `dpd_lanes2` (4.0) all
+ended SIGNOFF PASS, and the make ended with exit 0 after 5,839 s
+(`runs/release-4.0.rst`). The own checks passed on all seven layouts and on
+the views of 1.3, 2.0, 3.0 and 4.0. The seven
+layouts were rebuilt with their released checksums, and `signoff/pending`
+is empty.
 
-Release 1.3 is the 1.2 layout with `STATUS.clipping` made in metal
-(`runs/eco3.rst`), and release 2.0 the compact derivative of the 1.3
-function in a die of 17,978.9 um² (`release-2.0`, commit 7264224).
+Release 3.0.1 is the 3.0 layout signed off at 1,228.8 MHz, release 2.0 the
+compact derivative of the 1.3 function in a die of 17,978.9 um², and
+release 1.3 the 1.2 layout with `STATUS.clipping` made in metal.
 
-## Targets of releases 2.0 and 3.0.1
+## Targets of releases 2.0, 3.0.1 and 4.0
 
-Figures of `dpd_fast` and `dpd_compact` in `release-3.0.1` (commit
-436d06c), and of the own checks of the same clone; 1.3 from `release-1.3`
-(commit 9034849). 3.0.1 is the 3.0 layout, and every figure of 3.0 in
-`release-3.0` equals that of 3.0.1 but coverage and mutants, which 3.0 did
-not measure. Figures through the SRAMs' typical-only models are estimates.
+Figures of `dpd_lanes2`, `dpd_fast` and `dpd_compact` in `release-4.0`
+(commit cf48dda), and of the own checks of the same clone; 1.3 from
+`release-1.3` (commit 9034849), and its idle share over 4.0's window from
+the same 4.0 check. 3.0.1 is the 3.0 layout. Figures through the SRAMs'
+typical-only models are estimates.
 
-| Target | Limit | 1.3 | 2.0 | 3.0.1 |
-|---|---|---|---|---|
-| core_clk period | 909 ps (3.0 and 3.0.1: 813.8 ps) | 909 ps | 909 ps | 813.8 ps |
-| die area | 2.0: at most 18,000 um²; 3.0: 20,712 to 20,753 um² | 20,732.3 um² | 17,978.9 um² | 20,732.3 um² |
-| die aspect, width over height | 2.0 and 3.0: 1.38 to 1.42 | 1.386 | 1.398 | 1.386 |
-| signal pins | 3.0: those of 1.x | -- | -- | the 125 of 1.x |
-| utilization (cells and macros over the core) | planned 52% (2.0: 58.2%) at the floorplan | 54.7% | 61.2% | 55.5% |
-| setup, func, SS, 5% OCV | met | +43.8 ps | +47.4 ps | +33.5 ps |
-| hold, both modes, FF | met | +11.6 ps | +10.8 ps | +11.1 ps |
-| setup, scan_shift, SS | met | +2,370 ps | +2,337 ps | +2,417 ps |
-| SLVT share of cells | at most 25% | 0.00% of 45,449 | 0.00% of 45,240 | 0.00% of 46,493 |
-| idle standard-cell power | at most 15% of full load | 3.88% | 5.11% (0.623 of 12.20 mW, TT) | 4.61% (0.619 of 13.44 mW, TT) |
-| static IR drop per rail | at most 3% | 2.37%, 16.6 mV (estimate) | 2.01%, 14.1 mV (estimate) | 2.06%, 14.4 mV (estimate) |
-| grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 13.6% | 10.7%, 20.3% |
-| GDS shapes on M8, M9, V7, V8 | none | none | none | none |
-| top routing and supply layer | M7 | M7 | M7 | M7 |
-| DRC | no class beyond a stock block's | none in the drawn windows | none in the drawn windows (see Open) | none in the drawn windows (see Open) |
-| LVS, equivalence, crossings | pass | pass | pass | pass |
-| transmit latency | at most 9 cycles | 9 | 9 | 9 |
-| update time, 1 lane | at most 65,000 cycles | 60,206 | 60,206 | 60,249 (bench rate) |
-| sample rate | at least 983.04 Msps | 983.138 | 983.138 | 1,097.9 (bench rate) |
-| synthesized cells | at most 100,000 | 40,615 | 40,615 | 42,088 |
-| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% | 98.8%, 97.6% |
-| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| spares (own check) | the 1.2 plan; reach at most 25 um | 21 used, reach 23.38 um | 45 clusters, none used, reach 22.92 um | 45 clusters, none used, reach 23.17 um |
-| core scan chains (own check) | within one flop of each other | 933 to 947 | 933 to 934 | 933 to 934 |
+| Target | Limit | 1.3 | 2.0 | 3.0.1 | 4.0 |
+|---|---|---|---|---|---|
+| core_clk period | 909 ps (3.0 and 3.0.1: 813.8 ps) | 909 ps | 909 ps | 813.8 ps | 909 ps |
+| correlation lanes | 1 or 2 | 1 | 1 | 1 | 2 |
+| die area | 2.0: at most 18,000 um²; 3.0 and 4.0: 20,712 to 20,753 um² | 20,732.3 um² | 17,978.9 um² | 20,732.3 um² | 20,732.3 um² |
+| die aspect, width over height | 2.0, 3.0 and 4.0: 1.38 to 1.42 | 1.386 | 1.398 | 1.386 | 1.386 |
+| signal pins and M7 supply straps | 3.0 and 4.0: those of 1.x | -- | -- | the 125 pins and 32 straps of 1.x, and 32 more straps | the 125 pins and 32 straps of 1.x |
+| utilization (cells and macros over the core) | planned 52% (2.0: 58.2%, 4.0: 56.5%) at the floorplan | 54.7% | 61.2% | 55.5% | 59.5% (56.47% at the floorplan) |
+| setup, func, SS, 5% OCV | met | +43.8 ps | +47.4 ps | +33.5 ps | +38.8 ps |
+| hold, both modes, FF | met | +11.6 ps | +10.8 ps | +11.1 ps | +11.6 ps |
+| setup, scan_shift, SS | met | +2,370 ps | +2,337 ps | +2,417 ps | +2,328 ps |
+| SLVT share of cells | at most 25% | 0.00% of 45,449 | 0.00% of 45,240 | 0.00% of 46,493 | 0.00% of 52,208 |
+| idle standard-cell power | at most 15% of full load | 3.88% (workload window); 3.31% over 4.0's update | 5.11% (0.623 of 12.20 mW, TT, workload window) | 4.61% (0.619 of 13.44 mW, TT, workload window) | 3.09% (0.492 of 15.96 mW, TT, over the first update) |
+| static IR drop per rail | at most 3% | 2.37%, 16.6 mV (estimate) | 2.01%, 14.1 mV (estimate) | 2.06%, 14.4 mV (estimate) | 2.55%, 17.9 mV (estimate) |
+| grid share of M6 and M7 tracks | at most 30% | 10.7%, 10.4% | 10.7%, 13.6% | 10.7%, 20.3% | 10.7%, 10.4% |
+| GDS shapes on M8, M9, V7, V8 | none | none | none | none | none |
+| top routing and supply layer | M7 | M7 | M7 | M7 | M7 |
+| DRC | no class beyond a stock block's | none in the drawn windows | none in the drawn windows (see Open) | none in the drawn windows (see Open) | none in the drawn windows (see Open) |
+| LVS, equivalence, crossings | pass | pass | pass | pass | pass |
+| transmit latency | at most 9 cycles | 9 | 9 | 9 | 9 |
+| update time, trigger to armed swap | 1 lane: at most 65,000 cycles; 2 lanes (4.0): at most 35,000 | 60,206 | 60,206 | 60,249 (bench rate) | 32,560 |
+| sample rate | at least 983.04 Msps | 983.138 | 983.138 | 1,097.9 (bench rate) | 983.138 |
+| synthesized cells | at most 100,000 (4.0: 105,000) | 40,615 | 40,615 | 42,088 | 46,621 |
+| coverage, lines and branches | 90% | 98.8%, 97.6% | 98.8%, 97.6% | 98.8%, 97.6% | 98.8%, 97.8% |
+| mutants caught by the design's bench, all and control | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 17 of 20 |
+| spares (own check) | the 1.2 plan; reach at most 25 um | 21 used, reach 23.38 um | 45 clusters, none used, reach 22.92 um | 45 clusters, none used, reach 23.17 um | 45 clusters, none used, reach 23.09 um |
+| core scan chains (own check) | within one flop of each other | 933 to 947 | 933 to 934 | 933 to 934 | 1,021 to 1,022 |
 
 The bench streams its fixed pattern at either clock, so at 813.8 ps its
 update and rate figures are those of 1,098 Msps; at the product's
 983.04 Msps the capture takes about 168 cycles more, about 60,374
-(specification, Update time and bench rate). `runs/release-2.0.rst`,
-`runs/release-3.0.rst` and `runs/release-3.0.1.rst` give the figures of
-every level side by side, and
-`runs/fast-01.rst` to `runs/fast-03.rst` the runs that made the 3.0 layout.
+(specification, Update time and bench rate). Idle power of 1.0 to 3.0.1 is
+taken against full load over the bench's workload window, and that of 4.0
+over its first update, from 17,659 to 46,805 ns, since with two lanes the
+workload window holds the update in only 48% of its length
+(`runs/lanes2-02.rst`, Idle power). `runs/release-2.0.rst`,
+`runs/release-3.0.1.rst` and `runs/release-4.0.rst` give the figures of
+every level side by side, `runs/fast-01.rst` to `runs/fast-03.rst` the runs
+that made the 3.0 layout, and `runs/lanes2-01.rst` and `runs/lanes2-02.rst`
+those that made the 4.0 layout.
 
 ## Releases
 
@@ -100,6 +104,7 @@ its layout with the released checksums.
 | 2.0 | 7264224 | the 1.3 function in a compact die of 17,978.9 um², from the flow's own stages | `runs/release-2.0.rst`, `runs/compact-02.rst` |
 | 3.0 (not signed off) | f14524e | the 1.3 function at 1,228.8 MHz in the 1.x outline and pins, from the flow's own stages | `runs/release-3.0.rst`, `runs/fast-03.rst` |
 | 3.0.1 | 436d06c | the 3.0 layout, signed off, with the bench's clipping run following the clock ratio | `runs/release-3.0.1.rst` |
+| 4.0 | cf48dda | the 1.3 function with two correlation lanes in the 1.x slot, from the flow's own stages | `runs/release-4.0.rst`, `runs/lanes2-02.rst` |
 
 The RTL, bench and model of 1.0 are the files in `rtl/`, `tb/` and `model/`.
 Later releases apply `eco/clipped.patch` (1.1) and then `eco/clipping.patch`
@@ -153,6 +158,29 @@ runs with a record of each.
 
 ## Open
 
+- DRC of 4.0: 30 draws (the sign-off's and seeds 601 to 628 and 632)
+  reached 189 of the 221 windows, and 184 of the 200 windows that hold an
+  instance, with no marker beyond a stock block's. The last nine draws added
+  six windows. The 16 windows with instances that no draw reached, ten of
+  them with logic cells (243 in all), are listed in `runs/lanes2-02.rst`.
+- The 4.0 placement is not fenced, and the basis generator lands over the
+  transmit capture pair, west of both lanes, instead of between the capture
+  channels and the lanes as the specification's region plan has it. Its
+  buses run about 65 and 76 um to the two lanes, and the operand paths keep
+  +53.7 ps at global route, so no fence was tried.
+- Mutant 110 of 4.0's control draw (lane 1's `finished` flag reset to 1)
+  survives every bench. By reasoning no output shows it, since every update
+  clears the accumulators at its start and lane 1's held entry is loaded at
+  each pass's end before it is written, but this is not proved
+  (`runs/release-4.0.rst`).
+- The idle check's update window ends at the bench's trigger line plus the
+  update's cycles, up to one ring write before the update's true end, and
+  the 1.3 run over 4.0's window starts exactly where 1.3's stream starts, so
+  a later stream there fails the check rather than moving the window.
+- The two-lane unit bench models the `corr` gate in the bench instead of
+  using `dpd_clock_gate`, accepts the four words of a pass in any order, and
+  allows one write into the memory at the first edge of a core reset (a
+  correct word, which the reset's edge table allows).
 - DRC of 3.0: 33 draws (the sign-off's and seeds 401 to 432) reached 179
   of the 221 windows, 63 of the 67 with spares, with no marker beyond a
   stock block's. The 42 windows never reached, most of them over the
