@@ -146,9 +146,9 @@ runs the bench and early sign-off checks of every level (the 3.0 bench at
 1.3 layouts and the 2.0, 3.0 and 4.0 flows to placement in the background
 for their early checks, runs the 2.0, 3.0 and 4.0 floorplan checks with
 their bad cases (for 4.0 also one with moved 1.x supply straps) and their
-equivalence proofs, and runs the spare check with its bad cases. From a clean clone with an empty HOME, `.ci/run` passed in 801 s
-at commit 97781ed on an idle machine, with the 3.0 bench at 813.8 ps among
-its steps, and left 8.3 GB under `build/`. CI stops at
+equivalence proofs, and runs the spare check with its bad cases. From a clean clone with an empty HOME, `.ci/run` passed in 1,212 s
+at commit 55858cc on an idle machine, with the 4.0 steps among them, and
+left 9.0 GB under `build/` (801 s and 8.3 GB before 4.0, at 97781ed). CI stops at
 once where less than 20 GB is free there (`CI_DISK_GB`), since a full disk
 would fail every later step with a write error.
 `SIGNOFF_ARGS=--record` writes a level's figures to `runs/signoff.csv`, and
