@@ -23,10 +23,11 @@ def capture(cycles, offset, gap_limit, timeout):
     the capture ended or failed, and the captured samples as (i, q) lists.
     The done or error pulse follows in cycle + PULSE_LATENCY.
 
-    A gap is counted on each side from that side's first valid sample (a
-    skipped feedback sample counts) until the side has its 1,024 samples, and
-    fails in the cycle in which the side has been low for more than gap_limit
-    cycles. The capture fails on time in cycle timeout if it has not ended by
+    Feedback is counted only from x(0)'s cycle on, the cycle of the first
+    valid transmit sample. A gap is counted on each side from that side's
+    first counted sample (a skipped feedback sample counts) until the side has
+    its 1,024 samples, and fails in the cycle in which the side has been low
+    for more than gap_limit cycles. The capture fails on time in cycle timeout if it has not ended by
     then. Of several causes in one cycle the lowest code is given.
     """
     x = []
@@ -49,8 +50,8 @@ def capture(cycles, offset, gap_limit, timeout):
                 if tx_gap > gap_limit:
                     code = ERROR_TX_GAP
 
-        # Feedback side, skipped samples included in the gap count
-        if len(y) < SAMPLES:
+        # Feedback side from x(0) on, skipped samples included in the gap count
+        if x and len(y) < SAMPLES:
             if fb_valid:
                 fb_started = True
                 fb_gap = 0

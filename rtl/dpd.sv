@@ -59,11 +59,25 @@ module dpd #(
     .reset_out  (ring_rst)
   );
 
-  dpd_reset_sync u_core_rst_seen (
+  // Catch a core reset of any length on ring_clk, then resample it
+  // The ring node and crossing steer their state machines on core_rst_seen,
+  // so it must change only at ring_clk edges. The catching flops set
+  // asynchronously and could reach those registers at different edges.
+  logic core_rst_caught;
+
+  dpd_reset_sync u_core_rst_catch (
     .clk        (ring_clk),
     .reset_n_in (core_rst_n),
     .scan_mode  (scan_mode),
-    .reset_out  (core_rst_seen)
+    .reset_out  (core_rst_caught)
+  );
+
+  dpd_sync #(
+    .WIDTH (1)
+  ) u_core_rst_seen (
+    .clk      (ring_clk),
+    .data_in  (core_rst_caught),
+    .data_out (core_rst_seen)
   );
 
   dpd_reset_sync u_ring_rst_seen (
@@ -224,6 +238,8 @@ module dpd #(
   end
 
   // Actuator
+  logic swap_arming;
+
   dpd_actuator u_act (
     .clk               (clk),
     .clk_act           (clk_act),
@@ -243,6 +259,7 @@ module dpd #(
     .table_write_bank  (w2_bank),
     .table_write_addr  (w2_addr),
     .table_write_data  (w2_data),
+    .swap_arming       (swap_arming),
     .swap_disarm       (build_start),
     .swap_command      (swap_command),
     .act_wake          (act_wake),
@@ -417,7 +434,7 @@ module dpd #(
     .solve_done          (solve_done),
     .solve_error         (solve_error),
     .solve_error_code    (solve_error_code),
-    .swap_armed          (swap_armed),
+    .swap_arming         (swap_arming),
     .capture_start       (capture_start),
     .stream_start        (stream_start),
     .stream_passes       (stream_passes),

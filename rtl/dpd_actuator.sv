@@ -24,6 +24,7 @@ module dpd_actuator (
 
   input  logic swap_disarm,
   input  logic swap_command,
+  output logic swap_arming,
 
   output logic act_wake,
   output logic active_bank,
@@ -125,6 +126,7 @@ module dpd_actuator (
   assign pipeline_busy = tx_in_valid | stage1_valid | stage2_valid | stage3_valid | stage4_valid | stage5_valid | stage6_valid | stage7_valid | stage8_valid | tx_out_valid;
   assign command_swap = swap_command & swap_armed & ~pipeline_busy;
   assign swap = frame_swap | command_swap;
+  assign swap_arming = write3_end & ~swap & ~swap_disarm;
 
   // Update swap state; a disarm or a swap wins over the end marker
   always_ff @(posedge clk) begin

@@ -53,6 +53,7 @@ module dpd_capture
   logic [10:0] fb_count;
   logic [7:0]  skip_count;
   logic        fb_started;
+  logic        tx_started;
   logic [15:0] tx_gap;
   logic [15:0] fb_gap;
   logic [15:0] remaining;
@@ -65,6 +66,7 @@ module dpd_capture
   logic fb_arrive;
   logic fb_skip;
   logic fb_take;
+  logic tx_open;
   logic tx_gap_hit;
   logic fb_gap_hit;
   logic tx_full_next;
@@ -74,7 +76,12 @@ module dpd_capture
   assign tx_full = tx_count[10];
   assign fb_full = fb_count[10];
   assign tx_take = collecting & tx_valid & ~tx_full;
-  assign fb_arrive = collecting & fb_valid & ~fb_full;
+
+  // Number feedback from x(0)'s cycle on
+  // Feedback, its skipped samples and its gaps count only once the transmit
+  // capture has begun, so that y(0) pairs with x(0) after a transmit pause.
+  assign tx_open = tx_started | tx_valid;
+  assign fb_arrive = collecting & tx_open & fb_valid & ~fb_full;
   assign fb_skip = fb_arrive & (skip_count != offset);
   assign fb_take = fb_arrive & ~fb_skip;
   assign tx_gap_hit = collecting & ~tx_valid & ~tx_full & (tx_count != '0) & (tx_gap == gap_allowed);
@@ -136,12 +143,14 @@ module dpd_capture
       fb_count <= '0;
       skip_count <= '0;
       fb_started <= 1'b0;
+      tx_started <= 1'b0;
       tx_gap <= '0;
       fb_gap <= '0;
       remaining <= capture_timeout;
     end else if (collecting) begin
       if (tx_take) begin
         tx_count <= tx_count + 11'd1;
+        tx_started <= 1'b1;
       end
       if (fb_take) begin
         fb_count <= fb_count + 11'd1;

@@ -29,6 +29,7 @@ module dpd_ring_xing (
   typedef enum logic [1:0] {
     RING_IDLE,
     RING_REQUEST,
+    RING_CONFIRM,
     RING_RELEASE
   } ring_state_t;
 
@@ -41,6 +42,8 @@ module dpd_ring_xing (
   logic [31:0] held_wdata;
   logic [31:0] result_rdata;
   logic        result_unmapped;
+  logic        confirm_unmapped;
+  logic [1:0]  confirm_count;
 
   dpd_sync #(
     .WIDTH (1)
@@ -62,12 +65,16 @@ module dpd_ring_xing (
   end
 
   // A core reset before or during the access ends it with status 1
+  // An answer that the core gave just before a reset can be seen here an edge
+  // or two ahead of core_rst_seen, which is resampled on ring_clk. The answer
+  // is therefore held for three edges and reported only if no reset arrives.
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       ring_state <= RING_IDLE;
       request <= 1'b0;
       ring_access_done <= 1'b0;
       ring_access_status <= RING_DONE;
+      confirm_count <= 2'd0;
     end else begin
       ring_access_done <= 1'b0;
       case (ring_state)
@@ -89,10 +96,22 @@ module dpd_ring_xing (
             ring_access_done <= 1'b1;
             ring_access_status <= RING_IN_RESET;
           end else if (acknowledge_seen) begin
-            ring_state <= RING_RELEASE;
+            ring_state <= RING_CONFIRM;
             request <= 1'b0;
+            confirm_count <= 2'd0;
+          end
+        end
+        RING_CONFIRM: begin
+          if (core_rst_seen) begin
+            ring_state <= RING_RELEASE;
             ring_access_done <= 1'b1;
-            ring_access_status <= result_unmapped ? RING_UNMAPPED : RING_DONE;
+            ring_access_status <= RING_IN_RESET;
+          end else if (confirm_count == 2'd2) begin
+            ring_state <= RING_RELEASE;
+            ring_access_done <= 1'b1;
+            ring_access_status <= confirm_unmapped ? RING_UNMAPPED : RING_DONE;
+          end else begin
+            confirm_count <= confirm_count + 2'd1;
           end
         end
         default: begin
@@ -104,13 +123,14 @@ module dpd_ring_xing (
     end
   end
 
-  // Take the core's result once acknowledge is seen
+  // Take the core's result once acknowledge is seen, and clear it for status 1
   always_ff @(posedge ring_clk) begin
     if (ring_state == RING_REQUEST && acknowledge_seen && !core_rst_seen) begin
       ring_access_rdata <= result_rdata;
+      confirm_unmapped <= result_unmapped;
     end else if (ring_state == RING_IDLE && ring_access_start) begin
       ring_access_rdata <= 32'd0;
-    end else if (ring_state == RING_REQUEST && core_rst_seen) begin
+    end else if ((ring_state == RING_REQUEST || ring_state == RING_CONFIRM) && core_rst_seen) begin
       ring_access_rdata <= 32'd0;
     end
   end

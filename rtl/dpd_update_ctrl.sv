@@ -13,7 +13,7 @@ module dpd_update_ctrl #(
   input  logic        solve_done,
   input  logic        solve_error,
   input  logic [2:0]  solve_error_code,
-  input  logic        swap_armed,
+  input  logic        swap_arming,
   output logic        capture_start,
   output logic        stream_start,
   output logic [5:0]  stream_passes,
@@ -56,8 +56,8 @@ module dpd_update_ctrl #(
   assign solution_finished = phase == PHASE_SOLUTION && solve_done;
   assign solution_failed = phase == PHASE_SOLUTION && solve_error;
 
-  // The build's first cycle still shows the old armed state, which it clears
-  assign build_finished = phase == PHASE_BUILD && swap_armed && !build_start;
+  // End the build at the edge that arms the swap
+  assign build_finished = phase == PHASE_BUILD && swap_arming;
 
   // Step through the phases
   always_ff @(posedge clk) begin
@@ -110,19 +110,24 @@ module dpd_update_ctrl #(
   end
 
   // Keep each gate open for one cycle after its unit's last pulse
+  // The builder drains its end marker for three cycles after the last write,
+  // so the solver's gate stays open two cycles past the arming edge.
   logic capture_linger;
   logic correlation_linger;
   logic solution_linger;
+  logic build_ended;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_linger <= 1'b0;
       correlation_linger <= 1'b0;
       solution_linger <= 1'b0;
+      build_ended <= 1'b0;
     end else begin
       capture_linger <= capture_failed || correlation_finished;
       correlation_linger <= correlation_finished;
-      solution_linger <= solution_failed || build_finished;
+      solution_linger <= solution_failed || build_ended;
+      build_ended <= build_finished;
     end
   end
 
@@ -130,7 +135,7 @@ module dpd_update_ctrl #(
   assign cap_wake = start_update || phase == PHASE_CAPTURE || phase == PHASE_CORRELATION || capture_linger;
   assign corr_wake = capture_finished || phase == PHASE_CORRELATION || correlation_linger;
   assign solve_wake = correlation_finished || start_build || phase == PHASE_SOLUTION
-                      || phase == PHASE_BUILD || solution_linger;
+                      || phase == PHASE_BUILD || build_ended || solution_linger;
 
   // Record the outcome
   always_ff @(posedge clk) begin

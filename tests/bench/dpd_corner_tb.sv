@@ -34,6 +34,14 @@ module dpd_corner_tb;
   localparam int CASE_FEEDBACK = CASE_TRANSMIT + SAMPLES;
   localparam int KIND_CONVERSION = 0;
   localparam int KIND_PIVOT = 1;
+  localparam int KIND_IDLE = 2;
+  localparam int CASE_OFFSET = 5;
+  localparam int CASE_LEAD = 24;
+  localparam int CASE_SAMPLES = 25;
+  localparam int CASE_PLAN = 26;
+  localparam int CASE_GAP_START = 27;
+  localparam int CASE_GAP_CYCLES = 28;
+  localparam int CASE_PLAN_FEEDBACK = 1600;
 
   // Ports
   logic core_clk;
@@ -103,12 +111,34 @@ module dpd_corner_tb;
     end
   end
 
-  initial begin
+  // Ring clock, free-running or locked
+  // Locked, a ring period is RING_RATIO core cycles plus any that ring_delay_cycles adds to the next low phase,
+  // and every ring edge comes a third of the high phase after a core_clk edge. A delay of n core cycles then
+  // moves every later access by exactly n core cycles.
+  localparam int RING_RATIO = 11;
+  localparam int RING_LOW_CYCLES = 5;
+
+  bit ring_locked;
+  int ring_delay_cycles;
+
+  initial begin : ring_clock
     ring_clk = 1'b0;
     #3.7;
     forever begin
       #5.0;
       ring_clk = ~ring_clk;
+      if (ring_locked && !ring_clk) begin
+        break;
+      end
+    end
+    forever begin
+      repeat (RING_LOW_CYCLES + ring_delay_cycles) @(posedge core_clk);
+      ring_delay_cycles = 0;
+      #(core_high_ns / 3.0);
+      ring_clk = 1'b1;
+      repeat (RING_RATIO - RING_LOW_CYCLES) @(posedge core_clk);
+      #(core_high_ns / 3.0);
+      ring_clk = 1'b0;
     end
   end
 
@@ -164,6 +194,10 @@ module dpd_corner_tb;
   expected_t expected_outputs [$];
   feedback_t feedback_plan [$];
 
+  // Feedback of each plan cycle as {valid, q, i}, then valid filler while feedback_always is set
+  logic [24:0] feedback_stream [$];
+  bit feedback_always;
+
   longint cycle;
   longint samples_taken;
   longint outputs_seen;
@@ -212,6 +246,7 @@ module dpd_corner_tb;
     expected_t expected;
     logic [27:0] seen;
     logic [23:0] feedback;
+    logic streamed;
     cycle = cycle + 1;
 
     // Outputs of cycle - 1
@@ -260,14 +295,17 @@ module dpd_corner_tb;
     tx_in_i <= entry.sample[13:0];
     tx_in_q <= entry.sample[27:14];
 
-    // Feedback beside its output sample
+    // Feedback of the plan, beside its output sample, or filler
     feedback = 24'($urandom);
-    if (feedback_plan.size() > 0 && feedback_plan[0].cycle == cycle) begin
+    if (feedback_stream.size() > 0) begin
+      {streamed, feedback} = feedback_stream.pop_front();
+      fb_in_valid <= streamed;
+    end else if (feedback_plan.size() > 0 && feedback_plan[0].cycle == cycle) begin
       feedback = feedback_plan[0].sample;
       void'(feedback_plan.pop_front());
       fb_in_valid <= 1'b1;
     end else begin
-      fb_in_valid <= 1'b0;
+      fb_in_valid <= feedback_always;
     end
     fb_in_i <= feedback[11:0];
     fb_in_q <= feedback[23:12];
@@ -316,7 +354,8 @@ module dpd_corner_tb;
   endtask
 
   task automatic wait_drained();
-    while (transmit_plan.size() > 0 || expected_outputs.size() > 0 || feedback_plan.size() > 0) begin
+    while (transmit_plan.size() > 0 || expected_outputs.size() > 0 || feedback_plan.size() > 0
+           || feedback_stream.size() > 0) begin
       @(negedge core_clk);
     end
     repeat (4) @(negedge core_clk);
@@ -484,14 +523,10 @@ module dpd_corner_tb;
     say($sformatf("%s: 18 coefficients read, %0d wrong", what, wrong));
   endtask
 
-  // Build from host coefficients into the idle bank and wait for the swap to be armed
-  task automatic host_build(logic [32*18-1:0] words, string what);
-    logic [31:0] word;
+  // Tables that a build of these coefficients writes into a bank; returns the saturated entries
+  function automatic int learn_tables(logic [32*18-1:0] words, int bank);
     int saturated;
-    int bank;
     bit clamped;
-    write_coefficients(words);
-    bank = ref_bank ^ 1;
     saturated = 0;
     for (int tap = 0; tap < 3; tap++) begin
       for (int bin = 0; bin < 64; bin++) begin
@@ -500,6 +535,17 @@ module dpd_corner_tb;
       end
     end
     table_known[bank] = 1;
+    return saturated;
+  endfunction
+
+  // Build from host coefficients into the idle bank and wait for the swap to be armed
+  task automatic host_build(logic [32*18-1:0] words, string what);
+    logic [31:0] word;
+    int saturated;
+    int bank;
+    write_coefficients(words);
+    bank = ref_bank ^ 1;
+    saturated = learn_tables(words, bank);
     reg_write(ADDR_COMMAND, COMMAND_BUILD);
     wait_not_busy(UPDATE_LIMIT, word, what);
     expect_status(0, 1, ref_bank, 0, what);
@@ -722,6 +768,301 @@ module dpd_corner_tb;
     scan_mode = 1'b0;
   endtask
 
+  // Core reset alone, held for 16 core cycles and 3 ring periods at least
+  task automatic core_reset();
+    wait_drained();
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    reset_reference();
+    repeat (4) @(negedge ring_clk);
+    repeat (16) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Update with the transmitter off
+  // Plan cycle 0 is the cycle in which the command's ring write starts. The case gives the transmit samples,
+  // which start after the case's lead, and the feedback of every plan cycle. Feedback stays valid after the plan.
+  localparam int IDLE_MARGIN = 256;
+
+  task automatic idle_update(int update);
+    logic [31:0] word;
+    logic [32*18-1:0] expected;
+    int lead;
+    int first_output;
+    int gap_start;
+    int gap_cycles;
+    longint plan_start;
+    longint answered;
+    string what;
+    what = $sformatf("update %0d", update);
+    lead = int'(case_word(update, CASE_LEAD));
+    first_output = lead + LATENCY;
+    gap_start = int'(case_word(update, CASE_GAP_START));
+    gap_cycles = int'(case_word(update, CASE_GAP_CYCLES));
+
+    // Registers at their reset values but the offset
+    core_reset();
+    expect_status(0, 0, 0, 0, $sformatf("%s, after the reset", what));
+    expect_reg(ADDR_GAP_LIMIT, 32'd16, $sformatf("%s, after the reset", what));
+    reg_write(ADDR_CAPTURE_OFFSET, case_word(update, CASE_OFFSET));
+
+    // Queue the plan and start the command with it
+    @(negedge core_clk);
+    plan_start = cycle + 1;
+    queue_idle(lead);
+    for (int index = 0; index < int'(case_word(update, CASE_SAMPLES)); index++) begin
+      queue_sample(case_word(update, CASE_TRANSMIT + index)[27:0], 1'b1);
+    end
+    for (int index = 0; index < int'(case_word(update, CASE_PLAN)); index++) begin
+      feedback_stream.push_back(case_word(update, CASE_PLAN_FEEDBACK + index)[24:0]);
+    end
+    reg_write(ADDR_COMMAND, COMMAND_UPDATE);
+    answered = cycle - plan_start;
+    say($sformatf("%s: CAPTURE_OFFSET %0d, command answered in plan cycle %0d, x(0) due in plan cycle %0d", what,
+                  case_word(update, CASE_OFFSET), answered, first_output));
+    if (answered + IDLE_MARGIN > first_output) begin
+      fail($sformatf("%s: the command was answered less than %0d cycles before x(0)", what, IDLE_MARGIN));
+    end
+    if (gap_cycles > 0) begin
+      say($sformatf("%s: feedback low in plan cycles %0d to %0d, GAP_LIMIT 16", what, gap_start,
+                    gap_start + gap_cycles - 1));
+      if (answered >= gap_start) begin
+        fail($sformatf("%s: the command was answered after the feedback gap began", what));
+      end
+    end
+    reg_read(ADDR_STATUS, word);
+    if (word[0] !== 1'b1 || word[6:4] !== 3'd1 || word[10:8] !== 3'd0) begin
+      fail($sformatf("%s: STATUS %h after the command, expected the capture phase", what, word));
+    end
+
+    // Compare with feedback counted from x(0)
+    wait_not_busy(UPDATE_LIMIT, word, what);
+    say($sformatf("%s: ended about %0d cycles after the plan began: STATUS %h", what, cycle - plan_start, word));
+    for (int index = 0; index < 18; index++) begin
+      expected[32*index +: 32] = case_word(update, CASE_COEFFICIENTS + index);
+    end
+    expect_status(0, 1, 0, 0, what);
+    expect_coefficients(expected, what);
+    expect_reg(ADDR_SATURATED, case_word(update, 4), what);
+    wait_drained();
+  endtask
+
+  task automatic test_idle_capture();
+    int count;
+    string case_path;
+    count = 0;
+    case_path = "tests/cases/corners.hex";
+    void'($value$plusargs("case=%s", case_path));
+    load_case(case_path);
+    feedback_always = 1;
+    for (int update = 0; update < case_count; update++) begin
+      if (int'(case_word(update, 0)) == KIND_IDLE) begin
+        count++;
+        idle_update(update);
+      end
+    end
+    if (count == 0) begin
+      fail("no idle update in the case file");
+    end
+    say($sformatf("%0d idle updates run", count));
+  endtask
+
+  // STATUS swept across a build's end
+  // With the ring clock locked, an access that starts n core cycles later is performed n core cycles later, so
+  // the delays that the bench gives are the core cycles between the reads.
+  localparam int SEARCH_LIMIT = 8191;
+  localparam int SWEEP_HALF = 6;
+  localparam int STATUS_POLLS = 64;
+
+  int status_reads;
+  int critical_reads;
+  longint access_cycles;
+
+  // Access delayed by core cycles
+  task automatic delayed_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input int delay, output int status, output logic [31:0] read_data);
+    longint start;
+    if (!ring_locked) begin
+      fail("bench: an access delayed by core cycles needs the ring clock locked");
+    end
+    @(negedge ring_clk);
+    repeat (delay / RING_RATIO) @(negedge ring_clk);
+    @(posedge ring_clk);
+    ring_delay_cycles = delay % RING_RATIO;
+    @(negedge ring_clk);
+    start = cycle;
+    ring_access(write, address, data, status, read_data);
+    access_cycles = cycle - start;
+    if (status != 0) begin
+      fail($sformatf("%s of %h answered with status %0d", write ? "write" : "read", address, status));
+    end
+  endtask
+
+  // Judge one STATUS read
+  function automatic void judge_status(logic [31:0] word, string what);
+    logic [31:0] expected;
+    status_reads++;
+    expected = word[1] === 1'b1 ? 32'h02 : 32'h41;
+    expected[2] = 1'(ref_bank);
+    if (word !== expected) begin
+      fail($sformatf("%s: STATUS %h, expected %h", what, word, expected));
+    end
+  endfunction
+
+  // Wait for the build's end
+  task automatic wait_built(string what);
+    logic [31:0] word;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(ADDR_STATUS, word);
+      judge_status(word, what);
+      polls++;
+    end while (word[0] === 1'b1 && polls < STATUS_POLLS);
+    if (word[1:0] !== 2'b10) begin
+      fail($sformatf("%s: STATUS %h after %0d reads, the build did not end", what, word, polls));
+    end
+  endtask
+
+  // Build, then read STATUS delayed
+  task automatic build_then_read(input int delay, output logic [31:0] word);
+    int status;
+    string what;
+    what = $sformatf("STATUS read %0d cycles on", delay);
+    reg_write(ADDR_COMMAND, COMMAND_BUILD);
+    delayed_access(1'b0, ADDR_STATUS, '0, delay, status, word);
+    judge_status(word, what);
+    wait_built(what);
+  endtask
+
+  // Search, sweep and second builds
+  task automatic sweep_build_end(string what);
+    logic [31:0] word;
+    int low;
+    int high;
+    int middle;
+    int first_armed;
+    int hits;
+    int status;
+    bit armed;
+    bit armed_before;
+    bit taken;
+    string outcome;
+
+    // Find the first delay at which STATUS reads armed
+    build_then_read(0, word);
+    if (word[1] !== 1'b0) begin
+      fail($sformatf("%s: the swap reads armed right after the build command", what));
+      return;
+    end
+    build_then_read(SEARCH_LIMIT, word);
+    if (word[1] !== 1'b1) begin
+      fail($sformatf("%s: the swap is not armed %0d cycles after the build command", what, SEARCH_LIMIT));
+      return;
+    end
+    low = 0;
+    high = SEARCH_LIMIT;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      build_then_read(middle, word);
+      if (word[1] === 1'b1) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    first_armed = high;
+    say($sformatf("%s: STATUS first reads armed %0d cycles on, a read takes %0d cycles", what, first_armed,
+                  access_cycles));
+    if (first_armed <= access_cycles) begin
+      fail($sformatf("%s: the build ends within one access, too soon to see a second build run", what));
+    end
+
+    // Sweep one cycle at a time across that delay
+    hits = 0;
+    armed_before = 1'b0;
+    for (int delay = first_armed - SWEEP_HALF; delay <= first_armed + SWEEP_HALF; delay++) begin
+      build_then_read(delay, word);
+      armed = word[1] === 1'b1;
+      say($sformatf("%s: %0d cycles on STATUS reads %h", what, delay, word));
+      if (armed != (delay >= first_armed)) begin
+        fail($sformatf("%s: armed %0d %0d cycles on, first armed %0d cycles on in the search", what, armed, delay,
+                       first_armed));
+      end
+      if (armed && !armed_before) begin
+        hits++;
+      end
+      armed_before = armed;
+    end
+    critical_reads += hits;
+    say($sformatf("%s: %0d reads in the first cycle that reads armed", what, hits));
+    if (hits == 0) begin
+      fail($sformatf("%s: no read landed in the first armed cycle", what));
+    end
+
+    // A build commanded in the first armed cycle or later starts, one two cycles earlier is ignored
+    // The documents leave open whether a command performed in the last busy cycle acts in the next one, so
+    // that cycle is not tried.
+    for (int delay = first_armed - 2; delay <= first_armed + 1; delay++) begin
+      if (delay == first_armed - 1) begin
+        continue;
+      end
+      reg_write(ADDR_COMMAND, COMMAND_BUILD);
+      delayed_access(1'b1, ADDR_COMMAND, COMMAND_BUILD, delay, status, word);
+      reg_read(ADDR_STATUS, word);
+      judge_status(word, $sformatf("%s, second build %0d cycles on", what, delay));
+      taken = word[0] === 1'b1;
+      outcome = taken ? "taken" : "ignored";
+      say($sformatf("%s: a build commanded %0d cycles on was %s, STATUS %h", what, delay, outcome, word));
+      if (taken != (delay >= first_armed)) begin
+        fail($sformatf("%s: a build commanded %0d cycles on was %s, the first build %s", what, delay, outcome,
+                       taken ? "still ran" : "had ended"));
+      end
+      wait_built(what);
+    end
+  endtask
+
+  task automatic test_build_status();
+    logic [32*18-1:0] words;
+    int saturated;
+    words = coefficient_set(1.0);
+    ring_locked = 1;
+    repeat (2) @(posedge ring_clk);
+    status_reads = 0;
+    critical_reads = 0;
+    write_coefficients(words);
+    saturated = learn_tables(words, 1);
+
+    // Builds into bank 1, then into bank 0 with bank 1 active
+    sweep_build_end("bank 0 active");
+    reg_write(ADDR_COMMAND, COMMAND_SWAP);
+    ref_bank = 1;
+    expect_status(0, 0, 1, 0, "swap with the block empty");
+    void'(learn_tables(words, 0));
+    sweep_build_end("bank 1 active");
+    expect_reg(ADDR_SATURATED, 32'(saturated), "after the builds");
+    say($sformatf("%0d STATUS reads judged, %0d of them in the first cycle that reads armed", status_reads,
+                  critical_reads));
+
+    // Outputs from both banks
+    reg_write(ADDR_CONTROL, 32'd0);
+    ref_bypass = 0;
+    @(negedge core_clk);
+    for (int index = 0; index < 64; index++) begin
+      queue_sample(28'($urandom), 1'b1);
+    end
+    wait_drained();
+    reg_write(ADDR_COMMAND, COMMAND_SWAP);
+    ref_bank = 0;
+    expect_status(0, 0, 0, 0, "second swap with the block empty");
+    @(negedge core_clk);
+    for (int index = 0; index < 64; index++) begin
+      queue_sample(28'($urandom), 1'b1);
+    end
+    wait_drained();
+  endtask
+
   // Runs
   initial begin : run
     cycle = 0;
@@ -732,6 +1073,8 @@ module dpd_corner_tb;
     gate_checked_ns = 0.0;
     sparse_on = 0;
     sparse_shift = 0;
+    feedback_always = 0;
+    ring_delay_cycles = 0;
     table_known[0] = 0;
     table_known[1] = 0;
     seed = 1;
@@ -748,6 +1091,8 @@ module dpd_corner_tb;
       "pivot": test_updates(KIND_PIVOT);
       "swap": test_swap();
       "scan_reset": test_scan_reset();
+      "idle_capture": test_idle_capture();
+      "build_status": test_build_status();
       default: fail($sformatf("no test named %s", test_name));
     endcase
 

@@ -2,8 +2,9 @@
 """Vectors of the corner-case testbench
 
 Writes tests/cases/corners.hex: captures whose solutions exercise the
-solver's conversion at every magnitude and its pivot test on the sign, each
-with what the reference model gives for it. Run from the repository root:
+solver's conversion at every magnitude and its pivot test on the sign, and
+updates commanded while the transmitter is idle, each with what the reference
+model gives for it. Run from the repository root:
 python3 tests/cases/corner_vectors.py
 """
 
@@ -30,6 +31,11 @@ FEEDBACK = TRANSMIT + SAMPLES
 
 KIND_CONVERSION = 0
 KIND_PIVOT = 1
+KIND_IDLE = 2
+
+# Idle updates: header words after the coefficients, and the feedback of every plan cycle
+IDLE_HEADER = 24
+IDLE_FEEDBACK = 1600
 
 # Leading bits that an entry can have: 1,022 rows keep every sum below 2^45
 POSITIONS = set(range(45))
@@ -189,11 +195,117 @@ def pivot_update(rng):
     raise ValueError("no capture gives a negative pivot")
 
 
+# Idle updates: the command with the transmitter off and feedback valid throughout
+IDLE_OFFSET = 10
+IDLE_LEAD = 720
+IDLE_SAMPLES = 1088
+IDLE_GAP_START = 450
+IDLE_GAP_CYCLES = 48
+LATENCY = 9
+
+
+def amplifier(sample):
+    """Feedback of one output sample: 0.7 of it with mild compression and phase turn, in Q1.11."""
+    x = complex(sample[0], sample[1]) / 8192
+    power = abs(x) ** 2
+    y = 0.7 * x * (1 - 0.12 * power) * complex(math.cos(0.08 * power), math.sin(0.08 * power)) * 2048
+    return (max(-2048, min(2047, int(round(y.real)))), max(-2048, min(2047, int(round(y.imag)))))
+
+
+def idle_plan(rng, gap):
+    """Transmit samples and the feedback of each plan cycle, with an optional feedback gap before x(0).
+
+    Plan cycle 0 is the cycle in which the bench starts the command's ring write. The transmitter is off for
+    IDLE_LEAD cycles and then streams IDLE_SAMPLES samples back to back, which leave tx_out LATENCY cycles
+    later in bypass. Feedback is the amplifier's answer to the output LATENCY cycles earlier, and a low-level
+    pattern while there was none.
+    """
+    transmit = [polar(rng, 0, 0.9 * 8192, 8191) for _ in range(IDLE_SAMPLES)]
+    first_output = IDLE_LEAD + LATENCY
+    length = first_output + IDLE_SAMPLES
+    outputs = [None] * length
+    for index, sample in enumerate(transmit):
+        outputs[first_output + index] = sample
+    feedback = []
+    for cycle in range(length):
+        source = outputs[cycle - LATENCY] if cycle >= LATENCY else None
+        sample = amplifier(source) if source else polar(rng, 0, 0.25 * 2048, 2047)
+        valid = not (gap and IDLE_GAP_START <= cycle < IDLE_GAP_START + IDLE_GAP_CYCLES)
+        feedback.append((valid, sample))
+    records = [(int(output is not None), *(output or (0, 0)), int(valid), *sample)
+               for output, (valid, sample) in zip(outputs, feedback)]
+    return transmit, feedback, records, first_output
+
+
+def feedback_from(records, start):
+    """Feedback as a capture would take it that counted it from cycle start, not from x(0)."""
+    samples = []
+    skipped = 0
+    started = False
+    gap = 0
+    for _, _, _, valid, fb_i, fb_q in records[start:]:
+        if len(samples) == SAMPLES:
+            break
+        if valid:
+            started = True
+            gap = 0
+            if skipped < IDLE_OFFSET:
+                skipped += 1
+            else:
+                samples.append((fb_i, fb_q))
+        elif started:
+            gap += 1
+            if gap > dpd_model.GAP_LIMIT_RESET:
+                return capture.ERROR_FB_GAP, samples
+    return capture.ERROR_NONE, samples
+
+
+def idle_update(rng, gap):
+    transmit, feedback, records, first_output = idle_plan(rng, gap)
+
+    # Feedback counted from x(0)'s cycle, as the interface description says
+    code, _, x, y = capture.capture(records[first_output:], IDLE_OFFSET, dpd_model.GAP_LIMIT_RESET,
+                                    dpd_model.CAPTURE_TIMEOUT_RESET)
+    start = first_output + IDLE_OFFSET
+    assert code == capture.ERROR_NONE and x == transmit[:SAMPLES]
+    assert y == [sample for _, sample in feedback[start:start + SAMPLES]]
+    code, coefficients = dpd_model.Dpd().fit(x, y)
+    assert code == solver.ERROR_NONE, f"idle update: error {code}"
+
+    # Feedback counted from a command in any of these cycles must give another result
+    for command in range(40, IDLE_GAP_START, 20):
+        wrong_code, wrong_y = feedback_from(records, command + 1)
+        if wrong_code == capture.ERROR_NONE:
+            wrong_code, wrong = dpd_model.Dpd().fit(x, wrong_y)
+            assert wrong_code != solver.ERROR_NONE or wrong != coefficients, f"command in cycle {command}"
+        assert not gap or wrong_code == capture.ERROR_FB_GAP, f"command in cycle {command}"
+    saturated = builder.build(coefficients)[1]
+    print(f"idle update{' with a feedback gap' if gap else ''}: x(0) in plan cycle {first_output}, "
+          f"offset {IDLE_OFFSET}, {saturated} saturated entries")
+    return transmit, feedback, coefficients, saturated
+
+
+def idle_words(transmit, feedback, coefficients, saturated, gap):
+    """Words of one idle update, keyed by their offset in its section."""
+    header = [KIND_IDLE, dpd_model.ENERGY_FLOOR_RESET, dpd_model.LOAD_RATIO_RESET, solver.ERROR_NONE, saturated,
+              IDLE_OFFSET] + coefficients
+    header += [IDLE_LEAD, len(transmit), len(feedback), IDLE_GAP_START if gap else 0xFFFFFFFF,
+               IDLE_GAP_CYCLES if gap else 0]
+    assert len(header) == IDLE_HEADER + 5
+    return {
+        0: header,
+        TRANSMIT: [((q & 0x3FFF) << 14) | (i & 0x3FFF) for i, q in transmit],
+        IDLE_FEEDBACK: [(int(valid) << 24) | ((q & 0xFFF) << 12) | (i & 0xFFF) for valid, (i, q) in feedback],
+    }
+
+
 def main():
     rng = random.Random(41)
     updates = conversion_updates(rng) + [pivot_update(rng)]
+    idle_rng = random.Random(35)
+    idle_updates = [idle_words(*idle_update(idle_rng, gap), gap) for gap in (False, True)]
 
-    memory_words = {0: [MAGIC, len(updates)]}
+    memory_words = {0: [MAGIC, len(updates) + len(idle_updates)]}
     for index, (kind, transmit, feedback, floor, ratio, code, coefficients, row) in enumerate(updates):
         check_capture(transmit, feedback)
         saturated = builder.build(coefficients)[1] if code == solver.ERROR_NONE else 0
@@ -201,6 +313,11 @@ def main():
         memory_words[base] = [kind, floor, ratio, code, saturated, row] + (coefficients or [0] * 18)
         memory_words[base + TRANSMIT] = [((q & 0x3FFF) << 14) | (i & 0x3FFF) for i, q in transmit]
         memory_words[base + FEEDBACK] = [((q & 0xFFF) << 12) | (i & 0xFFF) for i, q in feedback]
+    for index, words in enumerate(idle_updates, start=len(updates)):
+        base = UPDATES + UPDATE_STRIDE * index
+        assert IDLE_FEEDBACK + len(words[IDLE_FEEDBACK]) <= UPDATE_STRIDE
+        for offset, section in words.items():
+            memory_words[base + offset] = section
 
     path = os.path.join(HERE, "corners.hex")
     with open(path, "w") as handle:
@@ -209,7 +326,7 @@ def main():
             handle.write(f"@{address:x}\n")
             for word in memory_words[address]:
                 handle.write(f"{word & 0xFFFFFFFF:08x}\n")
-    print(f"wrote {os.path.relpath(path, ROOT)}, {len(updates)} updates")
+    print(f"wrote {os.path.relpath(path, ROOT)}, {len(updates) + len(idle_updates)} updates")
 
 
 if __name__ == "__main__":

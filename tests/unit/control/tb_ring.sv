@@ -20,7 +20,9 @@ module tb_ring_copy (
 
   dpd_reset_sync u_core_rst_sync (.clk(core_clk), .reset_n_in(core_rst_n), .scan_mode(1'b0), .reset_out(rst));
   dpd_reset_sync u_ring_rst_sync (.clk(ring_clk), .reset_n_in(ring_rst_n), .scan_mode(1'b0), .reset_out(ring_rst));
-  dpd_reset_sync u_core_rst_seen (.clk(ring_clk), .reset_n_in(core_rst_n), .scan_mode(1'b0), .reset_out(core_rst_seen));
+  logic core_rst_caught;
+  dpd_reset_sync u_core_rst_catch (.clk(ring_clk), .reset_n_in(core_rst_n), .scan_mode(1'b0), .reset_out(core_rst_caught));
+  dpd_sync #(.WIDTH(1)) u_core_rst_seen (.clk(ring_clk), .data_in(core_rst_caught), .data_out(core_rst_seen));
   dpd_reset_sync u_ring_rst_seen (.clk(core_clk), .reset_n_in(ring_rst_n), .scan_mode(1'b0), .reset_out(ring_rst_seen));
 
   logic             access_valid;

@@ -16,6 +16,7 @@ module tb_update_ctrl;
   logic        solve_error;
   logic [2:0]  solve_error_code;
   logic        swap_armed;
+  logic        swap_arming;
   logic        capture_start;
   logic        stream_start;
   logic [5:0]  stream_passes;
@@ -53,7 +54,7 @@ module tb_update_ctrl;
     .solve_done          (solve_done),
     .solve_error         (solve_error),
     .solve_error_code    (solve_error_code),
-    .swap_armed          (swap_armed),
+    .swap_arming         (swap_arming),
     .capture_start       (capture_start),
     .stream_start        (stream_start),
     .stream_passes       (stream_passes),
@@ -169,6 +170,8 @@ module tb_update_ctrl;
   int build_count;
   logic build_running;
   logic build_end_marker;
+  logic builder_busy;
+  int drain_left;
 
   always_ff @(posedge clk_solve) begin
     if (rst) begin
@@ -178,6 +181,8 @@ module tb_update_ctrl;
       solve_error_code <= 3'd0;
       build_running <= 1'b0;
       build_end_marker <= 1'b0;
+      builder_busy <= 1'b0;
+      drain_left <= 0;
     end else begin
       solve_done <= 1'b0;
       solve_error <= 1'b0;
@@ -200,19 +205,34 @@ module tb_update_ctrl;
       if (build_start) begin
         build_running <= 1'b1;
         build_count <= 0;
+        builder_busy <= 1'b1;
+        drain_left <= 0;
       end else if (build_running) begin
         build_count <= build_count + 1;
         if (build_count == build_cycles) begin
           build_running <= 1'b0;
           build_end_marker <= 1'b1;
+          drain_left <= 4;
         end
+      end
+
+      // Drain the marker on the solve clock until it has left W3
+      if (!build_start && drain_left != 0) begin
+        drain_left <= drain_left - 1;
+        if (drain_left == 1) builder_busy <= 1'b0;
       end
     end
   end
 
-  // Actuator swap state on the free clock: the marker arms three stages later
+  // Actuator swap state on the free clock
+  // The marker passes W1, W2 and W3 and arms the swap as it leaves W3,
+  // unless a swap or the build's disarm takes that edge.
   logic [2:0] marker_stages;
   logic       frame_swap = 1'b0;
+  logic       swap;
+
+  assign swap = frame_swap & swap_armed;
+  assign swap_arming = marker_stages[2] & ~swap & ~build_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,7 +240,7 @@ module tb_update_ctrl;
       swap_armed <= 1'b0;
     end else begin
       marker_stages <= {marker_stages[1:0], build_end_marker};
-      if (build_start || (frame_swap && swap_armed)) begin
+      if (build_start || swap) begin
         swap_armed <= 1'b0;
       end else if (marker_stages[2]) begin
         swap_armed <= 1'b1;
@@ -272,6 +292,55 @@ module tb_update_ctrl;
     solve_done_last <= solve_done;
   end
 
+  // Watch the end of each build at mid-cycle
+  // The solve gate must let through the edge that arms the swap, at which the
+  // builder's drain ends, and then exactly three more edges. A build started
+  // within those cycles opens it again, so such an end is not counted. The
+  // reset is taken as the last edge saw it, since the stimulus changes it at
+  // mid-cycle.
+  int solve_edges = 0;
+  int edges_at_arming;
+  int gate_watch = 0;
+  int gate_checks = 0;
+  int armings = 0;
+  logic arming_seen = 1'b0;
+  logic rst_taken = 1'b1;
+
+  always @(posedge clk_solve) solve_edges++;
+
+  always @(posedge clk) rst_taken <= rst;
+
+  always @(negedge clk) begin
+    if (rst_taken) begin
+      gate_watch = 0;
+    end else begin
+      if (phase == PHASE_BUILD && swap_armed && !build_start) fail("busy in the build phase with the swap armed");
+      if (arming_seen) begin
+        if (busy || phase != PHASE_IDLE || !swap_armed) begin
+          fail($sformatf("busy %0d, phase %0d, armed %0d after the edge that armed the swap", busy, phase, swap_armed));
+        end
+        if (builder_busy) fail("builder still draining after the edge that armed the swap");
+        edges_at_arming = solve_edges;
+        gate_watch = 4;
+        armings++;
+      end else if (gate_watch > 0) begin
+        if (phase == PHASE_SOLUTION || phase == PHASE_BUILD) begin
+          gate_watch = 0;
+        end else begin
+          gate_watch--;
+          if (gate_watch == 0) begin
+            gate_checks++;
+            if (solve_edges - edges_at_arming != 3) begin
+              fail($sformatf("solve gate let %0d edges through after the arming edge, expected 3",
+                             solve_edges - edges_at_arming));
+            end
+          end
+        end
+      end
+    end
+    arming_seen = !rst_taken && swap_arming && phase == PHASE_BUILD;
+  end
+
   task automatic fail(input string message);
     errors++;
     $display("ERROR at cycle %0d: %s", cycle, message);
@@ -299,9 +368,11 @@ module tb_update_ctrl;
   endtask
 
   // Run one update and check its outcome
+  // Count the cycles from the one after the command to the one whose edge
+  // arms the swap, both included, at mid-cycle.
   task automatic run_update(input string name, input int expected_error, input int expected_builds);
-    int start_cycle;
-    int armed_cycle;
+    int counted;
+    int armed_count;
     int builds_before;
     int captures_before;
     logic [2:0] phases_seen;
@@ -309,21 +380,22 @@ module tb_update_ctrl;
     captures_before = capture_starts;
     @(negedge clk);
     update_command = 1'b1;
-    start_cycle = cycle;
     @(negedge clk);
     update_command = 1'b0;
+    counted = 1;
     if (!busy || phase != PHASE_CAPTURE) fail({name, ": not in the capture phase after the command"});
     if (error !== ERROR_NONE) fail({name, ": error not cleared at the start"});
-    armed_cycle = -1;
+    armed_count = -1;
     phases_seen = 3'd0;
     while (busy) begin
       if (phase > phases_seen) phases_seen = phase;
-      if (cycle - start_cycle > 2000) begin
+      if (swap_arming && armed_count < 0 && build_starts > builds_before) armed_count = counted;
+      if (counted > 2000) begin
         fail({name, ": watchdog"});
         break;
       end
       @(negedge clk);
-      if (swap_armed && armed_cycle < 0 && build_starts > builds_before) armed_cycle = cycle;
+      counted++;
     end
     if (capture_starts != captures_before + 1) fail({name, ": capture started more than once"});
     if (build_starts != builds_before + expected_builds) fail({name, ": wrong number of builds"});
@@ -331,11 +403,46 @@ module tb_update_ctrl;
     if (expected_error == 0) begin
       if (phases_seen != PHASE_BUILD) fail({name, ": did not reach the build"});
       if (stream_passes_seen != 54) fail($sformatf("%s: %0d passes", name, stream_passes_seen));
-      if (int'(update_cycles) != armed_cycle - start_cycle) begin
-        fail($sformatf("%s: update_cycles %0d, expected %0d", name, update_cycles, armed_cycle - start_cycle));
+      if (armed_count < 0 || int'(update_cycles) != armed_count) begin
+        fail($sformatf("%s: update_cycles %0d, expected %0d", name, update_cycles, armed_count));
       end
     end
     $display("step %s: error %0d, update_cycles %0d", name, error, update_cycles);
+  endtask
+
+  // Send a command in the first cycle after the edge that arms the swap
+  task automatic command_after_arming(input string name, input logic first_update, input logic second_update);
+    int waited;
+    int captures_before;
+    int builds_before;
+    logic [2:0] taken_phase;
+    repeat (8) @(negedge clk);
+    captures_before = capture_starts;
+    builds_before = build_starts;
+    command(first_update, !first_update);
+    waited = 0;
+    while (!(swap_arming && phase == PHASE_BUILD) && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!swap_arming) fail({name, ": swap never armed"});
+    @(negedge clk);
+    update_command = second_update;
+    build_command = !second_update;
+    @(negedge clk);
+    update_command = 1'b0;
+    build_command = 1'b0;
+    taken_phase = phase;
+    if (!busy || phase != (second_update ? PHASE_CAPTURE : PHASE_BUILD)) begin
+      fail($sformatf("%s: command after the arming edge not taken, busy %0d, phase %0d", name, busy, phase));
+    end
+    wait_idle(3000);
+    if (capture_starts != captures_before + int'(first_update) + int'(second_update) || build_starts != builds_before + 2) begin
+      fail($sformatf("%s: %0d captures and %0d builds", name, capture_starts - captures_before,
+                     build_starts - builds_before));
+    end
+    if (error !== ERROR_NONE || !swap_armed) fail($sformatf("%s: error %0d, armed %0d at the end", name, error, swap_armed));
+    $display("step %s: phase %0d after the command, error %0d, armed %0d", name, taken_phase, error, swap_armed);
   endtask
 
   initial begin
@@ -440,6 +547,18 @@ module tb_update_ctrl;
     if (error !== ERROR_NONE || busy !== 1'b0) fail($sformatf("error %0d, busy %0d after a reset while idle", error, busy));
     $display("step reset while idle: error %0d", error);
     run_update("update after an idle reset", 0, 1);
+
+    // Commands in the first cycle after the arming edge are taken
+    command_after_arming("update after a build", 1'b0, 1'b1);
+    command_after_arming("build after a build", 1'b0, 1'b0);
+    command_after_arming("build after an update", 1'b1, 1'b0);
+    command_after_arming("update after an update", 1'b1, 1'b1);
+
+    // Check the gate at every build's end but three followed at once by a build,
+    // one among the commands while busy and two after the arming edge
+    repeat (8) @(negedge clk);
+    $display("step solve gate: %0d of %0d build ends checked", gate_checks, armings);
+    if (armings != 19 || gate_checks != armings - 3) fail("build ends missed by the solve gate check");
 
     if (errors == 0) begin
       $display("PASS");
