@@ -18,7 +18,9 @@ layout run, when its trial synthesis had run and no floorplan or placement.
 D1 to D4 come from a review of the two-lane derivative's plan
 (specification, Two-lane derivative) before its first layout run, with its
 first synthesis run before the review, and D5 was found when the 4.0
-sources were measured against that plan. The review of the spare-cell plan
+sources were measured against that plan. F1 to F3 are faults of the 1.0 RTL
+that every release up to 4.0 carries, each shown by its failing case, and
+mended in releases 1.4, 2.1, 3.1 and 4.1. The review of the spare-cell plan
 worked three fixes through the plan on the 1.1 netlist and placement: the
 reset value of ``u_regs.gap_limit[4]`` flipped (one NOR2, 32 um of wire), a
 new address 0x0B read into ``access_rdata[0]`` (8 spares of one cluster,
@@ -501,6 +503,46 @@ planned.
      - low
      - As for D3, full load is measured over the update's own window.
      - The window line of the idle power check.
+   * - F1
+     - An update commanded while the transmitter is off, with feedback valid
+       throughout. The capture counted feedback, its skipped samples and its
+       gaps from its opening, two cycles after the command, so y(0) came
+       from about 325 cycles before x(0) and the fit paired samples from
+       different times. A feedback pause longer than ``GAP_LIMIT`` before
+       x(0) failed the update with code 2.
+     - high
+     - Feedback is counted only from x(0)'s cycle (``tx_started``), in the
+       RTL and in the reference model. ``CAPTURE_TIMEOUT`` still counts from
+       the command.
+     - Corner bench ``idle_capture``, unit bench ``capture`` (late transmit,
+       pauses before and after x(0)).
+   * - F2
+     - A ``STATUS`` read in the cycle after the edge that arms the swap at
+       the end of a build read busy, phase 4 and armed together (0x43), and
+       a command in that cycle was ignored, since the phase left the build
+       one edge after ``swap_armed`` rose.
+     - low
+     - The phase ends at the edge that sets ``swap_armed`` (``swap_arming``
+       from the actuator). ``UPDATE_CYCLES`` counts to that edge, one cycle
+       fewer than before, and the solver's gate keeps its last edges.
+     - Corner bench ``build_status``, unit bench ``update_ctrl``.
+   * - F3
+     - ``core_rst_seen`` was set asynchronously by ``core_rst_n`` and steered
+       the ring node's and crossing's state machines with no synchronizer. A
+       reset falling just before a ring edge could reach ``ring_state`` and
+       ``request`` at different edges and leave ``request`` high for ever, or
+       start the node's access with no start pulse, and the ring then
+       answered no access until another reset.
+     - high
+     - A ``dpd_reset_sync`` catches the core reset on ``ring_clk`` and a
+       ``dpd_sync`` resamples it, so ``core_rst_seen`` changes at ring edges
+       alone and a pulse of any length is still seen. The crossing holds
+       each answer for three ring edges before it reports it, so that an
+       answer given just before a reset still ends with status 1. The
+       crossing waiver of scheme ``other`` names only core registers.
+     - Unit bench ``ring_reset`` (one flop forced to take the reset an edge
+       late, for each of ten flops), ``ring``, and the sign-off's
+       ``crossings``.
 
 The review of 1.3 also worked these through and found that they hold: a
 ``STATUS`` read in the cycle of the first clipped sample reads 0, a

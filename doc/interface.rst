@@ -114,13 +114,16 @@ Code Name                 Cause
 0    none                 the update armed a swap
 1    transmit gap         ``tx_out_valid`` stayed low for more than ``GAP_LIMIT`` cycles during the capture
 2    feedback gap         ``fb_in_valid`` stayed low for more than ``GAP_LIMIT`` cycles during the capture
-3    capture timeout      the capture had not ended ``CAPTURE_TIMEOUT`` cycles after it started
+3    capture timeout      the capture had not ended ``CAPTURE_TIMEOUT`` + 1 cycles after the cycle in which the
+                          command reached the core (its last sample, x(1023) on ``tx_out`` or y(1023) on
+                          ``fb_in``, came later)
 4    energy floor         an unloaded diagonal entry of the matrix is below ``ENERGY_FLOOR``
 5    pivot                a pivot of the factorization is below half the diagonal load
 ==== ==================== ===================================================================
 
-A gap is counted from the first sample of the stream's capture, so the
-``CAPTURE_OFFSET`` samples that are skipped count as samples.
+A gap is counted from the first to the last sample of the stream's capture,
+so the ``CAPTURE_OFFSET`` samples that are skipped count as samples, and a
+transmit gap after x(1023) while the feedback capture goes on is no error.
 
 Requests that can meet
 ----------------------
@@ -138,10 +141,11 @@ a build starts while a swap is armed                  the build disarms the swap
 ``COMMAND.swap`` with no swap armed                   no effect
 ``COMMAND`` with several bits set                     update wins over build; swap acts as above, independently
 a ring access while the core is in reset              answered with status 1; no register is touched.
-                                                      This holds until the second ``ring_clk`` edge after
-                                                      ``core_rst_n`` rises
+                                                      This holds while the ring side sees the reset (see
+                                                      Resets)
 the core is reset during an update                    the update ends; the tables keep their contents, bank 0
-                                                      becomes active, no swap is armed and ``STATUS`` reads 0
+                                                      becomes active, no swap is armed and ``STATUS`` reads 0;
+                                                      a build that the reset cuts leaves its bank partly written
 the core is reset during a ring access                answered with status 1; a write may or may not have been made
 the ring is reset during a ring access                the access is lost with no response; the core completes it
                                                       or not, and is ready for the next one once the ring leaves reset
@@ -168,8 +172,8 @@ Register ring
 
 The ring carries 8-bit bytes, one in each ``ring_clk`` cycle with
 ``ring_in_valid`` high. A frame is six bytes in consecutive cycles. A cycle
-with ``ring_in_valid`` low ends any frame, and a frame cut short is not
-acted on. A node takes a byte as a header only if ``ring_in_valid`` was low
+with ``ring_in_valid`` low ends any frame. A frame cut short is not acted on,
+and a node forwards as much of one for another node as came. A node takes a byte as a header only if ``ring_in_valid`` was low
 in the cycle before, so after a reset or a cut frame it waits for the next
 idle cycle. A frame is:
 
@@ -194,13 +198,13 @@ byte leaves ``ring_out`` one ``ring_clk`` cycle after it arrived. A request
 that reaches the host again was taken by no node.
 
 The response carries the address, and for a read the register's value, for a
-write the data written. Its status is:
+write the request's data as sent. Its status is:
 
 ====== =============================================================
 Status Meaning
 ====== =============================================================
 0      done
-1      the core was in reset, or was reset during the access
+1      the core was in reset, or was reset during the access; a read returns 0
 2      no register at this address; a write is ignored, a read returns 0
 ====== =============================================================
 
@@ -227,13 +231,17 @@ Address      Name                  Access Reset       Fields
                                                       update or build (cleared when one starts)
 0x03         ``CAPTURE_OFFSET``    RW     0           bits 7:0: feedback samples skipped
 0x04         ``GAP_LIMIT``         RW     16          bits 15:0: longest gap in a captured stream, in cycles
-0x05         ``CAPTURE_TIMEOUT``   RW     4000        bits 15:0: longest capture, in cycles
+0x05         ``CAPTURE_TIMEOUT``   RW     4000        bits 15:0: longest time from ``COMMAND.update`` to the
+                                                      capture's end, in cycles
 0x06         ``ENERGY_FLOOR``      RW     0x3780_0000 FP32: least unloaded diagonal entry (2^-16)
 0x07         ``LOAD_RATIO``        RW     see below   FP32: ρ, the diagonal load as a share of the mean
                                                       unloaded diagonal
-0x08         ``SATURATED``         R      0           bits 7:0: table entries saturated by the last build
+0x08         ``SATURATED``         R      0           bits 7:0: table entries saturated by the last build,
+                                                      counted from 0 while a build runs
 0x09         ``UPDATE_CYCLES``     R      0           bits 16:0: cycles from ``COMMAND.update`` to the
-                                                      swap being armed
+                                                      swap being armed. Counts from 0 while an update runs,
+                                                      and after an error holds the cycles from the command
+                                                      to the error
 0x0A         ``CLIPPED``           R      0           bits 15:0: output samples clipped since the last read
                                                       of ``CLIPPED`` (see below); cleared by a read.
                                                       Added in 1.1
@@ -242,8 +250,10 @@ Address      Name                  Access Reset       Fields
                                                       j = 3m + (k−1)/2 for order k = 1, 3, 5 and tap m = 0, 1, 2
 ============ ===================== ====== =========== ============================================================
 
-The reset value of ``LOAD_RATIO`` is given in the specification, Solver
-section.
+An update takes ``CAPTURE_OFFSET``, ``GAP_LIMIT`` and ``CAPTURE_TIMEOUT`` when
+it starts. A write to ``LOAD_RATIO`` while an update runs may or may not act
+on it. The reset value of ``LOAD_RATIO`` is given in the specification,
+Solver section.
 
 ``CLIPPED`` (added in release 1.1) counts the output samples that left with
 ``tx_out_valid`` high and ``CONTROL.bypass`` 0 and whose ``tx_out_i`` or
@@ -290,8 +300,19 @@ reset leaves the synchronizer at the second ``core_clk`` edge after
 ``core_rst_n`` rises, so samples at the first two edges are dropped and the
 first sample taken is the one at the third edge. When ``core_rst_n`` rises
 within an edge's setup window, that edge may not count, and the first sample
-taken is then the one at the fourth edge. The ring answers each request with
-status 1 until the second ``ring_clk`` edge after ``core_rst_n`` rises.
-While ``ring_rst_n`` is low, and at the first two ``ring_clk`` edges after it
-rises, ``ring_out_valid`` is low and ring bytes are dropped. A ring node then
-takes a header only after an idle cycle. The transmit path keeps running.
+taken is then the one at the fourth edge.
+
+The ring side sees a core reset of any length from the second ``ring_clk``
+edge after ``core_rst_n`` falls until the fourth edge after it rises, each
+one edge later where ``core_rst_n`` changes in an edge's setup window. It
+answers each request that starts in that time with status 1, and ends with
+status 1 each access in progress when ``core_rst_n`` falls. An access starts
+at the ring edge that takes the request's last byte, and is in progress until
+the ring side takes the core's answer, two or three ``ring_clk`` edges after
+the core gives it.
+
+``ring_out_valid`` falls by the second ``ring_clk`` edge after ``ring_rst_n``
+falls. From then until the second ``ring_clk`` edge after it rises,
+``ring_out_valid`` is low and ring bytes are dropped. A ring node then takes a
+header only after an idle cycle at the third ``ring_clk`` edge or later. The
+transmit path keeps running.

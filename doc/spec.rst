@@ -126,9 +126,10 @@ tables, the coefficients and the armed state stay as they were.
 
 Capture
     ``u_cap`` stores 1,024 consecutive actuator output samples (the PA input)
-    and 1,024 feedback samples that start ``CAPTURE_OFFSET`` feedback samples
-    later, two samples to a 64-bit word. A gap in either valid stream longer
-    than ``GAP_LIMIT``, or a capture still running after ``CAPTURE_TIMEOUT``,
+    and 1,024 feedback samples, counted from the first output sample's cycle
+    and starting ``CAPTURE_OFFSET`` valid feedback samples later, two samples
+    to a 64-bit word. A gap in either valid stream longer than ``GAP_LIMIT``,
+    or a capture still running ``CAPTURE_TIMEOUT`` cycles after the command,
     aborts the update. Rows taken across a transmit stop would pair samples
     from different bursts.
 
@@ -295,11 +296,14 @@ and the ``ring_clk`` domain toggle. This is the idle state of the power target.
 ``rst`` is the synchronized core reset, active high, on ``clk``, and
 ``ring_rst`` the synchronized ring reset on ``ring_clk``. ``dpd_reset_sync``
 asserts its output asynchronously and releases it after two edges of its
-clock, and passes the raw reset straight through when ``scan_mode`` is 1. Two
-more reset synchronizers give each side the other's reset, ``core_rst_seen``
-on ``ring_clk`` from ``core_rst_n`` and ``ring_rst_seen`` on ``clk`` from
-``ring_rst_n``. Because they assert asynchronously, a reset pulse of any
-length is seen by the other side.
+clock, and passes the raw reset straight through when ``scan_mode`` is 1.
+``ring_rst_seen`` on ``clk`` gives the core side the ring reset the same way,
+and the crossing's core side takes it only as a reset. The ring node and the
+crossing's ring side steer their state machines on ``core_rst_seen``, so it
+changes only at ``ring_clk`` edges. A ``dpd_reset_sync`` on ``ring_clk``
+(``u_core_rst_catch``) catches a core reset of any length, and a ``dpd_sync``
+(``u_core_rst_seen``) resamples its output. Every ring-side register then
+takes the core reset at the same edge.
 
 Every register resets synchronously except the reset synchronizers' own flops,
 so every flop has an SDFH scan twin. Datapath registers carry no reset. SRAMs
@@ -317,7 +321,8 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     ``table_write_addr[5:0]``, ``table_write_data[27:0]`` (registered stage W3 of the
     write path is inside the actuator), ``swap_disarm`` (pulse, from the update control
     when a build starts), ``swap_command`` (pulse, from the register file).
-    Outputs: ``tx_out_*``, ``act_wake``, ``active_bank``, ``swap_armed``, and since
+    Outputs: ``tx_out_*``, ``act_wake``, ``active_bank``, ``swap_armed``,
+    ``swap_arming`` (high in the cycle whose edge sets ``swap_armed``), and since
     1.1 ``clip_sample`` (an output sample that was clamped, with bypass 0).
 
     The swap state (``active_bank``, ``swap_armed``) is on ``clk``. A swap is taken
@@ -388,7 +393,7 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
 
 ``dpd_update_ctrl`` (``u_seq``), clock ``clk``
     Inputs: ``rst``, ``update_command``, ``build_command`` (pulses), the unit
-    done and error pulses and codes, ``swap_armed``.
+    done and error pulses and codes, ``swap_arming``.
     Outputs: ``capture_start``, ``stream_start``, ``stream_passes``,
     ``corr_start``, ``solve_start``, ``build_start`` (pulses), ``cap_wake``,
     ``corr_wake``, ``solve_wake``, ``solve_owns_memory`` (selects the solver's
@@ -399,8 +404,9 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     An update runs capture, then correlation (``stream_start`` with
     ``stream_passes`` = ceil(54 / ``CORR_LANES``) and ``corr_start`` in the same
     cycle), then solution, then build. The update ends when ``swap_armed``
-    rises after the build. ``update_cycles`` counts from the cycle after
-    ``update_command`` to that rise. Error pulses end it at once with their code.
+    rises after the build: the phase returns to idle at the edge that sets it.
+    ``update_cycles`` counts from the cycle after ``update_command`` to that
+    rise. Error pulses end it at once with their code.
 
 ``dpd_regs`` (``u_regs``), clock ``clk``
     Register file of the interface description. Inputs: ``rst``, the access
@@ -424,8 +430,11 @@ parts. Unless stated, a pulse lasts one cycle of the unit's clock.
     flag and data held stable. The core side sees it through ``dpd_sync``, makes
     one access on the register file, holds the read data and status stable and
     raises ``acknowledge``, which the ring side sees through ``dpd_sync``. The
-    ring side then takes the data, drops ``request`` and reports done, and the
-    core side drops ``acknowledge`` when it sees ``request`` low. After its own
+    ring side then takes the data and drops ``request``, and the core side drops
+    ``acknowledge`` when it sees ``request`` low. The ring side holds the answer
+    for three edges (``RING_CONFIRM``) and reports done unless
+    ``core_rst_seen`` rises meanwhile, since an answer given just before a core
+    reset can arrive up to two edges ahead of ``core_rst_seen``. After its own
     reset or the other side's (``ring_rst_seen``), the core side acts on no
     request until it has seen ``request`` low, so an access is never made twice.
     The ring side never raises ``request`` while ``core_rst_seen`` is high. An
@@ -507,8 +516,9 @@ Reset            Effect
                  Samples on ``tx_in_*`` and ``fb_in_*`` are dropped and ``tx_out_valid``
                  is low. An update in progress ends, and ``STATUS`` reads 0. The tables keep their
                  contents, but bank 0 becomes active and no swap is armed. ``core_rst_seen``
-                 rises at once, and the ring side answers every access with status 1 and
-                 ends an access in progress with status 1.
+                 rises at the second ``ring_clk`` edge, or the third, and the ring side then
+                 answers every access with status 1 and ends an access in progress with
+                 status 1.
 ``ring_rst_n``   The ring node and the ring side of the crossing take their reset values,
                  ring bytes are dropped and ``ring_out_valid`` is low. An access in
                  progress is lost with no response. The core side sees ``ring_rst_seen``,
@@ -516,10 +526,11 @@ Reset            Effect
                  takes another one. The transmit path and an update keep running.
 ================ ========================================================================
 
-``core_rst_seen`` is released two ``ring_clk`` edges after ``core_rst_n``
-rises, and the core's own ``rst`` two ``core_clk`` edges after. An access that
-starts on the ring side before that second ring edge is therefore answered
-with status 1, even though the core may already run.
+``core_rst_seen`` is released four ``ring_clk`` edges after ``core_rst_n``
+rises, two in ``u_core_rst_catch`` and two in ``u_core_rst_seen``, and the
+core's own ``rst`` two ``core_clk`` edges after. An access that starts on the
+ring side before that fourth ring edge is therefore answered with status 1,
+even though the core may already run.
 
 The minimum length covers every clock edge, pipeline and handshake that the
 reset must clear. In the core, counted in ``core_clk`` edges after
@@ -540,15 +551,18 @@ Edge What happens
 So the core's own logic needs four edges, and the interface's 16 ``core_clk``
 cycles leave a wide margin.
 
-The crossing needs the ring side to see the core's reset and drop
-``request`` before the core side leaves reset, so that the first value of
-``request`` that the core side passes after its reset is low. ``core_rst_seen``
-rises at once, because its synchronizer asserts asynchronously, and the ring
-side must drop ``request`` within two ``ring_clk`` edges (the first edge may fall inside
-the setup window). The core side's ``dpd_sync`` then needs two ``core_clk``
-edges. That is at most 2 × 10 + 2 × 0.909 = 21.8 ns, inside the 3 ``ring_clk``
-periods (30 ns) that the interface asks for, so about 8 ns remain. A ring
-reset needs the same in the other direction. The ring registers, ``request``
+The crossing needs the ring side to see every core reset.
+``u_core_rst_catch`` sets at once, so a reset of any length is caught.
+``core_rst_seen`` rises at the second ``ring_clk`` edge after ``core_rst_n``
+falls, or the third where the fall lies in the first edge's setup window,
+and the ring side drops ``request`` at the next edge, at most 40 ns after
+the fall. The core side may leave its
+reset before that, since it then waits in ``CORE_BLOCKED`` until it sees
+``request`` low, so a request that the ring side ends with status 1 is never
+performed. The ring side raises no new ``request`` while ``core_rst_seen`` is
+high, which lasts until the fourth ``ring_clk`` edge after ``core_rst_n``
+rises. A ring reset needs the ring side's ``request`` low before the core
+side acts again. The ring registers, ``request``
 among them, clear by the second ``ring_clk`` edge, and the core side sees
 ``request`` low two ``core_clk`` edges later, well before the ring side leaves
 reset.
