@@ -44,12 +44,14 @@ defines = ["DPD_TB_PROBES"]
 plusargs = ["+test=workload", "+test=idle", "+test=transmit", "+test=commands", "+test=solver", "+test=capture_errors", "+test=clipping"]
 
 # Corner cases: conversion at every magnitude, pivot sign, refused swap, scan-mode reset,
+# an update commanded with the transmitter off, STATUS across a build's end,
 # and every clock-gate cell clocked by core_clk through a probe on the cell
 [[extra_bench]]
 top = "dpd_corner_tb"
 files = ["build/lanes2/src/tb/dpd_tb_pkg.sv", "tests/bench/dpd_corner_probes.sv", "tests/bench/dpd_corner_tb.sv"]
 defines = ["DPD_TB_CLIP_FLAG"]
-plusargs = ["+test=conversion +from=0 +to=3", "+test=conversion +from=4 +to=7", "+test=pivot", "+test=swap", "+test=scan_reset"]
+plusargs = ["+test=conversion +from=0 +to=3", "+test=conversion +from=4 +to=7", "+test=pivot", "+test=swap", "+test=scan_reset",
+            "+test=idle_capture", "+test=build_status"]
 
 # Scan chains are stitched after placement
 [[inserted]]
@@ -84,8 +86,16 @@ reason = "held stable while acknowledge is high; the ring side takes them only a
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_rst_seen.stage_first", "u_core_rst_seen.stage_second", "u_core_rst_sync.stage_first", "u_core_rst_sync.stage_second"]
-reason = "core reset into its own synchronizer and the ring side's, which assert asynchronously and release after two edges"
+to = ["u_core_rst_sync.stage_first", "u_core_rst_sync.stage_second", "u_core_rst_catch.stage_first", "u_core_rst_catch.stage_second"]
+reason = "core reset into its own synchronizer and the ring side's catching flops, which assert asynchronously and release after two edges"
+
+# Core reset into the ring side as data
+[[crossing]]
+scheme = "synchroniser"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst_seen.stage_first"]
+reason = "the ring node and crossing steer their state machines on the core reset, so the catching flops' output is resampled by a two-flop dpd_sync and core_rst_seen changes only at ring_clk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -94,11 +104,13 @@ from = ["ring_rst_n"]
 to = ["u_ring_rst_seen.stage_first", "u_ring_rst_seen.stage_second", "u_ring_rst_sync.stage_first", "u_ring_rst_sync.stage_second"]
 reason = "ring reset into its own synchronizer and the core side's, which assert asynchronously and release after two edges"
 
-# Asynchronous assertion of the synchronized core reset
+# Asynchronous assertion of the synchronized core reset, into core_clk registers alone
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["core_rst_n"]
+to = ["act_enable", "cap_enable", "corr_enable", "solve_enable", "w1_*", "w2_*", "u_act.*", "u_basis.*", "u_build.*",
+      "u_cap.*", "u_corr.*", "u_regs.*", "u_seq.*", "u_solve.*", "u_xing.access_valid", "u_xing.acknowledge", "u_xing.core_state"]
 reason = "the synchronized core reset asserts asynchronously and every core register takes it synchronously; a register that misses the assertion edge takes the reset at the next edge, since a reset lasts at least 16 core_clk cycles, and the release is synchronized"
 
 # Hand-off views of 4.0, rebuilt by make lanes2-views
