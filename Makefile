@@ -5,20 +5,14 @@ SHELL := /bin/bash
 
 SIGNOFF ?= signoff
 CONFIG := signoff/dpd.toml
-ECO1_CONFIG := signoff/dpd_eco1.toml
-ECO2_CONFIG := signoff/dpd_eco2.toml
-ECO3_CONFIG := signoff/dpd_eco3.toml
 ECO1_DIR ?= build/eco1
-ECO2_DIR ?= build/eco2
 ECO3_DIR ?= build/eco3
-export ECO1_DIR ECO2_DIR ECO3_DIR
+export ECO1_DIR ECO3_DIR
 
 include tools/tools.mk
 include flow/flow.mk
-include flow/eco1.mk
-include flow/eco2.mk
-include flow/eco3.mk
 include flow/levels.mk
+include flow/lanes1.mk
 include flow/compact.mk
 include flow/fast.mk
 include flow/lanes2.mk
@@ -32,21 +26,16 @@ include tools/census.mk
 .PHONY: help test unit signoff
 
 help:
-	@echo "make test      checks of every landing (specification, bench, flow to placement, equivalence, each level's constraints)"
-	@echo "make unit      unit testbenches (make unit-eco1, unit-eco3: those that 1.1 and 1.3 touch, on their sources)"
-	@echo "make synth     synthesis"
-	@echo "make place     floorplan, scan and placement"
-	@echo "make finish    clock trees, routing, ECO, final database and GDS"
-	@echo "make eco1      release 1.1: the patched sources, their synthesis and the ECO on the 1.0 layout"
-	@echo "make eco2      release 1.2: spare cells on the 1.1 layout"
-	@echo "make eco3      release 1.3: the clip flag in metal on the spares of the 1.2 layout"
-	@echo "make compact   release 2.0: the compact derivative, the flow's stages on the 1.3 sources"
-	@echo "make fast      release 3.0: the 1,228.8 MHz speed grade, the flow's stages on the 1.3 sources"
-	@echo "make lanes2    release 4.0: the two-lane derivative, the flow's stages on the 1.3 sources with two lanes"
-	@echo "make views     hand-off views of the 1.3 layout in build/views (compact-views, fast-views, lanes2-views: 2.0, 3.0, 4.0)"
-	@echo "make checks    the project's own checks on the four 1.x layouts, and on the 1.3 views (compact-checks, fast-checks, lanes2-checks)"
-	@echo "make census    the router's timer against the sign-off timer on every combinational cell, and on the 3.0 block (after make fast-views)"
-	@echo "make signoff   the seven layouts from a clean checkout, then their sign-offs and the own checks"
+	@echo "make test      checks of every landing (specification, bench, flows to placement, equivalence, each level's constraints)"
+	@echo "make unit      unit testbenches (make unit-eco1, unit-eco3: those that the 1.1 and 1.3 patches touch, on their sources)"
+	@echo "make lanes1    release 1.4: the 1.3 function, the flow's stages in the 1.x slot, in build/lanes1"
+	@echo "make compact   release 2.1: the compact derivative, the flow's stages on the 1.3 sources"
+	@echo "make fast      release 3.1: the 1,228.8 MHz speed grade, the flow's stages on the 1.3 sources"
+	@echo "make lanes2    release 4.1: the two-lane derivative, the flow's stages on the 1.3 sources with two lanes"
+	@echo "make lanes1-views compact-views fast-views lanes2-views   hand-off views of 1.4, 2.1, 3.1 and 4.1"
+	@echo "make checks    the project's own checks on the 1.4 layout and its views (compact-checks, fast-checks, lanes2-checks)"
+	@echo "make census    the router's timer against the sign-off timer on every combinational cell, and on the 3.1 block (after make fast-views)"
+	@echo "make signoff   the four layouts from a clean checkout, then their sign-offs and the own checks"
 
 # Run the checks of every landing
 test:
@@ -68,12 +57,11 @@ ECO3_UNITS ?= regs
 unit-eco3: $(ECO3_DIR)/design.json
 	$(foreach name,$(ECO3_UNITS),UNIT_ROOT=$(ECO3_DIR)/src tools/unit.sh $(name) &&) true
 
-# Release 1.1: the 1.0 sources with the ECO patch, in a copy under build
+# Sources of the 1.1 function: the 1.0 sources with the first patch, in a copy under build
 ECO1_PATCH := eco/clipped.patch
 ECO1_SOURCES := design.json $(sort $(shell find rtl tb model sim tests/netlist tests/cases tests/unit -type f -not -name '*.pyc'))
-.PHONY: eco1-sources eco1-synth
+.PHONY: eco1-sources eco3-sources
 eco1-sources: $(ECO1_DIR)/design.json
-eco1-synth: $(ECO1_DIR)/synth/dpd.v
 
 $(ECO1_DIR)/sources.sum: $(ECO1_PATCH) $(ECO1_SOURCES) scripts/eco_design.py content-check
 	$(record_inputs)
@@ -85,27 +73,31 @@ $(ECO1_DIR)/design.json: $(ECO1_DIR)/sources.sum
 	patch -s -p1 -d $(ECO1_DIR)/src < $(ECO1_PATCH)
 	python3 scripts/eco_design.py move $(ECO1_DIR)/src/design.json $(ECO1_DIR)/src > $@
 
-# Reference netlist of the patched RTL, for equivalence
-$(ECO1_DIR)/synth/synth.sum: $(ECO1_DIR)/sources.sum $(ECO1_DIR)/design.json tools/synth.tcl $(FUNC_SDC) \
-		$(KIT_DIR)/tech.lef content-check
-	$(record_inputs)
-$(ECO1_DIR)/synth/dpd.v: $(ECO1_DIR)/synth/synth.sum
-	$(call run_stage,synthesis of 1.1,$(SYNTH) $(ECO1_DIR)/synth $(KIT_DIR) $(FUNC_SDC) \
-		$$(python3 scripts/eco_design.py files $(ECO1_DIR)/design.json),$(ECO1_DIR)/synth/synth.log)
-	@grep -h "^cells\|^registers\|^area" $(ECO1_DIR)/synth/synth.log | sort -u
+# Sources of the 1.3 function: those of 1.1 with the clip flag patch
+ECO3_PATCH := eco/clipping.patch
+eco3-sources: $(ECO3_DIR)/design.json
 
-# Build the seven layouts to GDS and the views, then run the sign-offs and the own checks
-# The views are those of 1.3, 2.0, 3.0 and 4.0, which their sign-offs hold to the committed ones.
-# Two sign-offs run at a time, at 6 cores each: 1.0 while the ECOs build, and
-# 1.3 once its layout is built, then 1.1 after 1.0, 1.2 after 1.3, 2.0
-# after 1.1, 3.0 after 1.2 and 4.0 after 2.0. With make -j 4 the own checks run beside them.
-# A sign-off run keeps its exit status in build/signoff-status, so that the
-# level's own checks run whatever its verdict. make signoff then fails if any
-# sign-off failed, and make signoff-1.0 (and the others) if its own did.
-SIGNOFF_JOBS ?= 6
+$(ECO3_DIR)/sources.sum: $(ECO1_DIR)/sources.sum $(ECO1_DIR)/design.json $(ECO3_PATCH) \
+		scripts/eco_design.py content-check
+	$(record_inputs)
+$(ECO3_DIR)/design.json: $(ECO3_DIR)/sources.sum
+	rm -rf $(ECO3_DIR)/src
+	mkdir -p $(ECO3_DIR)
+	cp -r $(ECO1_DIR)/src $(ECO3_DIR)/src
+	patch -s -p1 -d $(ECO3_DIR)/src < $(ECO3_PATCH)
+	python3 scripts/eco_design.py move $(ECO3_DIR)/src/design.json $(ECO3_DIR)/src > $@
+
+# Build the four layouts to GDS and their views, then run the sign-offs and the own checks
+# The sign-offs run one at a time, 1.4 first, since 4.1's idle check reads
+# the 1.4 layout over the same window. With make -j 4 the own checks run
+# beside them. A sign-off run keeps its exit status in build/signoff-status,
+# so that the level's own checks run whatever its verdict. make signoff then
+# fails if any sign-off failed, and make signoff-1.4 (and the others) if its
+# own did.
+SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 SIGNOFF_STATUS_DIR := build/signoff-status
-SIGNOFF_LEVELS := 1.0 1.1 1.2 1.3 2.0 3.0 4.0
+SIGNOFF_LEVELS := 1.4 4.1 2.1 3.1
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS)) $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 .PHONY: $(addprefix checks-,$(SIGNOFF_LEVELS))
 signoff: $(addprefix signoff-run-,$(SIGNOFF_LEVELS)) $(addprefix checks-,$(SIGNOFF_LEVELS))
@@ -126,31 +118,19 @@ $(addprefix signoff-,$(SIGNOFF_LEVELS)): signoff-%: signoff-run-%
 	@code=$$(cat $(SIGNOFF_STATUS_DIR)/$* 2>/dev/null || echo missing); \
 	echo "signoff: $* exit status $$code"; [ "$$code" = 0 ]
 
-signoff-run-1.0: finish
-	$(call run_signoff,$(CONFIG),1.0)
-signoff-run-1.1: eco1 | signoff-run-1.0
-	$(call run_signoff,$(ECO1_CONFIG),1.1)
-signoff-run-1.2: eco2 | signoff-run-1.3
-	$(call run_signoff,$(ECO2_CONFIG),1.2)
-signoff-run-1.3: eco3 eco3-synth views
-	$(call run_signoff,$(ECO3_CONFIG),1.3)
-checks-1.0: finish
-	$(MAKE) layout-checks
-checks-1.1: eco1
-	$(MAKE) eco1-checks
-checks-1.2: eco2
-	$(MAKE) eco2-checks
-checks-1.3: eco3 views | signoff-run-1.2 signoff-run-1.3
-	$(MAKE) eco3-checks check-patch-timing
-signoff-run-2.0: compact compact-views | signoff-run-1.1
-	$(call run_signoff,$(COMPACT_CONFIG),2.0)
-checks-2.0: compact compact-views | signoff-run-2.0
-	$(MAKE) compact-checks compact-checks-fail
-signoff-run-3.0: fast fast-views | signoff-run-1.2
-	$(call run_signoff,$(FAST_CONFIG),3.0)
-checks-3.0: fast fast-views | signoff-run-3.0
-	$(MAKE) fast-checks fast-checks-fail
-signoff-run-4.0: lanes2 lanes2-views | signoff-run-2.0
-	$(call run_signoff,$(LANES2_CONFIG),4.0)
-checks-4.0: lanes2 lanes2-views | signoff-run-4.0
+signoff-run-1.4: lanes1 lanes1-views
+	$(call run_signoff,$(LANES1_CONFIG),1.4)
+checks-1.4: lanes1 lanes1-views | signoff-run-1.4
+	$(MAKE) lanes1-checks lanes1-checks-fail
+signoff-run-4.1: lanes2 lanes2-views | signoff-run-1.4
+	$(call run_signoff,$(LANES2_CONFIG),4.1)
+checks-4.1: lanes1 lanes2 lanes2-views | signoff-run-4.1
 	$(MAKE) lanes2-checks lanes2-checks-fail
+signoff-run-2.1: compact compact-views | signoff-run-4.1
+	$(call run_signoff,$(COMPACT_CONFIG),2.1)
+checks-2.1: compact compact-views | signoff-run-2.1
+	$(MAKE) compact-checks compact-checks-fail
+signoff-run-3.1: fast fast-views | signoff-run-2.1
+	$(call run_signoff,$(FAST_CONFIG),3.1)
+checks-3.1: fast fast-views | signoff-run-3.1
+	$(MAKE) fast-checks fast-checks-fail

@@ -17,6 +17,9 @@ set settings(result_span) {53.0 76.0}
 # Scan pins on the east edge above the correlation memory, in um of the die
 set settings(scan_pin_span) {80.0 110.0}
 
+# Signal pins exactly where the released 2.0 abstract has them
+set settings(pin_frame) views_compact/dpd.lef
+
 # M7 straps at 8.1 um, 13.9% of the tracks, for margin on the static drop
 set settings(m7_strap_pitch) 8.1
 

@@ -4,9 +4,7 @@
 # build. The ECO maps the patch's logic onto spare cells of the released 1.2
 # database and reroutes only the nets that it touches.
 
-ECO3_DIR ?= build/eco3
 ECO3_START ?= $(ECO2_FLOW_DIR)/final.odb
-ECO3_PATCH := eco/clipping.patch
 ECO3_LOGIC_SOURCE := eco/clipping_logic.sv
 ECO3_LOGIC_DIR := $(ECO3_DIR)/logic
 ECO3_FLOW_DIR := $(ECO3_DIR)/flow
@@ -16,22 +14,10 @@ ECO3_SCRIPTS := flow/eco3.tcl flow/eco3_procs.tcl flow/eco2_procs.tcl flow/eco1_
 ECO3_ENV = FLOW_DIR=$(ECO3_FLOW_DIR) ECO3_START=$(ECO3_START) ECO3_LOGIC=$(ECO3_NETLIST) \
 	ECO3_LOGIC_SOURCE=$(ECO3_LOGIC_SOURCE)
 
-.PHONY: eco3 eco3-sources eco3-synth eco3-logic
+.PHONY: eco3 eco3-synth eco3-logic
 eco3: $(addprefix $(ECO3_FLOW_DIR)/,final.def final.gds final.odb final.v final.png)
-eco3-sources: $(ECO3_DIR)/design.json
 eco3-synth: $(ECO3_DIR)/synth/dpd.v
 eco3-logic: $(ECO3_NETLIST)
-
-# Sources of 1.3: those of 1.1 with the clip flag patch
-$(ECO3_DIR)/sources.sum: $(ECO1_DIR)/sources.sum $(ECO1_DIR)/design.json $(ECO3_PATCH) \
-		scripts/eco_design.py content-check
-	$(record_inputs)
-$(ECO3_DIR)/design.json: $(ECO3_DIR)/sources.sum
-	rm -rf $(ECO3_DIR)/src
-	mkdir -p $(ECO3_DIR)
-	cp -r $(ECO1_DIR)/src $(ECO3_DIR)/src
-	patch -s -p1 -d $(ECO3_DIR)/src < $(ECO3_PATCH)
-	python3 scripts/eco_design.py move $(ECO3_DIR)/src/design.json $(ECO3_DIR)/src > $@
 
 # Reference netlist of the patched RTL, for equivalence
 $(ECO3_DIR)/synth/synth.sum: $(ECO3_DIR)/sources.sum $(ECO3_DIR)/design.json tools/synth.tcl $(FUNC_SDC) \

@@ -1,4 +1,4 @@
-# Release 3.0: the 1,228.8 MHz speed grade of the 1.3 function
+# Release 3.1: the 1,228.8 MHz speed grade of the 1.3 function
 #
 # The speed grade runs the flow's own stages on the 1.3 sources in the 1.x
 # outline, with the settings in flow/fast.tcl and its results under build/fast.
@@ -24,12 +24,12 @@ $(FAST_DIR)/design.json: $(FAST_DIR)/design.sum
 fast-sources: $(FAST_DIR)/design.json
 $(eval $(call level_targets,fast,FAST,$(FAST_DIR)/design.json))
 
-# Hand-off views of 3.0 beside those of 1.3 and 2.0
+# Hand-off views of 3.1 beside those of 1.4 and 2.1
 FAST_VIEWS_DIR ?= build/views_fast
 FAST_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DIR=$(FAST_VIEWS_DIR) VIEWS_FLOW_DIR=$(FAST_DIR)/flow \
 	COMMITTED_VIEWS_DIR=views_fast FLOW_SETTINGS=$(FAST_SETTINGS) DPD_CORE_PERIOD=$(FAST_PERIOD_PS)
 
-# Own checks of the 3.0 layout, with the speed grade's settings and clock
+# Own checks of the 3.1 layout, with the speed grade's settings and clock
 FAST_CHECK_ARGS = CHECK_DEF=$(FAST_DIR)/flow/final.def CHECK_GDS=$(FAST_DIR)/flow/final.gds \
 	CHECKS_DIR=$(FAST_DIR)/checks CHECK_DESIGN=$(FAST_DIR)/design.json CHECK_TESTS=$(ECO3_DIR)/src/tests/netlist \
 	FLOW_SETTINGS=$(FAST_SETTINGS) SPARES_DEF=$(FAST_DIR)/flow/final.def DPD_CORE_PERIOD=$(FAST_PERIOD_PS)
@@ -42,7 +42,7 @@ fast-checks-fail: fast
 	+$(FAST_MAKE) check-floorplan-fails
 	+$(FAST_MAKE) check-floorplan-supply-fails
 
-# Picture of the 3.0 layout for the README
+# Picture of the 3.1 layout for the README
 .PHONY: doc-picture-fast
 doc-picture-fast: fast
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FAST_DIR)/flow/final.def PICTURE_PNG=doc/layout.png PICTURE_WIDTH=560 \

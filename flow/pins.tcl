@@ -17,7 +17,7 @@ proc port_names {patterns} {
 }
 
 # Take every signal pin from a released abstract where the level names one
-# A speed grade of the same outline drops into the released slot, so its pins
+# A level that keeps a released outline drops into its slot, so its pins
 # stand exactly where the abstract has them and the placer does not move them.
 set pin_frame [setting pin_frame {}]
 if {$pin_frame ne ""} {

@@ -62,11 +62,13 @@ foreach inst [$block getInsts] {
     dict set clock_of [$inst getName] [$source getName]
 }
 
-# First stage of a synchronizer: its data comes from a flop of the other clock
+# First stage of a synchronizer: its data comes from a flop of the other clock or from a reset synchronizer's flop
 proc first_stage {inst} {
     lassign [trace_back [$inst findITerm D]] kind source
     if {$kind ne "inst"} { return 0 }
-    set name [[$source getInst] getName]
+    set driver [$source getInst]
+    if {[$driver findITerm SETN] ne "NULL" || [$driver findITerm RESETN] ne "NULL"} { return 1 }
+    set name [$driver getName]
     if {![dict exists $::clock_of $name]} { return 0 }
     expr {[dict get $::clock_of $name] ne [dict get $::clock_of [$inst getName]]}
 }

@@ -5,7 +5,7 @@
 # changes.
 
 VIEWS_DIR ?= build/views
-VIEWS_FLOW_DIR ?= $(ECO3_DIR)/flow
+VIEWS_FLOW_DIR ?= build/lanes1/flow
 VIEW_CORNERS := ss tt ff
 VIEWS_SDC := $(VIEWS_DIR)/dpd_func_views.sdc
 VIEW_MODES := dpd_func dpd_scan_shift

@@ -19,63 +19,20 @@ export NETLIST_TESTS := $(CHECK_TESTS)
 .PHONY: checks checks-fail check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers \
 	check-m1-access check-views check-spares
 .PHONY: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails check-spares-used-fails \
-	check-metal-only-fails check-patch-timing-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
 
 LAYOUT_CHECKS := check-scan check-xprop check-slvt check-idle-power check-grid-tracks check-gds-layers check-m1-access \
 	check-layout-floorplan
 
-# Checks that only the 1.2 and 1.3 layouts pass, and the DEF for their bad cases
-ECO2_CHECKS := check-spares
-ECO3_CHECKS := check-spares check-metal-only
-SPARES_DEF ?= $(ECO2_DIR)/flow/final.def
+# Layout for the spare check's bad cases
+SPARES_DEF ?= build/lanes1/flow/final.def
 
-# The 1.3 layout, whose fix uses spares, for the bad case of a used spare
-ECO3_DIR ?= build/eco3
-SPARES_USED_DEF ?= $(ECO3_DIR)/flow/final.def
-
-# Checks of the 1.0 and 1.1 layouts, of the 1.2 layout with its spares, and of the 1.3 layout and the views
-.PHONY: layout-checks eco1-checks eco2-checks eco3-checks check-layout-floorplan check-metal-only check-patch-timing
-checks: layout-checks eco1-checks eco2-checks eco3-checks
+# Checks of the 1.4 layout and its views
+.PHONY: layout-checks check-layout-floorplan
+checks: lanes1-checks
 layout-checks: $(LAYOUT_CHECKS)
-eco1-checks:
-	$(MAKE) layout-checks CHECK_DEF=$(ECO1_DIR)/flow/final.def CHECK_GDS=$(ECO1_DIR)/flow/final.gds \
-		CHECKS_DIR=$(ECO1_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
-eco2-checks:
-	$(MAKE) layout-checks $(ECO2_CHECKS) CHECK_DEF=$(ECO2_DIR)/flow/final.def CHECK_GDS=$(ECO2_DIR)/flow/final.gds \
-		CHECKS_DIR=$(ECO2_DIR)/checks CHECK_DESIGN=$(ECO1_DIR)/design.json CHECK_TESTS=$(ECO1_DIR)/src/tests/netlist
-eco3-checks:
-	$(MAKE) layout-checks check-views $(ECO3_CHECKS) CHECK_DEF=$(ECO3_DIR)/flow/final.def CHECK_GDS=$(ECO3_DIR)/flow/final.gds \
-		CHECKS_DIR=$(ECO3_DIR)/checks CHECK_DESIGN=$(ECO3_DIR)/design.json CHECK_TESTS=$(ECO3_DIR)/src/tests/netlist
-
-# Masks that 1.3 changes against 1.2: the same cells in the same places, and
-# only the layers that the ECO routes on or takes released wires off
-METAL_ONLY_BEFORE ?= $(ECO2_DIR)/flow/final.gds
-METAL_ONLY_LAYERS ?= V1,M2,V2,M3,V3,M4
-check-metal-only:
-	$(PYTHON_EXE) scripts/gds_diff.py $(METAL_ONLY_BEFORE) $(CHECK_GDS) --allow $(METAL_ONLY_LAYERS)
-
-# Paths through the used spares and the nets they tap, on the sign-off's parasitics of 1.3 and 1.2
-# The 1.2 run times the nets that the 1.3 run lists, so it gives the slack before the change.
-SIGNOFF_OUT ?= build/signoff
-check-patch-timing:
-	@mkdir -p $(ECO3_DIR)/checks $(ECO2_DIR)/checks
-	PATCH_NETLIST=$(ECO3_DIR)/flow/final.v PATCH_SPEF_DIR=$(SIGNOFF_OUT)/dpd_eco3/parasitics \
-		PATCH_OUTPUT=$(ECO3_DIR)/checks/patch_timing.txt PATCH_TAPS=$(ECO3_DIR)/checks/patch_taps.txt \
-		$(CHECK_STA) scripts/patch_timing.tcl 2>&1 | grep "^patch_timing" ; test $${PIPESTATUS[0]} -eq 0
-	PATCH_NETLIST=$(ECO2_DIR)/flow/final.v PATCH_SPEF_DIR=$(SIGNOFF_OUT)/dpd_eco2/parasitics \
-		PATCH_OUTPUT=$(ECO2_DIR)/checks/patch_timing.txt PATCH_TAPS=$(ECO3_DIR)/checks/patch_taps.txt \
-		$(CHECK_STA) scripts/patch_timing.tcl 2>&1 | grep "^patch_timing" ; test $${PIPESTATUS[0]} -eq 0
-
-check-patch-timing-fails:
-	$(call expect_failure,PATCH_NETLIST=$(ECO2_DIR)/flow/final.v PATCH_SPEF_DIR=$(SIGNOFF_OUT)/dpd_eco2/parasitics \
-		PATCH_OUTPUT=$(BAD_DIR)/patch_timing.txt PATCH_TAPS=$(BAD_DIR)/no_taps.txt $(CHECK_STA) scripts/patch_timing.tcl,$(BAD_DIR)/patch_timing.log,^patch_timing: FAIL: no spare drives a load)
-
-check-metal-only-fails:
-	$(call expect_failure,$(PYTHON_EXE) scripts/gds_diff.py $(METAL_ONLY_BEFORE) $(CHECK_GDS) --allow V1$(comma)M2$(comma)V2$(comma)M3$(comma)V3,$(BAD_DIR)/metal_only.log,^gds_diff: FAIL: M4 differ outside)
 checks-fail: check-scan-fails check-xprop-fails check-slvt-fails check-idle-power-fails check-grid-tracks-fails \
-	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails check-spares-used-fails \
-	check-metal-only-fails check-patch-timing-fails
+	check-gds-layers-fails check-m1-access-fails check-views-fails check-spares-fails
 
 # Expect a check to fail on its bad case
 # $(1) is the check's command, $(2) its log, $(3) a pattern that the log must
@@ -132,11 +89,11 @@ check-idle-power-fails: check-idle-power-window-fails
 	$(call expect_failure,scripts/idle_power.sh $(BAD_DIR)/power.def $(BAD_DIR)/idle_power,$(BAD_DIR)/idle_power.log,^idle_power: FAIL: idle [0-9.]+ mW is (1[5-9]|[2-9][0-9]|[0-9]{3})[.])
 
 # Idle power over the first update, beside a second layout over the same window
-# The second layout is that of 1.3, whose update of 60,206 cycles outlasts the
+# The second layout is that of 1.4, whose one-lane update outlasts the
 # window of a shorter update. A first layout over the limit still hands its
 # window on, so that both shares are seen.
 IDLE_UPDATE_DIR = $(CHECKS_DIR)/idle_power_update
-IDLE_REFERENCE_DEF ?= $(ECO3_DIR)/flow/final.def
+IDLE_REFERENCE_DEF ?= build/lanes1/flow/final.def
 IDLE_REFERENCE_DESIGN ?= $(ECO3_DIR)/design.json
 IDLE_REFERENCE_TESTS ?= $(ECO3_DIR)/src/tests/netlist
 IDLE_REFERENCE_DIR = $(CHECKS_DIR)/idle_power_reference
@@ -159,7 +116,7 @@ check-idle-power-update:
 		fi; \
 	done; exit $$status
 
-# The 4.0 layout over its update window, beside 1.3 over the same window
+# The 4.1 layout over its update window, beside 1.4 over the same window
 lanes2-check-idle-power: lanes2
 	+$(MAKE) --no-print-directory check-idle-power-update $(LANES2_CHECK_ARGS)
 
@@ -214,10 +171,6 @@ check-spares-fails:
 	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_tie.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_tie.log,^spares: FAIL: spare_c07_nand2_1/B is on net spare_c08_low. not on spare_c07_low$$)
 	BAD_SOURCE_DEF=$(SPARES_DEF) BAD_CASE=halo BAD_DEF=$(BAD_DIR)/spares_halo.def $(CHECK_OPENROAD) tests/cases/bad_spares.tcl
 	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_halo.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_halo.log,^spares: FAIL: spare_c31_nor2_1 lies within 1.08 um of macro u_corr_mem.u_macro$$)
-
-check-spares-used-fails:
-	BAD_SOURCE_DEF=$(SPARES_USED_DEF) BAD_CASE=used BAD_DEF=$(BAD_DIR)/spares_used.def $(CHECK_OPENROAD) tests/cases/bad_spares.tcl
-	$(call expect_failure,CHECK_DEF=$(BAD_DIR)/spares_used.def $(CHECK_OPENROAD) scripts/check_spares.tcl,$(BAD_DIR)/spares_used.log,^spares: FAIL: spare_c[0-9]{2}_nand2_[0-9]/A does not matter with B tied low .NAND2x1_ASAP7_75t_R)
 
 # Abstract in a parent, and timing models against flat timing at SS and FF
 MODEL_CORNERS := ss ff
