@@ -7,7 +7,7 @@ COMPACT_DIR ?= build/compact
 COMPACT_SETTINGS := flow/compact.tcl
 COMPACT_CONFIG := signoff/dpd_compact.toml
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(COMPACT_DIR)/flow SYNTH_DIR=$(COMPACT_DIR)/synth \
-	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_INPUTS=views_compact/dpd.lef ECO_PARASITICS=build/signoff/dpd_compact/parasitics \
+	FLOW_SETTINGS=$(COMPACT_SETTINGS) FLOW_INPUTS=views_compact/dpd.lef \
 	EQUIV_DIR=$(COMPACT_DIR)/equivalence EQUIV_DESIGN=$(ECO3_DIR)/design.json \
 	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(ECO3_DIR)/design.json)"
 

@@ -9,14 +9,16 @@ set_propagated_clock [all_clocks]
 source $kit/layers.tcl
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics, else extract them
-set parasitics build/signoff/dpd/parasitics
+# Read the named sign-off parasitics, else extract them
+set parasitics ""
 if {[info exists ::env(ECO_PARASITICS)]} { set parasitics $::env(ECO_PARASITICS) }
 set spef_files [dict create]
-foreach file [glob -nocomplain -directory $parasitics *.spef] {
-    set name [string tolower [file rootname [file tail $file]]]
-    foreach corner {ss ff} {
-        if {[string match "*$corner*" $name]} { dict set spef_files $corner $file }
+if {$parasitics ne ""} {
+    foreach file [glob -nocomplain -directory $parasitics *.spef] {
+        set name [string tolower [file rootname [file tail $file]]]
+        foreach corner {ss ff} {
+            if {[string match "*$corner*" $name]} { dict set spef_files $corner $file }
+        }
     }
 }
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -48,7 +50,7 @@ if {[dict size $spef_files] == 2} {
         puts "eco: read $file for $corner"
     }
 } else {
-    puts "eco: no sign-off parasitics in $parasitics, extracting"
+    puts "eco: no sign-off parasitics[expr {$parasitics eq "" ? " named" : " in $parasitics"}], extracting"
     extract_parasitics -for_timing
 }
 

@@ -159,6 +159,30 @@ proc input_terms {inst} {
 # any fill under them is taken out. Every spare input is tied to its
 # cluster's tie-low cell, and cells and tie nets are marked dont_touch.
 # Returns the cells and the tie nets.
+# Move a point out of every macro box it lies in, to the nearest edge inside the core
+proc snap_off_macros {point boxes core} {
+    lassign $point x y origin
+    for {set round 0} {$round < 4} {incr round} {
+        set inside {}
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {$x > $left && $x < $right && $y > $bottom && $y < $top} { set inside $box }
+        }
+        if {![llength $inside]} { return [list $x $y $origin] }
+        lassign $inside left bottom right top
+        set step $::row_height
+        set choices {}
+        foreach {cx cy} [list [expr {$left - $step}] $y [expr {$right + $step}] $y $x [expr {$bottom - $step}] $x [expr {$top + $step}]] {
+            if {$cx < [$core xMin] || $cx > [$core xMax] || $cy < [$core yMin] || $cy > [$core yMax]} continue
+            lappend choices [list [expr {abs($cx - $x) + abs($cy - $y)}] $cx $cy]
+        }
+        if {![llength $choices]} { error "spares: grid point [microns [list $x $y]] lies on a macro that fills the core" }
+        lassign [lindex [lsort -integer -index 0 $choices] 0] moved x y
+        puts "spares: grid point moved off a macro to [microns [list $x $y]]"
+    }
+    error "spares: grid point [microns [list $x $y]] lies among macros"
+}
+
 proc place_spare_clusters {columns rows} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -175,6 +199,23 @@ proc place_spare_clusters {columns rows} {
             lappend points [list $x $y grid]
         }
     }
+
+    # Move grid points off the macros
+    # A point over a macro would scatter its cluster around the macro's edges
+    # and gaps, and leave holes in the reach, so it goes to the nearest edge
+    # of the macro and its halo, a row inside the free area.
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        set margin [list 0 0 0 0]
+        if {$halo ne "NULL"} { set margin [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]] }
+        lassign $margin left bottom right top
+        lappend macro_boxes [list [expr {[$box xMin] - $left}] [expr {[$box yMin] - $bottom}] \
+            [expr {[$box xMax] + $right}] [expr {[$box yMax] + $top}]]
+    }
+    set points [lmap point $points { snap_off_macros $point $macro_boxes $core }]
 
     # Add dense points at the control registers
     set registers {}

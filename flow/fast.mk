@@ -9,7 +9,7 @@ FAST_CONFIG := signoff/dpd_fast.toml
 FAST_PERIOD_NS := 0.8138
 FAST_PERIOD_PS := 813.8
 FAST_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(FAST_DIR)/flow SYNTH_DIR=$(FAST_DIR)/synth \
-	FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_INPUTS=views/dpd.lef ECO_PARASITICS=build/signoff/dpd_fast/parasitics \
+	FLOW_SETTINGS=$(FAST_SETTINGS) FLOW_INPUTS=views/dpd.lef \
 	EQUIV_DIR=$(FAST_DIR)/equivalence EQUIV_DESIGN=$(FAST_DIR)/design.json \
 	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(ECO3_DIR)/design.json)"
 

@@ -147,10 +147,13 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/route.sum
 	@grep -h "^clock: \|^flow: .* violations\|^worst slack\|^tns\|^Design area\|^flow: .* instances" $(FLOW_DIR)/4_route.log
 $(FLOW_DIR)/4_route.def: $(FLOW_DIR)/4_route.odb
 
-# Repair on sign-off's parasitics, when a sign-off run has left them
-ECO_PARASITICS ?= build/signoff/dpd/parasitics
+# Repair on the flow's own extraction, or on the SPEF files that ECO_PARASITICS names
+# A sign-off run's parasitics are read only when named: read by default, they
+# would be those of the stage's own result after the first sign-off, and
+# could change the layout that was signed off.
+ECO_PARASITICS ?=
 export ECO_PARASITICS
-$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/4_route.odb $(wildcard $(ECO_PARASITICS)/*.spef) $(FUNC_SDC) $(KIT_DIR)/setRC.tcl \
+$(FLOW_DIR)/eco.sum: $(FLOW_DIR)/4_route.odb $(if $(ECO_PARASITICS),$(wildcard $(ECO_PARASITICS)/*.spef)) $(FUNC_SDC) $(KIT_DIR)/setRC.tcl \
 		$(KIT_DIR)/layers.tcl flow/setup.tcl flow/settings.tcl flow/layout_checks.tcl flow/eco.tcl $(FLOW_SETTINGS) content-check
 	$(record_inputs)
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.sum

@@ -8,7 +8,7 @@ LANES1_DIR ?= build/lanes1
 LANES1_SETTINGS := flow/lanes1.tcl
 LANES1_CONFIG := signoff/dpd.toml
 LANES1_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LANES1_DIR)/flow SYNTH_DIR=$(LANES1_DIR)/synth \
-	FLOW_SETTINGS=$(LANES1_SETTINGS) FLOW_INPUTS=views/dpd.lef ECO_PARASITICS=build/signoff/dpd/parasitics \
+	FLOW_SETTINGS=$(LANES1_SETTINGS) FLOW_INPUTS=views/dpd.lef \
 	EQUIV_DIR=$(LANES1_DIR)/equivalence EQUIV_DESIGN=$(ECO3_DIR)/design.json \
 	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(ECO3_DIR)/design.json)"
 

@@ -9,7 +9,7 @@ LANES2_SETTINGS := flow/lanes2.tcl
 LANES2_CONFIG := signoff/dpd_lanes2.toml
 LANES2_LANES := 2
 LANES2_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(LANES2_DIR)/flow SYNTH_DIR=$(LANES2_DIR)/synth \
-	FLOW_SETTINGS=$(LANES2_SETTINGS) FLOW_INPUTS=views/dpd.lef ECO_PARASITICS=build/signoff/dpd_lanes2/parasitics \
+	FLOW_SETTINGS=$(LANES2_SETTINGS) FLOW_INPUTS=views/dpd.lef \
 	EQUIV_DIR=$(LANES2_DIR)/equivalence EQUIV_DESIGN=$(LANES2_DIR)/design.json \
 	DESIGN_FILES="$$(python3 scripts/eco_design.py files $(LANES2_DIR)/design.json)"
 
