@@ -15,3 +15,6 @@ ECO1_SYNTH ?= gatesyn tools/eco1_synth.tcl
 
 # Synthesis of the 1.3 netlist patch onto the spare kinds: output folder, kit folder, SDC, top and sources
 ECO3_SYNTH ?= gatesyn tools/eco3_synth.tcl
+
+# Timing views: the views script with the router's joint inputs off
+TIMING_VIEWS_TCL := tools/timing_views.tcl
