@@ -38,10 +38,10 @@ $(VIEWS_SDC): $(FUNC_SDC)
 
 # Timing model and parasitics, one session a corner
 $(VIEW_CORNERS:%=$(VIEWS_DIR)/timing_%.sum): $(VIEWS_DIR)/timing_%.sum: $(VIEWS_FLOW_DIR)/final.odb $(KIT_FILES) \
-		$(VIEWS_SDC) flow/views.tcl content-check
+		$(VIEWS_SDC) flow/views.tcl $(TIMING_VIEWS_TCL) content-check
 	$(record_inputs)
 $(VIEWS_DIR)/dpd_%.lib $(VIEWS_DIR)/dpd_%.spef: $(VIEWS_DIR)/timing_%.sum
-	$(call run_stage,$* timing views,FLOW_DIR=$(VIEWS_FLOW_DIR) VIEW=$* $(PNR) flow/views.tcl,$(VIEWS_DIR)/timing_$*.log)
+	$(call run_stage,$* timing views,FLOW_DIR=$(VIEWS_FLOW_DIR) VIEW=$* $(PNR) $(TIMING_VIEWS_TCL),$(VIEWS_DIR)/timing_$*.log)
 	@grep -h "^views: \|^worst slack" $(VIEWS_DIR)/timing_$*.log
 
 # Constraints of each mode, for the parent
