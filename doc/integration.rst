@@ -146,23 +146,54 @@ balances its tree against a 1.3 copy must take the 4.0 model's latency.
 The models match flat timing within 0.90 ps at SS and 0.38 ps at FF
 (``make lanes2-check-views``).
 
-Figures in this guide come from the view build of the 1.3 layout (``make
-views``, and the checks ``make check-views``, ``make check-scan`` and ``make
-check-grid-tracks`` that ``make eco3-checks`` runs on the final routed
-layout of 1.3) unless they name another run. The drop and the power come
-from the sign-off of ``dpd_eco3`` in the release run ``release-1.3``, which
-built the same layout and views.
+Releases 1.4, 2.1, 3.1 and 4.1 mend three faults of the RTL that every
+earlier release carries (design review, F1 to F3), and are laid out anew by
+the flow's own stages: 1.4 is the function of 1.3 in the 1.x slot at
+909 ps, and 2.1, 3.1 and 4.1 follow 2.0, 3.0 and 4.0. The registers, their
+fields and reset values, the outlines, the signal pins and the supply
+straps are those of the release each one follows, and every abstract is
+byte for byte the released one, so each copy drops into the slot of the
+release it replaces. What you see changes as follows:
+
+* An update commanded while the transmitter is off now pairs x(0) with
+  feedback counted from x(0)'s cycle, and a feedback pause before x(0) no
+  longer fails it (interface description, Updates). Updates in continuous
+  traffic give the same coefficients as before.
+* ``STATUS`` reads idle and armed together from the cycle after the edge
+  that arms the swap, and a command in that cycle is taken.
+  ``UPDATE_CYCLES`` counts up to that edge, one cycle fewer than before.
+* The ring side takes the core reset through a synchronizer, so it sees a
+  reset of any length from the second ``ring_clk`` edge after
+  ``core_rst_n`` falls until the fourth after it rises, two edges longer
+  than before (interface description, Resets). The crossing holds each
+  answer for three ``ring_clk`` edges before it responds, so a ring access
+  takes three ``ring_clk`` cycles (30 ns) longer.
+
+Every timing model moves, since each layout is new. Against the released
+models value by value (``scripts/compare_models.py``), the minimum period of
+``core_clk`` at SS goes from 874.2 to 878.9 ps in 1.4, 869.5 to 872.6 ps in
+2.1, 785.5 to 767.5 ps in 3.1 and 879.3 to 872.9 ps in 4.1. The clock tree
+paths move by up to 28 ps at SS in 1.4 (``ring_clk`` later, ``core_clk``
+earlier) and up to 45 ps in 2.1, and the setup arc of ``core_rst_n`` grows
+by about 150 ps at SS in 1.4, 2.1 and 3.1, since it now also reaches the
+ring side's catching flops. A parent that balanced its tree against a
+released copy must take the new models' latency.
+
+Figures in the sections below come from the view build and checks of the
+1.3 layout and from the sign-off of ``dpd_eco3`` in the release run
+``release-1.3`` (commit 9034849), unless they name another run. The views
+of 1.4 that replace those of 1.3 under ``views/`` differ as given above.
 
 Views
 -----
 
-``make views`` builds every view from the final routed database of 1.3
-(``build/eco3/flow/final.odb``, written by ``make eco3``) into
+``make lanes1-views`` builds every view from the final routed database of
+1.4 (``build/lanes1/flow/final.odb``, written by ``make lanes1``) into
 ``build/views/``. A step reruns only when the content of its inputs changes.
 The abstract and the three timing models are also committed under ``views/``,
 and the sign-off holds each committed file equal to the one just built, so a
 layout change that moves them shows at once. Copy them again with
-``make update-views`` after such a change.
+``make lanes1-update-views`` after such a change.
 
 =============================================== ===================================================================
 File in ``build/views/``                        Content

@@ -90,7 +90,7 @@ Updates
 -------
 
 ``COMMAND.update`` starts an update: capture, correlation, solution and table
-build. The capture begins in the first cycle, at least one cycle after the
+build. The capture begins in the first cycle, at least two cycles after the
 command reaches the core, in which ``tx_out_valid`` is high. The output
 sample of that cycle is x(0), and the next 1,023 valid output samples follow.
 Valid feedback samples are counted from that same cycle on, a sample in that

@@ -718,9 +718,11 @@ away.
 On a grid of pitch p the reach is p (p/2 in each direction), so the core of
 165.186 x 117.990 um needs ceil(165.186 / 25) = 7 columns and
 ceil(117.990 / 25) = 5 rows. Points that fall inside a macro or its halo
-(1.08 um) move to the nearest free sites outside it, and on the 1.1 placement
-that leaves a reach of 23.9 um from the planned points, too close to the bound
-for clusters that spread over a few um. The grid therefore has 8 columns and
+(1.08 um) move to the macro's nearest edge, one row into the free area, and
+the cluster's cells take the nearest free sites around the moved point, so a
+cluster is never split around a macro. On the 1.1 placement that leaves a
+reach of 23.9 um from the planned points, too close to the bound for
+clusters that spread over a few um. The grid therefore has 8 columns and
 5 rows, a pitch of 20.65 um in x and 23.6 um in y, 40 points at
 (10.32 + 20.65 i, 11.8 + 23.6 j) from the core's lower left corner, and a reach
 of 22.1 um from the planned points. Five dense clusters stand at the centroids
@@ -930,7 +932,7 @@ after placement repair and locked before the clock tree is built. The grid
 of 8 columns and 5 rows has a pitch of 19.5 x 22.2 um, so the reach from the
 planned points is 20.9 um, within the 25 um bound. Points that fall in a
 macro or its halo (c02, c10, c17, c23 and the points on the capture macros)
-take the nearest free sites outside it, as in 1.2. Scan keeps the seven core chains
+move to the macro's nearest edge, as in 1.2. Scan keeps the seven core chains
 and the ring chain, and the core flops are split into seven bands of equal
 count, so the core chains differ by one flop at most.
 
@@ -1335,9 +1337,13 @@ Update time
 The corrected budget (`Cycle budget`_) gives 33,388 cycles, 1,612 (4.6%)
 inside 35,000. 1.3 measured 60,206 cycles, and 27 fewer passes of 1,024
 cycles leave 60,206 − 27 × 1,024 = 32,558. The last pass writes two more
-words than in 1.3, so about 32,560 are expected. The locked bench measures
-``update_cycles`` 32,560 on the 4.0 sources (the sign-off's bench check),
-2,440 cycles (7%) inside the bound.
+words than in 1.3, so about 32,560 are expected. The locked bench measured
+``update_cycles`` 32,560 on the 4.0 sources and measures 32,624 on the 4.1
+sources (the sign-off's bench check), 2,376 cycles (6.8%) inside the bound.
+The update of 4.1 ends one cycle sooner, since the build ends at the edge
+that arms the swap, but the bench starts its stream about 65 cycles later,
+after ``STATUS.busy`` reads 1 through a ring access that takes three ring
+cycles more.
 
 Grid and drop
 ~~~~~~~~~~~~~

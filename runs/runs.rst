@@ -43,4 +43,8 @@ lanes2-01     34347d3 sign-off     +39.0     0        +9.3     6        0     11
 lanes2-02     743c05e sign-off     +38.8     0        +11.6    1        0     11,452     ``lanes2-02.rst``
 release-4.0   cf48dda sign-off     +38.8     0        +11.6    1        0     11,452     ``release-4.0.rst``
 release-3.0.1 436d06c sign-off     +33.5     0        +11.1    0        0     10,809     ``release-3.0.1.rst``
+mend-01       f470871 sign-off 1.4 +41.3     0        +9.9     2        0     10,518     ``mend-01.rst``
+mend-01       f470871 sign-off 2.1 +40.7     0        +12.4    2        0     10,596     ``mend-01.rst``
+mend-01       f470871 sign-off 3.1 +40.5     0        +10.8    4        0     10,728     ``mend-01.rst``
+mend-01       f470871 sign-off 4.1 +42.0     0        +11.9    3        0     11,471     ``mend-01.rst``
 ============= ======= ============ ========= ======== ======== ======== ===== ========== ============================
