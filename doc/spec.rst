@@ -1162,7 +1162,9 @@ is that of 1.x, 169.506 x 122.310 um (20,732.3 um², aspect 1.386), with the
 1.x core, macro places and signal pin places. The limits hold the die area
 and aspect as goals, which a die of another shape could meet, so the
 floorplan check holds the die to exactly 169.506 x 122.310 um, and the
-utilization at the floorplan to the 1.x target of 52% within one point.
+utilization at the floorplan to 53% within one point: the 1.x target of
+52%, raised by the 460 cells that the mended RTL of 3.1 adds at 813.8 ps
+(53.10% measured).
 
 Two-lane derivative (release 4.0)
 ---------------------------------

@@ -20,6 +20,11 @@ set settings(die_size) {169.506 122.310}
 set settings(die_area_max) 20753
 set settings(die_aspect) {1.38 1.42}
 
+# Utilization at the floorplan, cells with scan twins, taps and macros over the frozen 1.x core
+# The mended RTL synthesizes to 42,548 cells at 813.8 ps, 460 more than 3.0,
+# which takes the floorplan from the 1.x plan's 52% to 53.1%.
+set settings(floorplan_utilization) 53
+
 # M7 straps at 5.4 um for margin on the static drop at the scaled macro powers
 # Every 1.x strap keeps its place, and one more stands between each pair.
 set settings(m7_strap_pitch) 5.4
