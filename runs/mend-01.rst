@@ -32,6 +32,16 @@ unit ``ring_reset``          7 of 20 cases fail, 3 hang: ``STATUS read 1 after  
                              the ring hangs`` (forced ``u_xing.request``)       change a value
 ============================ ================================================= ==========
 
+The boundary of code 3 and the start of the capture were measured in a
+scratch bench of the whole 1.3 block, not committed, which writes the
+registers through the ring and stamps each sample with its cycle. With S the
+cycle of ``u_regs.update_command`` and T = ``CAPTURE_TIMEOUT`` (1,100, 1,600
+and 3,000, offset 0), the last sample, x(1023) or y(1023), may come in
+S + T + 1, and one cycle later gives code 3, with ``UPDATE_CYCLES`` T + 3.
+x(0) is the output in S + 2, or the first valid one after it. 45 runs of the
+sweep and 6 of the start matched, and four runs of the bench with its rule
+moved by one cycle failed.
+
 Two commands of ``build_status`` pass on c0bbff2 too: a build written in
 the cycle of the 0x43 read acts one cycle later, when the old RTL has already
 left the build, so fault 2 shows in the ``STATUS`` sweep alone.

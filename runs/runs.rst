@@ -47,4 +47,5 @@ mend-01       f470871 sign-off 1.4 +41.3     0        +9.9     2        0     10
 mend-01       f470871 sign-off 2.1 +40.7     0        +12.4    2        0     10,596     ``mend-01.rst``
 mend-01       f470871 sign-off 3.1 +40.5     0        +10.8    4        0     10,728     ``mend-01.rst``
 mend-01       f470871 sign-off 4.1 +42.0     0        +11.9    3        0     11,471     ``mend-01.rst``
+release-4.1   f939f49 sign-off 4.1 +42.0     0        +11.9    3        0     11,471     ``release-4.1.rst``
 ============= ======= ============ ========= ======== ======== ======== ===== ========== ============================
