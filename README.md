@@ -181,7 +181,9 @@ against them. The flow is deterministic at its pinned thread counts.
   one edge in each of two situations. On the mended RTL no force changes a
   value, so there it checks a core reset in a setup window in mid-access,
   not the synchronizer's own metastable flop. It reads the node's and
-  crossing's registers by name to confirm each case's state.
+  crossing's registers by name to confirm each case's state. Its ring host
+  repeats that of the `ring` unit bench (twelve runs of lines), and its two
+  tops repeat one port list.
 - The interface asks a core reset to last 3 ring cycles, which the ring
   side no longer needs, since it catches a pulse of any length; the figure
   is kept.
