@@ -492,8 +492,9 @@ Reset            What you see
                  dropped, and an update in progress ends. The first sample taken after the
                  release is the one at the third ``core_clk`` edge (the fourth if the release
                  falls inside an edge's setup window). The ring node keeps forwarding, and
-                 answers every access to this copy with status 1 until the second
-                 ``ring_clk`` edge after the release.
+                 answers every access to this copy with status 1 until the fourth
+                 ``ring_clk`` edge after the release (one edge later where the release
+                 falls inside an edge's setup window; interface description, Resets).
 ``ring_rst_n``   The ring node drops every byte and holds ``ring_out_valid`` low, and after
                  the release it takes a header only after an idle cycle. An access in
                  progress is lost without a response. The transmit path and an update keep

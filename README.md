@@ -187,10 +187,10 @@ against them. The flow is deterministic at its pinned thread counts.
 - The interface asks a core reset to last 3 ring cycles, which the ring
   side no longer needs, since it catches a pulse of any length; the figure
   is kept.
-- Where the capture begins, two cycles after the command reaches the core
-  (the interface said one), and the `CAPTURE_TIMEOUT` + 1 boundary of code
-  3 were measured in a scratch simulation of the whole 1.3 block through
-  the ring (58 runs, `runs/mend-01.rst`), which is not a committed test.
+- Where the capture begins, two cycles after the command reaches the core,
+  and the `CAPTURE_TIMEOUT` + 1 boundary of code 3 were measured in a
+  scratch simulation of the whole 1.3 block through the ring (58 runs,
+  `runs/mend-01.rst`), which is not a committed test.
 - The 4.x placement is not fenced, and the basis generator lands west of
   both lanes instead of between the capture channels and the lanes as the
   region plan has it (measured on 4.0, not again on 4.1).
